@@ -1,0 +1,443 @@
+Interface
+=========
+
+``fip_port`` is one port of the fabric interface chip. Packets from the
+traffic manager enter on the ingress stream, are cut into 64-byte cells and
+leave on four transmit lanes, one to each fabric plane. Cells from the four
+planes arrive on four receive lanes, are put back in sequence per source and
+leave as packets on the egress stream. This page gives everything that can be
+seen at the ports and registers. Unless a rule says otherwise, a value that
+this page does not fix is not part of the interface.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 58
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     -
+     - Core clock, 1000 MHz.
+   * - ``core_rst_n``
+     - in
+     - async
+     - Core reset, active low.
+   * - ``ing_pkt_valid``, ``ing_pkt_ready``
+     - in, out
+     - ``core_clk``
+     - Ingress handshake. A beat transfers in a cycle in which both are high.
+   * - ``ing_pkt_data[127:0]``
+     - in
+     - ``core_clk``
+     - Packet bytes, byte 0 of the beat in bits 127:120.
+   * - ``ing_pkt_sop``, ``ing_pkt_eop``
+     - in
+     - ``core_clk``
+     - First and last beat of a packet. A one-beat packet has both.
+   * - ``ing_pkt_bytes[3:0]``
+     - in
+     - ``core_clk``
+     - Valid bytes in the beat, 0 meaning 16. Only the last beat of a packet
+       may be partial. The valid bytes are the most significant ones.
+   * - ``ing_pkt_dest[3:0]``
+     - in
+     - ``core_clk``
+     - Destination port, read on the first beat.
+   * - ``egr_pkt_valid``, ``egr_pkt_ready``
+     - out, in
+     - ``core_clk``
+     - Egress handshake. Once raised, ``egr_pkt_valid`` and the beat stay
+       unchanged until ``egr_pkt_ready`` is high.
+   * - ``egr_pkt_data[127:0]``, ``egr_pkt_sop``, ``egr_pkt_eop``,
+       ``egr_pkt_bytes[3:0]``
+     - out
+     - ``core_clk``
+     - As on the ingress stream.
+   * - ``egr_pkt_source[3:0]``
+     - out
+     - ``core_clk``
+     - Source port of the beat, on every beat.
+   * - ``egr_pkt_error``
+     - out
+     - ``core_clk``
+     - High on the last beat of a packet that lost a cell.
+   * - ``tx_clk``
+     - in
+     -
+     - Transmit clock from the PHY, 804.92 MHz.
+   * - ``tx_rst_n``
+     - in
+     - async
+     - Transmit reset, active low.
+   * - ``tx_data0[65:0]`` to ``tx_data3[65:0]``
+     - out
+     - ``tx_clk``
+     - Transmit lanes 0 to 3, one block per cycle.
+   * - ``rx_clk0`` to ``rx_clk3``
+     - in
+     -
+     - Recovered clocks of receive lanes 0 to 3, 804.92 MHz each.
+   * - ``rx_rst0_n`` to ``rx_rst3_n``
+     - in
+     - async
+     - Receive lane resets, active low.
+   * - ``rx_data0[65:0]`` to ``rx_data3[65:0]``, ``rx_valid0`` to
+       ``rx_valid3``
+     - in
+     - ``rx_clk<n>``
+     - Receive lanes. A block is taken in each cycle with ``rx_valid<n>``
+       high.
+   * - ``ctl_req``, ``ctl_write``, ``ctl_addr[7:0]``, ``ctl_wdata[31:0]``
+     - in
+     - async
+     - Control port request, direction, word address and write data.
+   * - ``ctl_rdata[31:0]``, ``ctl_ack``
+     - out
+     - async
+     - Control port read data and acknowledge.
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, out
+     - ``scan_clk``
+     - Scan enable and the eight chains. ``scan_en`` is low in functional
+       mode.
+
+Packet streams
+--------------
+
+A packet is one or more beats from a beat with ``sop`` to a beat with ``eop``.
+Every beat but the last carries 16 bytes. Packets of any length from one byte
+are accepted. ``ing_pkt_dest`` may name any port, the port's own number
+included. ``ing_pkt_ready`` may fall at any beat; it is low while the core is
+in reset and while the cell buffer is full.
+
+On the egress stream, packets from different sources interleave at cell
+boundaries, and the beats of one source are always in order. A packet that
+loses a cell after its first beat has left ends with one extra beat with
+``egr_pkt_eop`` and ``egr_pkt_error`` set. The data and byte count of that
+beat are not defined. A packet that loses a cell before its first beat has
+left is dropped without trace. The cells that follow a loss are dropped up to
+the next cell that starts a packet.
+
+Lane blocks
+-----------
+
+Every lane carries one 66-bit block per clock. Bits 65:64 are the sync
+header: ``01`` for a data block and ``10`` for a control block. Other values
+are invalid and are counted as errors. Bits 63:0 hold the block. Bit 63 is
+sent first in every field.
+
+.. list-table:: Control blocks
+   :header-rows: 1
+
+   * - type (bits 63:56)
+     - block
+     - contents
+   * - ``0x4B``
+     - frame marker
+     - Bits 55:0 hold ``0xA5C3965A3C690F``. Any other value is not a marker.
+   * - ``0x1E``
+     - idle
+     - Source, request, grant, restart flag and CRC-8 (below).
+   * - ``0x2D``
+     - bare idle
+     - Bits 55:0 are zero. The receiver ignores it.
+
+.. list-table:: Idle block fields
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 55:52
+     - source, the sender's port number
+   * - 51:48
+     - request destination
+   * - 47:43
+     - request total
+   * - 42:39
+     - grant target
+   * - 38:34
+     - grant total
+   * - 33
+     - restart flag
+   * - 32:8
+     - zero
+   * - 7:0
+     - CRC-8 over bits 63:8
+
+A cell is eight consecutive data blocks. The first is the cell header and the
+other seven carry the 56 payload bytes, byte 0 in bits 63:56 of the second
+block. Unused payload bytes of a short cell are zero.
+
+.. list-table:: Cell header fields
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:60
+     - destination
+   * - 59:56
+     - source
+   * - 55:50
+     - sequence number
+   * - 49
+     - start flag, set in the first cell of a packet
+   * - 48:43
+     - payload length in bytes, 1 to 56 (56 in every cell but a packet's last)
+   * - 42
+     - end flag, set in the last cell of a packet
+   * - 41:38
+     - request destination
+   * - 37:33
+     - request total
+   * - 32:29
+     - grant target
+   * - 28:24
+     - grant total
+   * - 23:8
+     - CRC-16 over the 56 payload bytes
+   * - 7:0
+     - CRC-8 over bits 63:8
+
+The CRC-8 uses the polynomial 0x07 and starts from zero. The CRC-16 uses the
+polynomial 0x1021 and starts from all ones. Both shift the data in from its
+most significant bit, are not reflected and have no final inversion. The
+CRC-16 covers the payload bytes in order, byte 0 first.
+
+Frames
+------
+
+A frame is 2048 blocks, with the frame marker in its first slot. All four
+transmit lanes share ``tx_clk`` and send their markers in the same cycle,
+exactly every 2048 blocks. A cell never spans a marker, so a lane carries at
+most 255 cells a frame. When no whole cell is ready the lane sends idle or
+bare idle blocks.
+
+The fabric planes start their frames on a common tick, so a received frame
+can be one block longer or shorter than 2048. A receive lane is locked after
+two markers that are 2047 to 2049 blocks apart, and loses lock when two
+expected markers in a row are missing. A receive lane delivers cells only
+while it is locked and its plane is not marked down.
+
+Deskew aligns the receive lanes on their markers. Lanes that are locked, up
+and whose markers arrive within ``ELASTIC_DEPTH``/2 words of each other (4
+words at the default depth of 8), with one more word of frame-length jitter,
+form the aligned set, and their words are released together from each
+marker. A lane whose marker does not arrive in that window leaves the set and
+is counted in ALIGN_LOSSES. It rejoins at a later marker that does fall in the
+window. A lane outside the set still delivers its cells, without alignment.
+No cell is lost on the other lanes when one lane leaves or joins.
+
+Requests, grants and sequence numbers
+-------------------------------------
+
+Each port holds, for each destination, a request total and a grant total that
+run modulo 32, and a sequence number that runs modulo 64. Every cell header
+and idle block carries one request (destination and total) and one grant
+(target and total). The fabric delivers a request to its destination and a
+grant to its target. A received block is used only if its CRC-8 passes and
+the request destination or grant target is the receiving port's own number.
+
+.. list-table:: Sending side, per destination
+   :header-rows: 1
+
+   * - rule
+     - value
+   * - Cells requested and not yet granted
+     - at most 15. Further cells wait unrequested.
+   * - Request field
+     - rotates round-robin over destinations with cells requested and not yet
+       granted, so a lost block only delays a request.
+   * - Received grant total G
+     - accepted if G minus the last accepted total, modulo 32, is 1 or more and
+       no more than the cells requested and not yet granted. Otherwise it is
+       ignored (0 is a repeat, 16 to 31 an older total overtaken on another
+       plane).
+   * - Cells sent
+     - only against grants. The sequence number is assigned when the cell
+       leaves its queue and counts per destination.
+   * - Lane choice
+     - round-robin over lanes whose plane is not marked down and whose
+       transmit domain is out of reset.
+
+.. list-table:: Receiving side, per source
+   :header-rows: 1
+
+   * - rule
+     - value
+   * - Received request total R
+     - accepted if R minus the last accepted total, modulo 32, is 1 to 15.
+   * - Grants
+     - round-robin over sources with requests not yet granted, while the cells
+       granted and not yet read out to the egress stream stay below 15. This
+       keeps every grant inside the source's 16-slot window.
+   * - Grant field
+     - rotates over every source that has granted cells not yet read or
+       requests not yet granted, so a lost grant is repeated.
+   * - Window
+     - a cell with sequence number q is accepted if q minus the read point,
+       modulo 64, is below 16 and that slot holds no cell and no loss. The read
+       point is the oldest sequence number not yet read out. Other cells are
+       dropped and counted in WINDOW_DROPS.
+   * - Order
+     - cells of one source leave in sequence. An in-sequence cell is sent on
+       at once when the egress stream is free.
+   * - Loss
+     - while a source has granted cells that have not arrived and the next
+       expected cell is missing, a timer runs. It starts from zero when that
+       condition begins and again whenever a cell arrives in sequence. After
+       LOSS_TIMEOUT core cycles the missing cell is declared lost and counted
+       in LOST_CELLS, and the packet that held it is ended or dropped as
+       described under Packet streams. A lost cell that arrives later is
+       dropped.
+
+Restart
+-------
+
+When ``core_rst_n`` is released, the port clears its sequence numbers and
+totals, which its peers still hold. It then runs a restart sequence:
+
+1. For 2560 core cycles (one frame and some margin) every idle block that it
+   sends carries the restart flag.
+2. For a further 1024 core cycles it sends plain idle blocks.
+
+During both steps it sends no cells and ignores every received cell, request
+and grant. The fabric round trip must be shorter than the second step. The
+request and grant fields of a block with the restart flag are ignored.
+
+A port that receives a restart flag from source S clears its reorder state for
+S, discards S's cells not yet read, ends an open packet of S with an error
+beat and then drops cells of S up to the next start flag. It clears its
+request and grant totals for S in both directions and its sequence number
+towards S, and counts every cell still queued for S as not yet requested.
+These steps can be repeated with no further effect, so every restart flag of
+the sequence can be acted on.
+
+Throughput and latency
+----------------------
+
+The port carries one 56-byte payload cell per 4.5 core cycles in each
+direction, sustained. The four lanes carry up to one cell per 2.5 core
+cycles. An in-sequence cell, with the lanes aligned, the egress stream free
+and no earlier cell held in the reassembler, takes at most 18 core cycles
+from its last block at the receive lane pins to its first beat at the egress
+port.
+
+Control port
+------------
+
+The control port has no clock. The requester sets ``ctl_addr``,
+``ctl_write`` and ``ctl_wdata``, then raises ``ctl_req`` and holds all of
+them until ``ctl_ack`` is high. ``ctl_ack`` rises once the access is done,
+with ``ctl_rdata`` valid for a read. The requester then lowers ``ctl_req`` and
+must wait for ``ctl_ack`` to fall before the next request. An access takes
+about five core cycles each way. While the core is in reset, ``ctl_ack`` stays
+low and the request waits.
+
+.. list-table:: Registers
+   :header-rows: 1
+   :widths: 10 18 10 12 50
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x00
+     - PORT_ID
+     - read
+     - 0x46495001
+     - Identification.
+   * - 0x01
+     - SOURCE
+     - read, write
+     - 0
+     - Bits 3:0, the port's own number, sent as source in every header and
+       idle block.
+   * - 0x02
+     - PLANE_DOWN
+     - read, write
+     - 0
+     - Bit n marks plane n down. Nothing is sent on its lane but idle blocks
+       and markers, and nothing received on it is used.
+   * - 0x03
+     - LOSS_TIMEOUT
+     - read, write
+     - 2048
+     - Bits 15:0, the loss timeout in core cycles.
+   * - 0x04
+     - STATUS
+     - read
+     - 0
+     - Bits 3:0, lane n locked. Bits 7:4, lane n in the aligned set. Bit 8,
+       restart sequence running.
+   * - 0x08 to 0x0B
+     - LANE_ERRORS0 to 3
+     - read, write
+     - 0
+     - Bits 15:0, blocks and cells of lane n rejected by the CRC-8 or by a
+       broken cell. Bits 31:16, cells rejected by the CRC-16.
+   * - 0x0C
+     - WINDOW_DROPS
+     - read, write
+     - 0
+     - Bits 15:0, cells dropped outside the window or as duplicates.
+   * - 0x0D
+     - LOST_CELLS
+     - read, write
+     - 0
+     - Bits 15:0, cells declared lost.
+   * - 0x0E
+     - ALIGN_LOSSES
+     - read, write
+     - 0
+     - Bits 15:0, times a lane left the aligned set.
+
+Counters saturate at all ones. A write of any value clears a counter. When a
+write and an increment of the same counter fall in one cycle, the write wins
+and the increment is lost. Other addresses read as zero and ignore writes.
+SOURCE and PLANE_DOWN should be written before traffic starts. A change of
+SOURCE while cells are in flight leaves the peers' state for both numbers
+undefined until their loss timers expire.
+
+Resets
+------
+
+Each clock domain has its own reset. A reset pulse must last at least four
+cycles of the slowest clock, and its clock must run during it. While the
+logic behind a port is in reset, the port accepts nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``core_rst_n``
+     - Clears all core state: queues, cells in the buffers, totals, sequence
+       numbers, reorder state and registers. ``ing_pkt_ready`` and
+       ``egr_pkt_valid`` are low and ``ctl_ack`` stays low. The transmit lanes
+       send markers and bare idle blocks. Received blocks are dropped. The
+       restart sequence follows the release.
+   * - ``tx_rst_n``
+     - Clears the transmit FIFOs and the frame counter. ``tx_data`` is zero
+       during the reset. Cells caught in a transmit lane are lost and the peers
+       recover them through their loss timers. The core sends no new cells to
+       the lanes until the reset ends. After it, the first frame starts with a
+       marker.
+   * - ``rx_rst<n>_n``
+     - Clears lane n's elastic buffer, its frame lock and any partial cell.
+       Lane n leaves the aligned set and its blocks are dropped until it locks
+       again. The other lanes carry on.
+
+Clock-domain crossings
+----------------------
+
+Every crossing goes through a synchronizer. The elastic buffers and transmit
+FIFOs use Gray-coded pointers, and their words are qualified by the
+synchronized pointer. The control port's address and data are qualified by
+the synchronized request.
