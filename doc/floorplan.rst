@@ -1,0 +1,322 @@
+Floorplan
+=========
+
+``fip_port`` is placed flat in a core twice as wide as it is high. The eight
+SRAMs stand in one row along the north edge, each above the units that use
+it, and the lane and packet buses leave through the south edge below those
+units. Data therefore flows north and south through the block: ingress cells
+go from the segmenter up into the cell buffer and down again to the transmit
+lanes, and received cells go from the receive lanes up through the reorder
+buffer and down again to the reassembler. The control port, the resets and
+the scan ports are on the west edge.
+
+The scripts derive every size below from the synthesized netlist, so the
+figures change with it. The figures given here are for the netlist at
+``ELASTIC_DEPTH`` 8, with 64,383 cells of which 24,393 are flip-flops.
+
+Outline
+-------
+
+Utilization is the area of the standard cells, taps included, plus the area
+of the macros, over the core area. Flip-flops are counted at the area of the
+scan flip-flop that replaces them, since the scan swap follows the floorplan.
+Taps are estimated as two end caps and one tap for every two tap distances in
+each row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - standard cells with scan flip-flops
+     - 12,888
+   * - macros, six 33.25 x 84 um and two 8.36 x 42 um
+     - 17,460
+   * - taps, estimated (5,832 placed, 170 um2)
+     - 160
+   * - total
+     - 30,508
+   * - core at 53%
+     - 57,563
+
+A core of 57,563 um2 with a width of twice its height is 169.7 um high. It is
+rounded to 628 rows of 0.27 um (169.560 um) and to 6,287 sites of 0.054 um
+(339.498 um), which gives a core of 57,565 um2. The die adds a margin of
+2.16 um on every side, so it measures 343.818 x 173.880 um.
+
+Macro row
+---------
+
+The SRAM pins all lie on one side edge of the macro, on M4. The macros of a
+pair therefore face each other across a shared channel, with the west macro
+mirrored (MY) so that its pins come to its east edge. Pairs stand back to
+back. From west to east the row holds the two cell buffer banks, the
+next-pointer SRAMs and the reorder buffer, each pair the two halves of one
+512-bit word or the two halves of the cell address space.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - west macro (MY)
+     - east macro (R0)
+     - x (um)
+   * - cell buffer bank 0
+     - ``u_cell_buffer.g_bank[0].u_high``
+     - ``u_cell_buffer.g_bank[0].u_low``
+     - 2.160 to 99.454
+   * - cell buffer bank 1
+     - ``u_cell_buffer.g_bank[1].u_high``
+     - ``u_cell_buffer.g_bank[1].u_low``
+     - 99.468 to 196.762
+   * - next pointers
+     - ``u_queue_manager.g_half[0].u_next``
+     - ``u_queue_manager.g_half[1].u_next``
+     - 196.776 to 244.286
+   * - reorder buffer
+     - ``u_reorder_buffer.u_high``
+     - ``u_reorder_buffer.u_low``
+     - 244.296 to 341.590
+
+The macros are found by master name and by the unit in their instance path,
+and a pair is two macros in name order. Each macro width is rounded up to
+whole sites (33.264 and 8.370 um), so the row takes 216.324 um and leaves
+123.174 um for the four channels, which get 30.780 um each. The tops of the
+macros lie 0.024 um below the core edge, on the M4 pitch of 0.048 um, which
+puts every macro pin on an M4 track and leaves no row above the macros. The
+256x256 macros span y 87.696 to 171.696 um and the 256x32 macros y 129.696
+to 171.696 um. Below the next-pointer pair a notch of 42 um is left for the
+queue manager, whose logic sits there.
+
+Keep-outs and rows
+------------------
+
+Every macro has a halo of 2 um, in which there are no rows and which a
+placement blockage covers. A channel thus holds rows 26.78 um wide. Rows
+beside a macro that are narrower than 14 um get no taps, so the script widens
+the core when the channels would fall under 18 um. Taps are placed every
+25 um, as in the kit, and every cell lies within the 30 um that the kit
+allows.
+
+A 256x256 channel receives 1,046 macro pins on M4 at 0.144 um, and the next
+pointer channel 150. The channels also hold the hold buffers that the SRAM
+inputs need, about five BUFx2 for each of the 266 inputs of a macro, or
+190 um2 in a channel of 2,300 um2 of rows. Placement blockages over the
+channels were tried and left out, because in a trial placement the cell
+buffer and queue manager logic that they pushed away lengthened the worst
+path by about 150 ps.
+
+Pins
+----
+
+The pins are placed by script in the order of ``flow/pin_order.tcl``, each on
+a routing track. The south edge has 819 pins on M5 at 0.384 um (eight M5
+tracks), centred on the edge. The west edge has 98 pins on M4 at 0.768 um
+(sixteen M4 tracks), listed from north to south and kept below the macro row,
+whose M4 obstruction would block them. Both pitches leave the pins far apart
+on their layer, whose pitch is 0.048 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - group, in order
+     - pins
+     - position (um)
+   * - south
+     - ingress stream: ``ing_pkt_valid``, ``ing_pkt_ready``,
+       ``ing_pkt_data[0:127]``, ``ing_pkt_sop``, ``ing_pkt_eop``,
+       ``ing_pkt_bytes[0:3]``, ``ing_pkt_dest[0:3]``
+     - 140
+     - x 14.844 to 68.220
+   * - south
+     - ``tx_data0[0:65]``, ``tx_data1[0:65]``, ``tx_clk``,
+       ``tx_data2[0:65]``, ``tx_data3[0:65]``
+     - 265
+     - x 68.604 to 169.980
+   * - south
+     - ``core_clk``
+     - 1
+     - x 170.364
+   * - south
+     - for each lane n from 0 to 3: ``rx_clk<n>``, ``rx_valid<n>``,
+       ``rx_data<n>[0:65]``
+     - 272
+     - x 170.748 to 274.812
+   * - south
+     - egress stream: ``egr_pkt_valid``, ``egr_pkt_ready``,
+       ``egr_pkt_data[0:127]``, ``egr_pkt_sop``, ``egr_pkt_eop``,
+       ``egr_pkt_bytes[0:3]``, ``egr_pkt_source[0:3]``, ``egr_pkt_error``
+     - 141
+     - x 275.196 to 328.956
+   * - west
+     - control port: ``ctl_req``, ``ctl_write``, ``ctl_addr[0:7]``,
+       ``ctl_wdata[0:31]``, ``ctl_rdata[0:31]``, ``ctl_ack``
+     - 75
+     - y 80.652 to 23.820
+   * - west
+     - ``core_rst_n``, ``tx_rst_n``, ``rx_rst0_n`` to ``rx_rst3_n``
+     - 6
+     - y 23.052 to 19.212
+   * - west
+     - ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]``
+     - 17
+     - y 18.444 to 6.156
+
+Buses are listed from bit 0, which is the lane order of the PHY and the bit
+order of the traffic manager. ``tx_clk`` stands in the middle of the four
+transmit lanes that it clocks, and each receive lane has its clock and valid
+next to its data. ``core_clk`` lies 1.5 um west of the die centre.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical straps, VDD and VSS 0.072 apart
+     - 0.12
+     - 5.4
+   * - M6
+     - horizontal straps, VDD and VSS 0.096 apart
+     - 0.288
+     - 5.4
+   * - M7
+     - vertical straps and the block's supply pins
+     - 0.544
+     - 10.8
+
+The M2 rails double the M1 rails, as in the kit's own grid, so that stacked
+vias reach M5. The V6 cuts between M6 and M7 are set 0.078 um apart, because
+the grid generator would otherwise put the 0.032 um cuts 34 nm apart, where
+the design rules ask for 45 nm. The SRAM supply pins are M4 bands across the
+whole macro, one for each net every 0.768 um. The core's M5 straps pass over
+the macros, and a macro grid adds the M4 to M5 vias at every crossing, so
+each SRAM is joined to both supplies. Static IR drop is judged at sign-off
+with the SRAMs at 8 mW (256x256) and 2 mW (256x32).
+
+Routing layers
+--------------
+
+The stack is M1 to M7. M1 carries the rails and the cell pins, signal routes
+use M2 to M7, and clock nets that reach no register use M4 to M7. Nothing is
+drawn above M7.
+
+Scan chains
+-----------
+
+Every flip-flop is replaced by an SDFH scan flip-flop of the same drive and
+threshold flavour once the floorplan and grid are built. SDFH has only an
+inverted output, like the DFFHQN that synthesis maps to, so each chain
+inverts from one cell to the next. After the first global placement eight
+chains are stitched by location from ``scan_in[n]`` to ``scan_out[n]``, and
+``scan_en`` reaches every scan enable through a buffer tree.
+
+The flip-flops are grouped by the clock port behind their clock pin. Each
+group is walked in vertical strips 10 um wide, upwards in one strip and
+downwards in the next. ``core_clk`` comes first, and the five lane clocks
+follow from west to east. The walk is cut into eight chains whose lengths
+differ by at most one. Where a chain passes from one clock tree to another, a
+DLLx1 lockup latch clocked by the launching tree is inserted, which holds the
+data for half a cycle. Because the latch launches on the falling edge, the
+crossing bounds of the functional constraints must cover that edge too.
+
+A flip-flop whose D input comes straight from another clock tree or from an
+asynchronous input is a synchronizer's first stage. If a chain would end on
+one, the last flip-flop of the chain that is not a first stage takes the end
+place instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - scan flip-flops
+     - 24,393
+   * - chains and lengths
+     - 8, of 3,049 and 3,050
+   * - clock trees and lockup latches
+     - 6 and 5
+   * - synchronizer first stages
+     - 89, none at the end of a chain
+
+Placement of the units
+----------------------
+
+No unit is fenced. Timing-driven placement puts each unit next to its pins
+and macros, as the registers of the units show after detailed placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - pins or macros (x in um)
+     - centre of its registers (x, y in um)
+   * - ``u_segmenter``
+     - ingress pins 15 to 68, cell buffer channel 35 to 66
+     - 51, 122
+   * - ``g_tx_lane[0]`` to ``[3]``
+     - transmit pins 69 to 170
+     - 74 to 119, 39 to 43
+   * - ``u_queue_manager``
+     - cell buffer bank 1 and next-pointer SRAMs
+     - 162, 130
+   * - ``g_rx_lane[0]`` to ``[3]``
+     - receive pins 171 to 275
+     - 198 to 274, 13 to 28
+   * - ``u_rx_cell``, ``u_cell_merge``, ``u_reorder``
+     - reorder buffer 244 to 342
+     - 238 to 283, 85 to 100
+   * - ``u_reassembler``
+     - egress pins 275 to 329
+     - 311, 70
+
+The 16 Gray pointer buses start at most 7.3 um from their first synchronizer
+stage. The control registers sit among the units whose status they read,
+about 150 um from their west pins, which the asynchronous control port
+allows.
+
+Utilization
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - used (um2)
+     - utilization
+   * - target at the floorplan
+     - 30,508
+     - 53.0%
+   * - after global placement
+     - 30,780
+     - 53.5%
+   * - after stitching, repair and detailed placement
+     - 30,871
+     - 53.6%
+
+Global placement runs at a target density of 0.60, and the growth comes from
+the buffers of timing-driven placement, the scan enable tree and the lockup
+latches.
+
+Checks
+------
+
+``checks/floorplan_check.tcl`` holds the placed design to this floorplan. It
+requires a utilization within two points of 53% and a core within 10% of
+twice as wide as high, eight macros in mirrored, fixed pairs on the north
+edge in the order above, each under a blockage over its halo with no cell in
+it, channels of at least 18 um and no row under 14 um, every port in the pin
+order on its edge and in order, supply pins on M7 and nothing above M7, and
+eight balanced chains from ``scan_in[n]`` to ``scan_out[n]`` that hold every
+scan flip-flop, change clock tree only through a lockup latch and end on no
+synchronizer's first stage.

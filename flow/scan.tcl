@@ -1,0 +1,315 @@
+# the kit's rising-edge scan flip-flop SDFH has only QN, like the DFFHQN that
+# synthesis maps to, so the swap keeps the function and every chain inverts
+# from cell to cell
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$} $master_name -> drive flavour]} {
+    return SDFHx${drive}_ASAP7_75t_$flavour
+  }
+  return ""
+}
+
+proc is_register {inst} {
+  regexp {^(DFF|SDF)} [[$inst getMaster] getName]
+}
+
+proc iterm_of {inst pin} {
+  $inst findITerm $pin
+}
+
+# the driver of a net as a pair of kind (port or pin) and object
+proc net_driver {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list pin $iterm]
+    }
+  }
+  return ""
+}
+
+# the one signal input of a buffer, inverter or clock gate, else empty
+proc pass_input {inst} {
+  set master_name [[$inst getMaster] getName]
+  if {[string match ICG* $master_name]} {
+    return [iterm_of $inst CLK]
+  }
+  if {![regexp {^(BUF|INV|HB)} $master_name]} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# clock port behind a register's clock pin
+proc clock_root {inst} {
+  set net [[iterm_of $inst CLK] getNet]
+  while {$net ne "NULL" && $net ne ""} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    lassign $driver kind driver
+    if {$kind eq "port"} {
+      return [$driver getName]
+    }
+    set input [pass_input [$driver getInst]]
+    if {$input eq ""} {
+      break
+    }
+    set net [$input getNet]
+  }
+  error "no clock port found for [$inst getName]"
+}
+
+# a register whose D comes straight from another clock tree or from an
+# asynchronous input is the first stage of a synchronizer
+proc is_first_stage {inst root} {
+  global asynchronous_inputs
+  set net [[iterm_of $inst D] getNet]
+  while {$net ne "NULL" && $net ne ""} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    lassign $driver kind driver
+    if {$kind eq "port"} {
+      set port [$driver getName]
+      foreach pattern $asynchronous_inputs {
+        if {[string match $pattern $port]} {
+          return 1
+        }
+      }
+      return 0
+    }
+    set source [$driver getInst]
+    if {[is_register $source]} {
+      return [expr {[clock_root $source] ne $root}]
+    }
+    set input [pass_input $source]
+    if {$input eq ""} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+proc replace_scan_flops {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set replaced 0
+  set left {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    set twin [scan_twin $master_name]
+    if {$twin eq ""} {
+      if {[regexp {^(DFF|DHL|DLL)} $master_name]} {
+        lappend left "[$inst getName] ($master_name)"
+      }
+      continue
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[iterm_of $inst $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block [$db findMaster $twin] $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [iterm_of $scan_inst $pin] connect $net
+      }
+    }
+    incr replaced
+  }
+  if {[llength $left] > 0} {
+    error "[llength $left] registers have no scan twin, such as [lindex $left 0]"
+  }
+  puts "scan: $replaced flip-flops replaced by scan flip-flops"
+  return $replaced
+}
+
+# one level of the scan enable tree: a buffer for each group of loads, at the
+# centre of the group, and the buffers' inputs as the loads of the next level
+proc buffer_scan_enable {loads fanout master level} {
+  set block [ord::get_db_block]
+  set next {}
+  for {set start 0} {$start < [llength $loads]} {incr start $fanout} {
+    set group [lrange $loads $start [expr {$start + $fanout - 1}]]
+    set name "scan_enable_${level}_[llength $next]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block $name]
+    [iterm_of $buffer Y] connect $net
+    set x 0
+    set y 0
+    foreach load $group {
+      [lindex $load 0] connect $net
+      incr x [lindex $load 1]
+      incr y [lindex $load 2]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend next [list [iterm_of $buffer A] $x $y]
+  }
+  return $next
+}
+
+proc stitch_scan_chains {chain_count lockup_master enable_fanout enable_buffer} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # scan flip-flops by clock tree
+  set domains {}
+  set first_stages 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set root [clock_root $inst]
+    set location [$inst getLocation]
+    set first [is_first_stage $inst $root]
+    incr first_stages $first
+    dict lappend domains $root [list $inst [lindex $location 0] [lindex $location 1] $first]
+  }
+
+  # each tree is walked in vertical strips, up one strip and down the next,
+  # the largest tree goes first and the others follow west to east by their
+  # centre, so that one change of tree only involves core_clk. a lockup latch
+  # launches on the falling edge, which the crossing bounds must also cover.
+  set strip [expr {10 * $dbu}]
+  set walks {}
+  dict for {root cells} $domains {
+    set sum 0
+    set keyed {}
+    foreach cell $cells {
+      lassign $cell inst x y
+      set column [expr {$x / $strip}]
+      set along [expr {$column % 2 ? -$y : $y}]
+      lappend keyed [list $column $along $cell]
+      incr sum $x
+    }
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    set order {}
+    foreach item $keyed {
+      lappend order [lindex $item 2]
+    }
+    lappend walks [list [llength $cells] [expr {$sum / [llength $cells]}] $root $order]
+  }
+  set walks [lsort -integer -index 1 $walks]
+  set largest [lindex [lsort -integer -decreasing -index 0 $walks] 0]
+  set walks [linsert [lsearch -all -inline -not -exact $walks $largest] 0 $largest]
+  set sequence {}
+  foreach walk $walks {
+    lassign $walk size centre root order
+    foreach cell $order {
+      lappend sequence [linsert $cell 1 $root]
+    }
+  }
+
+  # equal lengths; a chain never ends on a synchronizer's first stage
+  set total [llength $sequence]
+  set chains {}
+  set start 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set length [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
+    set cells [lrange $sequence $start [expr {$start + $length - 1}]]
+    set last [expr {$length - 1}]
+    set swap $last
+    while {$swap > 0 && [lindex $cells $swap 4]} {
+      incr swap -1
+    }
+    if {$swap != $last} {
+      set keep [lindex $cells $swap]
+      lset cells $swap [lindex $cells $last]
+      lset cells $last $keep
+    }
+    lappend chains $cells
+    incr start $length
+  }
+
+  # chain wiring
+  set lockups 0
+  set chain 0
+  foreach cells $chains {
+    set from_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set from_root ""
+    set from_inst ""
+    foreach cell $cells {
+      lassign $cell inst root
+      if {$from_root ne "" && $root ne $from_root} {
+        set latch [odb::dbInst_create $block [$db findMaster $lockup_master] "scan_lockup_${chain}_$lockups"]
+        [iterm_of $latch CLK] connect [[iterm_of $from_inst CLK] getNet]
+        [iterm_of $latch D] connect $from_net
+        set from_net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
+        [iterm_of $latch Q] connect $from_net
+        lassign [$from_inst getLocation] x y
+        $latch setLocation $x $y
+        $latch setPlacementStatus PLACED
+        incr lockups
+      }
+      [iterm_of $inst SI] connect $from_net
+      set output [iterm_of $inst QN]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block "[$inst getName]_scan_q"]
+      }
+      set from_net [$output getNet]
+      set from_root $root
+      set from_inst $inst
+    }
+
+    # scan_out is tied low until now
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tie_net [$port getNet]
+    $port disconnect
+    $port connect $from_net
+    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+      set loads 0
+      foreach iterm [$tie_net getITerms] {
+        incr loads [$iterm isInputSignal]
+      }
+      if {$loads == 0} {
+        foreach iterm [$tie_net getITerms] {
+          odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $tie_net
+      }
+    }
+    incr chain
+  }
+
+  # scan enable tree
+  # the scan enables are taken in the order of the walk, which keeps
+  # neighbours together
+  set loads {}
+  foreach cell $sequence {
+    lassign $cell inst root x y
+    lappend loads [list [iterm_of $inst SE] $x $y]
+  }
+  set level 0
+  while {[llength $loads] > $enable_fanout} {
+    set loads [buffer_scan_enable $loads $enable_fanout $enable_buffer $level]
+    incr level
+  }
+  set enable_net [[$block findBTerm scan_en] getNet]
+  foreach load $loads {
+    [lindex $load 0] connect $enable_net
+  }
+
+  set lengths {}
+  foreach cells $chains {
+    lappend lengths [llength $cells]
+  }
+  puts "scan: $total scan flip-flops in $chain_count chains of [join $lengths {, }], $lockups lockup latches, [dict size $domains] clock trees, $first_stages synchronizer first stages, $level levels of scan enable buffers"
+}
