@@ -104,4 +104,39 @@ package fip_pkg;
     return crc;
   endfunction
 
+  // reorder to reassembler delivery kinds
+  localparam logic [1:0] DELIVER_CELL = 2'd0;
+  localparam logic [1:0] DELIVER_LOST = 2'd1;
+  localparam logic [1:0] DELIVER_RESTART = 2'd2;
+
+  // ports numbered above the given one
+  function automatic logic [PORTS-1:0] ports_after(input logic [PORT_BITS-1:0] last);
+    logic [PORTS-1:0] later;
+    for (int index = 0; index < PORTS; index++) begin
+      later[index] = index > int'(last);
+    end
+    return later;
+  endfunction
+
+  // one-hot pick of the first request among the later ports, else the first
+  function automatic logic [PORTS-1:0] round_robin_pick(
+    input logic [PORTS-1:0] request,
+    input logic [PORTS-1:0] later
+  );
+    logic [PORTS-1:0] search;
+    search = (|(request & later)) ? (request & later) : request;
+    return search & (~search + 1'b1);
+  endfunction
+
+  function automatic logic [PORT_BITS-1:0] port_index(input logic [PORTS-1:0] one_hot);
+    logic [PORT_BITS-1:0] index;
+    index = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (one_hot[port]) begin
+        index = index | PORT_BITS'(port);
+      end
+    end
+    return index;
+  endfunction
+
 endpackage

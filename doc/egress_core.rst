@@ -1,0 +1,364 @@
+Egress core units
+=================
+
+The egress core puts the cells of each source back in sequence, grants new
+cells to the sources and turns the cells into the egress packet stream. It is
+built from ``fip_reorder``, ``fip_reorder_buffer``, ``fip_grant`` and
+``fip_reassembler``, all in ``core_clk``, with ``fip_restart`` timing the
+restart sequence of the port. The signals between the units are defined in
+:doc:`microarchitecture` and the rules for windows, grants, losses and
+restarts in :doc:`interface`. Cycle counts on this page are core cycles. A
+cell is "in the update" in the cycle in which ``merged_valid`` is high for it.
+
+.. list-table:: Latency with no stall
+   :header-rows: 1
+
+   * - from
+     - to
+     - cycles
+   * - cell in the update, forwarded
+     - ``egr_pkt_valid`` with its first beat
+     - 2
+   * - cell in the update, written to the reorder buffer
+     - ``egr_pkt_valid`` with its first beat, at the earliest
+     - 6
+   * - grant decision
+     - ``grant_issue_valid``, and the grant field showing the new total
+     - 1
+   * - cell in the update, forwarded
+     - ``read_advance_valid``
+     - 1
+
+The forwarded path takes three cycles from the merge output register to the
+egress port: the update, the delivery queue and the output register.
+
+Cell format
+-----------
+
+A 512-bit cell holds the 64-bit header in bits 511:448 and the payload in bits
+447:0, with payload byte 0 in bits 447:440. The header fields are at the
+positions that ``fip_pkg`` gives for the header word. The reorder reads the
+source and the sequence number. The reassembler reads the start flag, the end
+flag and the length, and takes the length only from a cell with the end flag,
+since every other cell carries 56 bytes.
+
+Reorder
+-------
+
+Update
+~~~~~~
+
+Every cell is checked in the cycle in which it arrives, so a cell of a source
+sees the state that the cell before it left one cycle earlier. The check is
+made for all 16 sources at once from the sequence number in the header, and
+the source number then selects the result. A cell is accepted when its
+sequence number minus the read point of its source, modulo 64, is below 16
+and its slot (sequence number modulo 16) holds neither an arrival nor a loss.
+Any other cell is dropped and ``window_drop`` pulses in the next cycle.
+
+An accepted cell is forwarded to the delivery queue when all of these hold:
+
+* its sequence number equals the read point of its source,
+* no restart delivery is pending for its source,
+* no reorder-buffer read was issued in the previous cycle,
+* the delivery queue has room, that is its spare entry is empty or its head
+  is taken by the reassembler in this cycle.
+
+A forwarded cell moves the read point and the arrival head of its source by
+one and never sets its arrival bit. Every other accepted cell is written to
+slot ``{source, sequence[3:0]}`` of the reorder buffer in the same cycle and
+sets its arrival bit.
+
+While ``restart_quiet`` is high every cell is ignored. It is neither written
+nor counted.
+
+.. list-table:: Context of each source
+   :header-rows: 1
+
+   * - register
+     - bits
+     - reset
+     - meaning
+   * - ``read_point``
+     - 6
+     - 0
+     - oldest sequence number not yet read out
+   * - ``head``
+     - 5
+     - 0
+     - arrival head, the first sequence number not yet arrived or declared
+       lost, modulo 32
+   * - ``grant_total``
+     - 5
+     - 0
+     - copy of the grant total, counted from ``grant_issue_valid``
+   * - ``arrived``
+     - 16
+     - 0
+     - slots that hold an unread cell
+   * - ``lost``
+     - 16
+     - 0
+     - slots declared lost and not yet passed by the read point
+   * - ``timer``
+     - 16
+     - none
+     - loss timer, counting down from LOSS_TIMEOUT
+   * - ``timer_done``
+     - 1
+     - none
+     - the timer has reached zero
+   * - ``head_moved``
+     - 1
+     - 0
+     - the head moved in the previous cycle
+   * - ``restart_pending``
+     - 1
+     - 0
+     - a restart delivery is still to be sent
+
+The head is kept modulo 32 so that it compares directly with the grant total.
+Both start at zero after a reset or a restart and move by one per granted
+cell, so the source has granted cells outstanding exactly when they differ.
+
+Arrival head
+~~~~~~~~~~~~
+
+The head moves by one in each cycle in which its slot holds an arrival or a
+loss, and stops when it is 16 ahead of the read point. A written cell is thus
+passed by the head one cycle after its update, and a run of cells that
+arrived early is passed at one slot a cycle. A forwarded cell moves the head
+in its own update cycle, because it never fills its slot.
+
+Loss timer
+~~~~~~~~~~
+
+A source is waiting while its grant total differs from its head and the slot
+at the head is empty. Its timer is loaded with LOSS_TIMEOUT in every cycle in
+which the source is not waiting and in the cycle after its head moves, and
+counts down to zero while it waits. When it has reached zero, the cell at the
+head is declared lost. Its lost bit is set, the head moves on and
+``cell_lost`` pulses in the next cycle. Declarations are made for one source
+a cycle, taking the sources in turn. None is made for a source with a restart
+flag in the same cycle, nor while a cell of that source with the slot of the
+head is in the update, since it may be the missing cell. A cell is therefore
+declared lost LOSS_TIMEOUT to LOSS_TIMEOUT + 16 cycles after its source
+started waiting for it. A cell that arrives after it was declared lost
+meets its lost bit, or falls behind the read point, and is dropped.
+
+Read scheduling
+~~~~~~~~~~~~~~~
+
+A source is ready when a restart delivery is pending for it or when the slot
+at its read point holds an arrival or a loss. Readiness is registered, and a
+round-robin choice over the ready sources is registered as the candidate in
+the next cycle, together with its slot and the kind of delivery. The
+candidate is issued in a cycle with no cell in the update, no read in flight
+and room in the delivery queue. A source that is issued or restarted in a
+cycle is left out of the choice made in that cycle. The registered readiness
+of an issued source is taken from the slot after its read point, which no
+cell can fill in that cycle, so that a source can be read every second
+cycle. The round-robin pointer moves past every issued source.
+
+.. list-table:: Issue of the candidate
+   :header-rows: 1
+
+   * - candidate
+     - action
+     - delivery
+   * - restart pending
+     - clear ``restart_pending``
+     - kind 2, in the issue cycle
+   * - lost bit at the read point
+     - clear the lost bit, move the read point
+     - kind 1, in the issue cycle
+   * - arrival at the read point
+     - read the slot, clear the arrival bit, move the read point
+     - kind 0, one cycle later from the SRAM output
+
+The SRAM output is loaded straight into the delivery queue in the cycle after
+the read. The queue has room then, because a read is only issued when the
+queue will hold at most one entry in the next cycle and nothing else loads it
+in that cycle. At most one read is in flight, so reads are at least two
+cycles apart. A cell in the update has priority over the candidate for the
+single SRAM port, also when that cell is forwarded or dropped.
+
+Delivery queue
+~~~~~~~~~~~~~~
+
+Deliveries wait for the reassembler in a queue of two entries. The head is
+the ``out_`` register set and a spare entry of the same width sits behind it.
+A delivery that finds the head free or leaving goes to the head, otherwise to
+the spare, and the spare moves to the head when the head is taken. Both cell
+registers are behind clock gates. The spare lets a cell leave the reorder
+buffer about one cell time earlier while the egress is busy. Its slot, and
+with it the grant of the next cell, are then released sooner, which shortens
+the grant loop of a source whose traffic arrives in bursts.
+
+``read_advance_valid`` pulses in the cycle after each move of a read point,
+whether by a forward, a read or a skipped loss.
+
+Restart
+~~~~~~~
+
+A restart flag from source S clears the whole context of S in the cycle of
+the event, which discards its unread cells, and sets ``restart_pending``.
+The restart delivery (kind 2) is then sent in order with the cells of S, so a
+cell read or forwarded before the flag is delivered ahead of it, and a cell
+that arrives after the flag is written but waits behind it. A read point move
+of S in the cycle of its flag gives no ``read_advance_valid``, since
+``fip_grant`` clears the unread count of S in that cycle. Repeated flags
+repeat the clearing and send one more restart delivery each, which the
+reassembler ignores when no packet of S is open.
+
+Reorder buffer
+--------------
+
+``fip_reorder_buffer`` holds 256 slots of 512 bits in two ``fip_sram_256x256``
+macros, the upper half of each slot in ``u_high`` and the lower half in
+``u_low``. Both macros see every access. The slot address is
+``{source, sequence[3:0]}``. Read data appears at the macro outputs one cycle
+after the read and changes with the next access of any kind, so the reorder
+captures it in that cycle.
+
+Grant
+-----
+
+``fip_grant`` keeps, for each source, the last accepted request total, the
+grant total and the number of granted cells not yet read. A request event is
+used when it carries no restart flag, names the own port as request
+destination and arrives outside the restart sequence. Its total R is accepted
+when R minus the stored total, modulo 32, is 1 to 15.
+
+In every cycle outside the restart sequence, at most one grant is issued,
+round-robin over the sources that have requests not yet granted and fewer than 15 unread
+cells. The grant increments the grant total and the unread count of the
+source, and ``grant_issue_valid`` pulses in the next cycle. The round-robin
+pointer moves only on an issued grant. Each ``read_advance_valid`` pulse
+decrements the unread count of its source, and it already counts in the grant
+decision of its own cycle, so a source at 15 unread cells can be granted in
+the cycle in which one of them is reported read. A restart flag from source S
+clears all three values for S in the cycle of the event and no grant is
+issued to S in that cycle.
+
+.. list-table:: State of each source
+   :header-rows: 1
+
+   * - register
+     - bits
+     - reset
+     - meaning
+   * - ``request_total``
+     - 5
+     - 0
+     - last accepted request total
+   * - ``grant_total``
+     - 5
+     - 0
+     - grant total sent
+   * - ``unread``
+     - 4
+     - 0
+     - granted cells not yet read out, at most 15
+
+The grant field (``tx_grant_target``, ``tx_grant_count``) is registered. In a
+cycle with a new grant it shows that source and its new total. In other
+cycles it moves round-robin to the next source with unread cells or requests
+not yet granted, and it stays where it is when there is none. The count is
+always the current total of the target, and the two are loaded together so
+that a lane never sends a count with the wrong target. A new total is thus
+shown at once, and every source that needs its field repeated is shown at
+least once in any 16 cycles without a grant.
+
+Reassembler
+-----------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+The reassembler takes one delivery at a time and holds, for each source, an
+open flag, a held flag and 8 residual bytes. A 56-byte cell that starts on a
+beat boundary fills three beats and leaves its last 8 bytes as the residual
+of its source. The next cell of that source begins with those 8 bytes and
+fills four beats, so sources alternate between the two alignments and carry
+3.5 beats a full cell. The first beat of a delivery is formed from the head
+of the delivery queue in the cycle in which it is taken. The remaining beats,
+at most three, are loaded into a 384-bit register and sent in the following
+cycles, one a cycle, so a new delivery is taken in the cycle after the last
+beat and the stream has no gap between cells.
+
+A cell with the end flag has ``8 x held + length`` bytes to send. Its last
+beat carries ``egr_pkt_eop`` and that total modulo 16 in ``egr_pkt_bytes``,
+and the source is closed with no residual. ``egr_pkt_sop`` is set on the first
+beat of a cell with the start flag. Beats of different sources interleave
+only at cell boundaries.
+
+.. list-table:: Action on a delivery of source S
+   :header-rows: 1
+
+   * - delivery
+     - S closed
+     - S open
+   * - cell with start flag
+     - open S, send its beats
+     - error beat, close S, drop the cell
+   * - cell without start flag
+     - drop the cell
+     - send its beats
+   * - lost cell or restart (kind 1 or 2)
+     - nothing
+     - error beat, close S
+
+An error beat has ``egr_pkt_eop`` and ``egr_pkt_error`` set. It carries the
+residual of S in its first 8 bytes with a byte count of 8 when one is held,
+and otherwise a byte count of 16. The rest of its data is not defined. A
+dropped delivery, or one with no beat, is taken in one cycle.
+
+A start cell inside an open packet cannot occur under the protocol. It ends
+the open packet with an error beat and is dropped, and the cells after it are
+dropped up to the next start cell. Taking it as the start of a new packet
+would need two beats in one cycle, or a stall that makes ``in_ready`` depend
+on the delivery, whereas ``in_ready`` now comes from registers alone.
+
+Output
+~~~~~~
+
+The egress outputs come from registers. A skid register holds one beat behind
+them, so ``egr_pkt_ready`` only selects what these two registers load and
+never reaches the cell logic. Beats are formed while the skid register is
+empty, and a beat formed while the output waits goes into the skid register.
+``in_ready`` is high when the skid register is empty and no remaining beats
+are held.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - register
+     - reset
+     - meaning
+   * - ``open`` (16)
+     - 0
+     - a packet of the source has started and not ended
+   * - ``held`` (16)
+     - 0
+     - the source holds 8 residual bytes
+   * - ``residual`` (16 x 64)
+     - none
+     - residual bytes, one clock gate per source
+   * - ``busy``, ``rest_index``, ``rest_last``
+     - 0
+     - remaining beats of the current cell
+   * - ``rest_data`` (384)
+     - none
+     - beats 1 to 3 of the current cell, behind a clock gate
+   * - ``skid_valid``
+     - 0
+     - the skid register holds a beat
+
+Restart sequence
+----------------
+
+``fip_restart`` holds ``restart_flag`` and ``restart_quiet`` high from the
+core reset. ``restart_flag`` falls after 2560 cycles out of reset and
+``restart_quiet`` after 3584, so the quiet period is the last 1024 cycles.
+The count then stops until the next core reset.

@@ -1,0 +1,200 @@
+module fip_grant (
+  input  logic       clk,
+  input  logic       reset_n,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic       test_enable,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [3:0] own_source,
+  input  logic       restart_quiet,
+
+  input  logic       event_valid,
+  input  logic [3:0] event_source,
+  input  logic [3:0] event_request_dest,
+  input  logic [4:0] event_request_count,
+  input  logic       event_restart,
+
+  input  logic       read_advance_valid,
+  input  logic [3:0] read_advance_source,
+  output logic       grant_issue_valid,
+  output logic [3:0] grant_issue_source,
+
+  output logic [3:0] tx_grant_target,
+  output logic [4:0] tx_grant_count
+);
+
+  import fip_pkg::*;
+
+  localparam int UNREAD_BITS = $clog2(MAX_OUTSTANDING + 1);
+
+  logic [PORTS-1:0][TOTAL_BITS-1:0]  request_total;
+  logic [PORTS-1:0][TOTAL_BITS-1:0]  grant_total;
+  logic [PORTS-1:0][UNREAD_BITS-1:0] unread;
+  logic [PORT_BITS-1:0]              grant_last;
+
+  // received events
+  logic [PORTS-1:0] event_hit;
+  logic [PORTS-1:0] restart_hit;
+  logic [PORTS-1:0] read_hit;
+
+  always_comb begin
+    event_hit = '0;
+    event_hit[event_source] = event_valid;
+    read_hit = '0;
+    read_hit[read_advance_source] = read_advance_valid;
+  end
+
+  assign restart_hit = event_restart ? event_hit : '0;
+
+  // request totals more than 15 ahead are old ones overtaken on another plane
+  logic [TOTAL_BITS-1:0] request_seen;
+  logic [TOTAL_BITS-1:0] request_step;
+  logic                  request_take;
+
+  always_comb begin
+    request_seen = '0;
+    for (int source = 0; source < PORTS; source++) begin
+      if (event_hit[source]) begin
+        request_seen = request_seen | request_total[source];
+      end
+    end
+  end
+
+  assign request_step = event_request_count - request_seen;
+  assign request_take = event_valid & ~event_restart & ~restart_quiet
+                      & (event_request_dest == own_source)
+                      & (request_step != '0) & ~request_step[TOTAL_BITS-1];
+
+  // grant decision, counting a read in this cycle as done already
+  logic [PORTS-1:0] pending;
+  logic [PORTS-1:0] eligible;
+  logic [PORTS-1:0] grant_pick;
+  logic             grant;
+
+  always_comb begin
+    for (int source = 0; source < PORTS; source++) begin
+      pending[source] = request_total[source] != grant_total[source];
+      eligible[source] = pending[source]
+                       & ((unread[source] != UNREAD_BITS'(MAX_OUTSTANDING)) | read_hit[source])
+                       & ~restart_hit[source];
+    end
+  end
+
+  assign grant_pick = round_robin_pick(eligible, ports_after(grant_last));
+  assign grant = ~restart_quiet & |eligible;
+
+  // per-source state
+  logic [PORTS-1:0][TOTAL_BITS-1:0] grant_total_next;
+
+  always_comb begin
+    for (int source = 0; source < PORTS; source++) begin
+      if (restart_hit[source]) begin
+        grant_total_next[source] = '0;
+      end else if (grant && grant_pick[source]) begin
+        grant_total_next[source] = grant_total[source] + 1'b1;
+      end else begin
+        grant_total_next[source] = grant_total[source];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      request_total <= '0;
+      grant_total <= '0;
+      unread <= '0;
+      grant_last <= '0;
+    end else begin
+      grant_total <= grant_total_next;
+
+      for (int source = 0; source < PORTS; source++) begin
+        logic up;
+        logic down;
+        up = grant & grant_pick[source];
+        down = read_hit[source] & (unread[source] != '0);
+
+        if (restart_hit[source]) begin
+          request_total[source] <= '0;
+          unread[source] <= '0;
+        end else begin
+          if (request_take && event_hit[source]) begin
+            request_total[source] <= event_request_count;
+          end
+
+          if (up && !down) begin
+            unread[source] <= unread[source] + 1'b1;
+          end else if (down && !up) begin
+            unread[source] <= unread[source] - 1'b1;
+          end
+        end
+      end
+
+      if (grant) begin
+        grant_last <= port_index(grant_pick);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      grant_issue_valid <= 1'b0;
+      grant_issue_source <= '0;
+    end else begin
+      grant_issue_valid <= grant;
+      grant_issue_source <= port_index(grant_pick);
+    end
+  end
+
+  // grant field
+  logic [PORTS-1:0] active;
+  logic [PORTS-1:0] rotate_pick;
+  logic [PORTS-1:0] field_current;
+  logic [PORTS-1:0] field_select;
+  logic [TOTAL_BITS-1:0] field_count;
+
+  always_comb begin
+    for (int source = 0; source < PORTS; source++) begin
+      active[source] = pending[source] | (unread[source] != '0);
+    end
+    field_current = '0;
+    field_current[tx_grant_target] = 1'b1;
+  end
+
+  assign rotate_pick = round_robin_pick(active, ports_after(tx_grant_target));
+
+  // both counts are formed in parallel to keep the increment after the pick short
+  always_comb begin
+    logic [TOTAL_BITS-1:0] granted_count;
+    logic [TOTAL_BITS-1:0] rotated_count;
+
+    if (grant) begin
+      field_select = grant_pick;
+    end else if (|active) begin
+      field_select = rotate_pick;
+    end else begin
+      field_select = field_current;
+    end
+
+    granted_count = '0;
+    rotated_count = '0;
+    for (int source = 0; source < PORTS; source++) begin
+      if (grant_pick[source]) begin
+        granted_count = granted_count | (grant_total[source] + 1'b1);
+      end
+      if (field_select[source] && !restart_hit[source]) begin
+        rotated_count = rotated_count | grant_total[source];
+      end
+    end
+    field_count = grant ? granted_count : rotated_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tx_grant_target <= '0;
+      tx_grant_count <= '0;
+    end else begin
+      tx_grant_target <= port_index(field_select);
+      tx_grant_count <= field_count;
+    end
+  end
+
+endmodule
