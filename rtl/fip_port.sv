@@ -246,6 +246,7 @@ module fip_port #(
 
   fip_cell_buffer u_cell_buffer (
     .clk(core_clk),
+    .test_enable(scan_en),
     .write_enable(buffer_write_enable),
     .write_address(buffer_write_address),
     .write_data(segment_cell),
@@ -402,6 +403,7 @@ module fip_port #(
   fip_cell_merge u_cell_merge (
     .clk(core_clk),
     .reset_n(core_reset_n),
+    .test_enable(scan_en),
     .in_cell_valid(lane_cell_ready),
     .in_cell_data(lane_cell_data),
     .in_event_valid(lane_event_valid),

@@ -1,0 +1,264 @@
+module fip_deskew #(
+  parameter int ELASTIC_DEPTH = 8
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             test_enable,
+  input  logic [3:0]       plane_down,
+  input  logic [3:0]       lane_locked,
+  input  logic [3:0]       in_valid,
+  input  logic [3:0][65:0] in_data,
+  input  logic [3:0]       in_marker,
+  output logic [3:0]       out_valid,
+  output logic [3:0][65:0] out_data,
+  output logic [3:0]       lane_aligned,
+  output logic [3:0]       lane_dropped
+);
+
+  localparam int STORE_DEPTH = ELASTIC_DEPTH / 2 + 2;
+  localparam int INDEX_BITS = $clog2(STORE_DEPTH);
+  localparam int COUNT_BITS = $clog2(STORE_DEPTH + 1);
+
+  function automatic logic [INDEX_BITS-1:0] advance(input logic [INDEX_BITS-1:0] index);
+    return (index == INDEX_BITS'(STORE_DEPTH - 1)) ? '0 : index + 1'b1;
+  endfunction
+
+  // lane state
+  //
+  // a marker takes no entry. the word after it carries a flag instead, or
+  // marker_tail until that word arrives, which leaves the whole store for
+  // the words behind a held marker
+  logic [3:0][COUNT_BITS-1:0]  count;
+  logic [3:0][INDEX_BITS-1:0]  read_index;
+  logic [3:0][INDEX_BITS-1:0]  write_index;
+  logic [3:0][STORE_DEPTH-1:0] flag;
+  logic [3:0]                  marker_tail;
+  logic [3:0]                  head_flag;
+  logic [3:0]                  member;
+  logic [3:0][65:0]            head_data;
+
+  // head of each lane
+  logic [3:0] empty;
+  logic [3:0] full;
+  logic [3:0] arriving_word;
+  logic [3:0] arriving_marker;
+  logic [3:0] at_marker;
+  logic [3:0] eligible;
+  logic [3:0] waiting;
+  logic [3:0] overflow;
+  logic [3:0] word_after_marker;
+  logic [3:0] word_plain;
+
+  assign arriving_word = in_valid & ~in_marker;
+  assign arriving_marker = in_valid & in_marker;
+  assign at_marker = (empty & (marker_tail | arriving_marker)) | (~empty & head_flag);
+  assign eligible = lane_locked & ~plane_down;
+  assign waiting = eligible & at_marker;
+  assign overflow = full & arriving_word;
+  assign word_after_marker = ~empty | (marker_tail & arriving_word);
+  assign word_plain = ~empty | arriving_word;
+
+  // release and membership
+  //
+  // a waiting lane outside the set whose store runs out is released alone
+  // and not waited for again until the next release, so that a lane far out
+  // of the window never costs a member its place
+  logic [3:0] passed;
+  logic [3:0] member_current;
+  logic       any_member;
+  logic       all_waiting;
+  logic       member_runout;
+  logic [3:0] lone_runout;
+  logic       group_release;
+
+  assign member_current = member & eligible;
+  assign any_member = |member_current;
+  assign all_waiting = (&(waiting | passed | ~eligible)) & (|waiting);
+  assign member_runout = |(waiting & overflow & member_current);
+  assign lone_runout = waiting & overflow & ~member_current;
+  assign group_release = all_waiting | member_runout | (~any_member & (|lone_runout));
+
+  // pops
+  //
+  // a member that would overflow while another has no word leaves the set
+  // and pops on its own, so that no word is lost. both outcomes of the
+  // release are worked out side by side and group_release only picks one,
+  // which keeps the decision over four lanes off the pop path
+  typedef struct packed {
+    logic [3:0] consume;
+    logic [3:0] member;
+    logic [3:0] pop;
+  } outcome_t;
+
+  function automatic outcome_t settle(input logic [3:0] release_lane, input logic [3:0] member_next);
+    outcome_t   result;
+    logic [3:0] held;
+    logic [3:0] available;
+    logic [3:0] lockstep;
+    logic       ready;
+    logic [3:0] squeezed;
+    result.consume = at_marker & (~eligible | release_lane);
+    held = waiting & ~release_lane;
+    available = (at_marker & result.consume & word_after_marker) | (~at_marker & word_plain);
+    lockstep = member_next & ~held;
+    ready = &(available | ~lockstep);
+    squeezed = lockstep & overflow & {4{~ready}};
+    result.member = member_next & ~squeezed;
+    result.pop = available & (~result.member | {4{ready}});
+    return result;
+  endfunction
+
+  outcome_t   released;
+  outcome_t   kept;
+  logic [3:0] consume;
+  logic [3:0] member_final;
+  logic [3:0] pop;
+
+  assign released = settle(waiting, waiting);
+  assign kept = settle(lone_runout, member_current);
+  assign consume = group_release ? released.consume : kept.consume;
+  assign member_final = group_release ? released.member : kept.member;
+  assign pop = group_release ? released.pop : kept.pop;
+
+  // next state, with the counts chosen late by pop
+  logic [3:0] from_store;
+  logic [3:0] store_word;
+  logic [3:0] write_flag;
+  logic [3:0] second_flag;
+  logic [3:0] single;
+
+  assign from_store = pop & ~empty;
+  assign store_word = arriving_word & ~(pop & empty);
+  assign write_flag = marker_tail & ~(consume & empty);
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      second_flag[lane] = flag[lane][advance(read_index[lane])];
+      single[lane] = count[lane] == COUNT_BITS'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      count <= '0;
+      empty <= '1;
+      full <= '0;
+      read_index <= '0;
+      write_index <= '0;
+      flag <= '0;
+      marker_tail <= '0;
+      head_flag <= '0;
+      passed <= '0;
+      member <= '0;
+      lane_dropped <= '0;
+      out_valid <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (pop[lane]) begin
+          count[lane] <= (empty[lane] || arriving_word[lane]) ? count[lane] : count[lane] - 1'b1;
+          empty[lane] <= empty[lane] || (!arriving_word[lane] && count[lane] == COUNT_BITS'(1));
+          full[lane] <= full[lane] && arriving_word[lane];
+        end else begin
+          count[lane] <= arriving_word[lane] ? count[lane] + 1'b1 : count[lane];
+          empty[lane] <= empty[lane] && !arriving_word[lane];
+          full[lane] <= full[lane] || (arriving_word[lane] && count[lane] == COUNT_BITS'(STORE_DEPTH - 1));
+        end
+
+        if (from_store[lane]) begin
+          read_index[lane] <= advance(read_index[lane]);
+        end
+
+        // the flag of the word that will be at the head next cycle
+        if (from_store[lane]) begin
+          head_flag[lane] <= single[lane] ? store_word[lane] & write_flag[lane] : second_flag[lane];
+        end else if (empty[lane]) begin
+          head_flag[lane] <= store_word[lane] & write_flag[lane];
+        end else if (consume[lane]) begin
+          head_flag[lane] <= 1'b0;
+        end
+
+        if (store_word[lane]) begin
+          write_index[lane] <= advance(write_index[lane]);
+        end
+
+        if (consume[lane] && !empty[lane]) begin
+          flag[lane][read_index[lane]] <= 1'b0;
+        end
+
+        if (store_word[lane]) begin
+          flag[lane][write_index[lane]] <= write_flag[lane];
+        end
+
+        if (arriving_marker[lane]) begin
+          marker_tail[lane] <= ~(empty[lane] & ~marker_tail[lane] & consume[lane]);
+        end else if (store_word[lane] || (consume[lane] && empty[lane])) begin
+          marker_tail[lane] <= 1'b0;
+        end
+      end
+
+      passed <= group_release ? '0 : passed | (lone_runout & {4{any_member}});
+      member <= member_final;
+      lane_dropped <= member & ~member_final;
+      out_valid <= pop;
+    end
+  end
+
+  // the output register loads every cycle and is used with out_valid. its
+  // selects are copies of empty and read_index, which keeps the 66 loads of
+  // each off the pop path
+  logic [3:0]                 from_input;
+  logic [3:0][INDEX_BITS-1:0] head_select;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      from_input <= '1;
+      head_select <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        from_input[lane] <= pop[lane] ? (empty[lane] || (!arriving_word[lane] && count[lane] == COUNT_BITS'(1)))
+                                      : (empty[lane] && !arriving_word[lane]);
+        if (from_store[lane]) begin
+          head_select[lane] <= advance(head_select[lane]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      out_data[lane] <= from_input[lane] ? in_data[lane] : head_data[lane];
+    end
+  end
+
+  assign lane_aligned = member;
+
+  // store, one clock gate per entry
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+
+    logic [STORE_DEPTH-1:0][65:0] entry;
+
+    for (genvar index = 0; index < STORE_DEPTH; index++) begin : g_entry
+
+      logic        entry_clk;
+      logic [65:0] value;
+
+      fip_clock_gate u_gate (
+        .clk(clk),
+        .enable(arriving_word[lane] && write_index[lane] == INDEX_BITS'(index)),
+        .test_enable(test_enable),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value <= in_data[lane];
+      end
+
+      assign entry[index] = value;
+
+    end
+
+    assign head_data[lane] = entry[head_select[lane]];
+
+  end
+
+endmodule
