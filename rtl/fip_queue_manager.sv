@@ -337,6 +337,6 @@ module fip_queue_manager
 
   end
 
-  dequeue_from_empty: assert property (@(posedge clk) disable iff (!reset_n) dequeue |-> length[dequeue_dest] != '0);
+  dequeue_from_empty: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) dequeue |-> length[dequeue_dest] != '0);
 
 endmodule

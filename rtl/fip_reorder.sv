@@ -440,8 +440,8 @@ module fip_reorder (
 
   // a read lands one cycle after its issue, which is only allowed when the
   // queue will then have room
-  assert property (@(posedge clk) disable iff (!reset_n) read_in_flight |-> !spare_valid);
-  assert property (@(posedge clk) disable iff (!reset_n) !(forward && issue));
-  assert property (@(posedge clk) disable iff (!reset_n) spare_valid |-> out_valid);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) read_in_flight |-> !spare_valid);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(forward && issue));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) spare_valid |-> out_valid);
 
 endmodule

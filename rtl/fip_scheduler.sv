@@ -192,9 +192,9 @@ module fip_scheduler
     assign credit_active[dest] = credit_active_value;
     assign request_active[dest] = request_active_value;
 
-    credit_underflow: assert property (@(posedge clk) disable iff (!reset_n) dequeue_here |-> credit[dest] != '0);
+    credit_underflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) dequeue_here |-> credit[dest] != '0);
 
-    credit_overflow: assert property (@(posedge clk) disable iff (!reset_n) grant_accept |-> 5'(credit_left) + grant_step <= 5'(MAX_OUTSTANDING));
+    credit_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) grant_accept |-> 5'(credit_left) + grant_step <= 5'(MAX_OUTSTANDING));
 
   end
 
