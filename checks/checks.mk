@@ -1,0 +1,77 @@
+CHECKS_DIR = $(BUILD)/checks
+CELL_MODELS = $(CHECKS_DIR)/cells.v
+SRAM_MODELS = tests/fakeram7_256x256.v tests/fakeram7_256x32.v
+SCAN_CHAINS = $(shell sed -n 's/^set scan_chains \([0-9]*\).*/\1/p' $(FLOW_DIR)/settings.tcl)
+SLVT_LIMIT_PCT = 32
+
+# the netlist and layout of the last stage that wrote them, unless given
+SCAN_NETLIST ?= $(lastword $(wildcard $(foreach stage,place cts route eco final,$(BUILD)/$(stage).v)))
+SLVT_INPUT ?= $(lastword $(wildcard $(foreach stage,place cts route eco final,$(BUILD)/$(stage).def)))
+
+.PHONY: own_checks own_checks_test xprop xprop_netlist xprop_test scan_shift scan_shift_test slvt_share slvt_share_test
+
+own_checks: xprop xprop_netlist scan_shift slvt_share
+
+own_checks_test: xprop_test scan_shift_test slvt_share_test
+
+# simulate into a log, show its tail and stop on a failure
+define simulate
+	@mkdir -p $(dir $(2))
+	$(SIM) $(1) > $(2) 2>&1 || { tail -20 $(2); echo "simulation failed, see $(2)"; exit 1; }
+endef
+
+# a run that must fail and print the given text
+define expect_failure
+	@mkdir -p $(dir $(2))
+	@if { $(1); } > $(2) 2>&1; then cat $(2); echo "expected a failure: $(1)"; exit 1; fi
+	@grep -qF -- '$(3)' $(2) || { cat $(2); echo "the failure does not say: $(3)"; exit 1; }
+	@echo "failed as expected: $(3)"
+endef
+
+# the kit's models, once for each threshold flavour
+$(CELL_MODELS): checks/cell_models.tcl
+	@mkdir -p $(@D)
+	tclsh checks/cell_models.tcl $(PLATFORM_DIR)/verilog/stdcell $@
+
+# four-state run from power-up through each reset
+xprop: $(CELL_MODELS)
+	$(call simulate,tests/xprop_tb.sv $(RTL) $(SRAM_MODELS) $(CELL_MODELS) -DELASTIC_DEPTH=$(ELASTIC_DEPTH) --top xprop_tb -nospecify,$(CHECKS_DIR)/xprop/rtl.log)
+	@grep -h '^XPROP' $(CHECKS_DIR)/xprop/rtl.log
+
+xprop_netlist: $(CELL_MODELS) $(SYNTH_NETLIST)
+	$(call simulate,tests/xprop_tb.sv $(SYNTH_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) --top xprop_tb -nospecify,$(CHECKS_DIR)/xprop/netlist.log)
+	@grep -h '^XPROP' $(CHECKS_DIR)/xprop/netlist.log
+
+xprop_test: $(CELL_MODELS)
+	$(call expect_failure,$(SIM) tests/xprop_tb.sv tests/cases/xprop_unreset_port.v $(CELL_MODELS) --top xprop_tb -nospecify,$(CHECKS_DIR)/xprop_test/unreset.log,XPROP FAIL)
+
+# chains traced in the netlist, then shifted
+scan_shift_run = rm -f $(2)/chains.f && tclsh checks/scan_chains.tcl $(1) $(SCAN_CHAINS) $(2)/chains.f \
+  && $(SIM) -f $(2)/chains.f tests/scan_shift_tb.sv $(1) $(SRAM_MODELS) $(CELL_MODELS) --top scan_shift_tb -nospecify
+
+scan_shift: $(CELL_MODELS)
+	@test -n "$(SCAN_NETLIST)" || { echo "scan_shift: no stitched netlist in $(BUILD)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/scan_shift
+	{ $(call scan_shift_run,$(SCAN_NETLIST),$(CHECKS_DIR)/scan_shift); } > $(CHECKS_DIR)/scan_shift/shift.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/scan_shift/shift.log; exit 1; }
+	@grep -h -A9 '^chain' $(CHECKS_DIR)/scan_shift/shift.log
+	@grep -h '^SCAN' $(CHECKS_DIR)/scan_shift/shift.log
+
+scan_shift_test: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/scan_shift_test
+	{ $(call scan_shift_run,tests/cases/scan_small.v,$(CHECKS_DIR)/scan_shift_test); } > $(CHECKS_DIR)/scan_shift_test/small.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/scan_shift_test/small.log; exit 1; }
+	@grep -h '^SCAN PASS' $(CHECKS_DIR)/scan_shift_test/small.log
+	$(call expect_failure,$(call scan_shift_run,tests/cases/scan_stuck_enable.v,$(CHECKS_DIR)/scan_shift_test),$(CHECKS_DIR)/scan_shift_test/stuck_enable.log,SCAN FAIL)
+	$(call expect_failure,$(call scan_shift_run,tests/cases/scan_missing_chain.v,$(CHECKS_DIR)/scan_shift_test),$(CHECKS_DIR)/scan_shift_test/missing_chain.log,FAIL: chain 5 broken)
+	$(call expect_failure,$(call scan_shift_run,tests/cases/no_such_netlist.v,$(CHECKS_DIR)/scan_shift_test),$(CHECKS_DIR)/scan_shift_test/unreadable.log,cannot read)
+
+# share of SLVT cells
+slvt_share:
+	@test -n "$(SLVT_INPUT)" || { echo "slvt_share: no placed or final DEF in $(BUILD)"; exit 1; }
+	tclsh checks/slvt_share.tcl $(SLVT_INPUT) $(SLVT_LIMIT_PCT)
+
+slvt_share_test:
+	tclsh checks/slvt_share.tcl tests/cases/slvt_within_limit.v $(SLVT_LIMIT_PCT)
+	$(call expect_failure,tclsh checks/slvt_share.tcl tests/cases/slvt_over_limit.def $(SLVT_LIMIT_PCT),$(CHECKS_DIR)/slvt_share_test/over_limit.log,FAIL: 2 of 4 standard cells are SLVT)
+	$(call expect_failure,tclsh checks/slvt_share.tcl tests/cases/no_such_layout.def $(SLVT_LIMIT_PCT),$(CHECKS_DIR)/slvt_share_test/unreadable.log,cannot read)
