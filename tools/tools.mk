@@ -1,0 +1,18 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# synthesis, threads set in the script
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+
+# placement and routing
+PNR := laypnr -exit -no_init -no_splash -threads 4
+
+# simulation
+SIM := poppy sim --threads 4 --build-threads 4
+
+# equivalence, run from the job's own folder
+EQUIV := eqcheck --config
+EQUIV_JOB := python3 tools/eqcheck_job.py
+
+TOOL_FILES := tools/tools.mk tools/synth.tcl tools/eqcheck_job.py
