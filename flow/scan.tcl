@@ -145,7 +145,7 @@ proc buffer_scan_enable {loads fanout master level} {
   for {set start 0} {$start < [llength $loads]} {incr start $fanout} {
     set group [lrange $loads $start [expr {$start + $fanout - 1}]]
     set name "scan_enable_${level}_[llength $next]"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     [iterm_of $buffer Y] connect $net
     set x 0

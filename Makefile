@@ -1,0 +1,141 @@
+include tools/tools.mk
+
+DESIGN := fip_port
+CONFIG := signoff/$(DESIGN).toml
+ELASTIC_DEPTH ?= 8
+BUILD := build/$(DESIGN)
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := constraints/func.sdc constraints/shift.sdc
+THREADS := 4
+
+# read by the layout scripts
+export DESIGN_NAME := $(DESIGN)
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export RESULTS_DIR := $(BUILD)
+export SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
+export SDC_FILE := constraints/func.sdc
+export SHIFT_SDC_FILE := constraints/shift.sdc
+export ELASTIC_DEPTH
+
+# layout stages, each a script flow/STAGE.tcl run from the top of the checkout
+FLOW_DIR ?= flow
+FLOW_FILES = $(sort $(wildcard $(FLOW_DIR)/*.tcl $(FLOW_DIR)/*.py))
+FLOORPLAN_CHECK := checks/floorplan_check.tcl
+
+# steps of make test
+TEST_STEPS := bench place equivalence early floorplan_check
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place cts route eco finish equivalence early test signoff images clean FORCE \
+  $(addprefix test_,$(TEST_STEPS))
+FORCE:
+
+all: place
+
+# A stamp holds the hash of a stage's inputs and is rewritten only when that
+# hash changes, so a stage reruns on new content and never on a new date.
+define stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(BUILD)/stamps/synth: FORCE
+	$(call stamp,design.json $(RTL) constraints/func.sdc $(TOOL_FILES),depth=$(ELASTIC_DEPTH))
+
+$(SYNTH_NETLIST): $(BUILD)/stamps/synth
+	rm -rf $(BUILD)/synth
+	mkdir -p $(BUILD)/synth
+	$(SYNTH) $(SYNTH_SCRIPT) $(BUILD)/synth $(ELASTIC_DEPTH) constraints/func.sdc $(RTL) > $(BUILD)/synth/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	cat $(BUILD)/synth/figures.txt
+
+# layout
+define layout_stage
+$(1): $(3)
+
+$(BUILD)/stamps/$(1): $(2) FORCE
+	$$(call stamp,$(2) $$(FLOW_FILES) $$(SDC) tools/tools.mk,depth=$$(ELASTIC_DEPTH))
+
+$(3): $(BUILD)/stamps/$(1)
+	$$(PNR) $$(FLOW_DIR)/$(1).tcl > $(BUILD)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,floorplan,$(SYNTH_NETLIST),$(BUILD)/floorplan.odb))
+$(eval $(call layout_stage,place,$(BUILD)/floorplan.odb,$(BUILD)/place.odb))
+$(eval $(call layout_stage,cts,$(BUILD)/place.odb,$(BUILD)/cts.odb))
+$(eval $(call layout_stage,route,$(BUILD)/cts.odb,$(BUILD)/route.odb))
+$(eval $(call layout_stage,eco,$(BUILD)/route.odb,$(BUILD)/eco.odb))
+$(eval $(call layout_stage,finish,$(BUILD)/eco.odb,$(BUILD)/final.odb))
+
+# equivalence of the placed netlist with the RTL
+equivalence: $(BUILD)/equivalence/passed
+
+$(BUILD)/stamps/equivalence: $(BUILD)/place.odb FORCE
+	$(call stamp,$(BUILD)/place.v $(BUILD)/synth/stages/ladder.txt design.json $(RTL) $(TOOL_FILES),depth=$(ELASTIC_DEPTH))
+
+$(BUILD)/equivalence/passed: $(BUILD)/stamps/equivalence
+	rm -rf $(BUILD)/equivalence
+	mkdir -p $(BUILD)/equivalence
+	$(EQUIV_JOB) $(BUILD)/place.v $(BUILD)/synth/stages $(BUILD)/equivalence --parameter ELASTIC_DEPTH=$(ELASTIC_DEPTH) \
+	  > $(BUILD)/equivalence/job.log 2>&1 || { tail -20 $(BUILD)/equivalence/job.log; exit 1; }
+	cd $$(realpath $(BUILD)/equivalence) && $(EQUIV) job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	tail -1 $(BUILD)/equivalence/run.log
+	touch $@
+
+# constraints and taps on the placed design
+early: $(BUILD)/place.odb
+	signoff run $(CONFIG) -j $(THREADS) --early $(BUILD)/place.def
+
+# what CI runs on every landing: each step runs even after another has failed
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  if $(MAKE) --no-print-directory test_$$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "test step failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+test_bench:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench
+
+test_place: place
+
+test_equivalence: equivalence
+
+test_early: early
+
+test_floorplan_check: $(BUILD)/place.odb
+	$(PNR) $(FLOORPLAN_CHECK)
+
+# every level from a clean checkout to GDS, then sign-off and the own checks
+signoff: finish
+	signoff run $(CONFIG) -j $(THREADS)
+	$(MAKE) own_checks
+
+# pictures of the layout
+IMAGE_DEF = $(lastword $(wildcard $(BUILD)/place.def $(BUILD)/final.def))
+IMAGE_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef fakeram7_256x32.lef)
+
+images:
+	@test -n "$(IMAGE_DEF)" || { echo "no placed or final DEF in $(BUILD)"; exit 1; }
+	mkdir -p $(BUILD)/images
+	printf '%s\n' $(foreach lef,$(IMAGE_LEFS),'read_lef $(lef)') 'read_def $(IMAGE_DEF)' \
+	  'save_image -width 1600 $(BUILD)/images/$(DESIGN).png' > $(BUILD)/images/image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit $(BUILD)/images/image.tcl \
+	  > $(BUILD)/images/image.log 2>&1 < /dev/null || { tail -5 $(BUILD)/images/image.log; exit 1; }
+	@ls $(BUILD)/images/*.png
+
+# checks that sign-off does not make
+-include checks/checks.mk
+
+# the protocol models, outside CI
+-include model/model.mk
+
+clean:
+	rm -rf $(BUILD)
