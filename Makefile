@@ -2,11 +2,14 @@ include tools/tools.mk
 
 DESIGN := fip_port
 CONFIG := signoff/$(DESIGN).toml
-ELASTIC_DEPTH ?= 8
+ELASTIC_DEPTH ?= 6
 BUILD := build/$(DESIGN)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/func.sdc constraints/shift.sdc
 THREADS := 4
+
+# sign-off runs alone, so it may take more cores
+SIGNOFF_JOBS := 8
 
 # read by the layout scripts
 export DESIGN_NAME := $(DESIGN)
@@ -23,7 +26,7 @@ FLOW_FILES = $(sort $(wildcard $(FLOW_DIR)/*.tcl $(FLOW_DIR)/*.py))
 FLOORPLAN_CHECK := checks/floorplan_check.tcl
 
 # steps of make test
-TEST_STEPS := bench place equivalence early floorplan_check
+TEST_STEPS := bench place equivalence early floorplan_check floorplan_check_broken own_checks_test scan_shift slvt_share
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route eco finish equivalence early test signoff images clean FORCE \
@@ -88,7 +91,7 @@ $(BUILD)/equivalence/passed: $(BUILD)/stamps/equivalence
 
 # constraints and taps on the placed design
 early: $(BUILD)/place.odb
-	signoff run $(CONFIG) -j $(THREADS) --early $(BUILD)/place.def
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/place.def
 
 # what CI runs on every landing: each step runs even after another has failed
 test:
@@ -101,7 +104,7 @@ test:
 	test $$failed -eq 0
 
 test_bench:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants
 
 test_place: place
 
@@ -112,9 +115,21 @@ test_early: early
 test_floorplan_check: $(BUILD)/place.odb
 	$(PNR) $(FLOORPLAN_CHECK)
 
+# the same check must report each fault planted in a broken copy
+test_floorplan_check_broken: $(BUILD)/place.odb
+	PLACED_DESIGN=$(BUILD)/place.odb BROKEN_DESIGN=$(BUILD)/broken.odb $(PNR) tests/cases/floorplan_broken.tcl > $(BUILD)/broken.log 2>&1
+	! PLACED_DESIGN=$(BUILD)/broken.odb $(PNR) $(FLOORPLAN_CHECK) > $(BUILD)/broken_check.log 2>&1
+	while read item; do grep -q "^FAIL  $$item:" $(BUILD)/broken_check.log || { echo "not reported: $$item"; exit 1; }; done < tests/cases/floorplan_broken.expected
+
+test_own_checks_test: own_checks_test
+
+test_scan_shift: scan_shift
+
+test_slvt_share: slvt_share
+
 # every level from a clean checkout to GDS, then sign-off and the own checks
 signoff: finish
-	signoff run $(CONFIG) -j $(THREADS)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) own_checks
 
 # pictures of the layout

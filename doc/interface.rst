@@ -225,13 +225,18 @@ expected markers in a row are missing. A receive lane delivers cells only
 while it is locked and its plane is not marked down.
 
 Deskew aligns the receive lanes on their markers. Lanes that are locked, up
-and whose markers arrive within ``ELASTIC_DEPTH``/2 words of each other (4
-words at the default depth of 8), with one more word of frame-length jitter,
-form the aligned set, and their words are released together from each
-marker. A lane whose marker does not arrive in that window leaves the set and
-is counted in ALIGN_LOSSES. It rejoins at a later marker that does fall in the
-window. A lane outside the set still delivers its cells, without alignment.
-No cell is lost on the other lanes when one lane leaves or joins.
+and whose markers arrive within ``ELASTIC_DEPTH``/2 words of each other (3
+words at the depth of 6 that the port is built with), with one more word of
+frame-length jitter, form the aligned set, and their words are released
+together from each marker. A lane whose marker arrives ``ELASTIC_DEPTH``/2 + 3
+words or more after the earliest leaves the set and is counted in
+ALIGN_LOSSES. At ``ELASTIC_DEPTH``/2 + 2 words it may stay or leave, because
+the crossing into the core clock moves a lane's words by up to a cycle. When
+the markers of the set spread wider than that, which lanes stay in the set is
+not defined, but every lane that leaves is counted. A lane rejoins at a later
+marker that falls in the window. A lane outside the set still delivers its
+cells, without alignment. No cell is lost on any lane when a lane leaves or
+joins.
 
 Requests, grants and sequence numbers
 -------------------------------------
@@ -295,6 +300,15 @@ the request destination or grant target is the receiving port's own number.
        in LOST_CELLS, and the packet that held it is ended or dropped as
        described under Packet streams. A lost cell that arrives later is
        dropped.
+
+Totals are compared modulo 32. This is safe only while no block is overtaken
+by another of the same sender that was sent more than one request-and-grant
+round trip later, so the fabric must keep the difference in delay between its
+planes below that round trip (about 64 core cycles, see the specification).
+The loss timeout must be longer than the longest time that a granted cell can
+take to arrive, queueing at the source included. At full load, timeouts below
+about 700 core cycles declared healthy cells lost in simulation, so
+LOSS_TIMEOUT must be at least 1024.
 
 Restart
 -------
@@ -369,7 +383,7 @@ low and the request waits.
      - LOSS_TIMEOUT
      - read, write
      - 2048
-     - Bits 15:0, the loss timeout in core cycles.
+     - Bits 15:0, the loss timeout in core cycles, 1024 or more.
    * - 0x04
      - STATUS
      - read

@@ -155,7 +155,7 @@ Aligned operation
 ~~~~~~~~~~~~~~~~~
 
 ``fip_deskew`` has a store of ``ELASTIC_DEPTH``/2 + 2 words for each lane
-(six at the default depth) and an output register. The lanes in the aligned
+(five at the built depth of 6) and an output register. The lanes in the aligned
 set move in lockstep. Their words are popped in a cycle in which each of them
 has a word, either at the head of its store or arriving from the elastic
 buffer, and a lane whose store is empty passes the arriving word straight to

@@ -1,5 +1,5 @@
 module fip_port #(
-  parameter int ELASTIC_DEPTH = 8
+  parameter int ELASTIC_DEPTH = 6
 ) (
   // core clock and resets
   input  logic         core_clk,

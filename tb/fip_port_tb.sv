@@ -4,6 +4,10 @@ module fip_port_tb;
   import fip_fabric_pkg::*;
 
   localparam real FRAME_ORIGIN = 40.0;
+
+  // the port is built with an elastic depth of 6, which absorbs half as many words of
+  // skew; the bench may not read the parameter, so the figure is kept here
+  localparam real SKEW_WORDS = 3.0;
   localparam logic [7:0] REG_PORT_ID = 8'h00;
   localparam logic [7:0] REG_SOURCE = 8'h01;
   localparam logic [7:0] REG_PLANE_DOWN = 8'h02;
@@ -228,7 +232,7 @@ module fip_port_tb;
     net.trace_source = trace_source;
     case (test_name)
       "workload": planes_at('{0.0, 1.0, 2.0, 3.0}, '{8.0, 9.5, 11.0, 12.5});
-      "lanes": planes_at('{0.0, 4.0, 2.0, 3.0}, '{8.0, 8.0, 8.0, 8.0});
+      "lanes": planes_at('{0.0, SKEW_WORDS, 2.0, 1.0}, '{8.0, 8.0, 8.0, 8.0});
       "latency": planes_at('{0.0, 0.0, 0.0, 0.0}, '{8.0, 8.0, 8.0, 8.0});
       "single": planes_at('{0.0, 1.0, 1.0, 0.0}, '{4.0, 4.0, 4.0, 4.0});
       default: planes_at('{0.0, 2.0, 1.0, 3.0}, '{8.0, 10.0, 9.0, 12.0});
@@ -1179,10 +1183,10 @@ module fip_port_tb;
     report_rate("egress_cycles_per_cell", egress_rate);
   endtask
 
-  // four words of skew, offsets to 100 ppm, then one lane pushed out of the window
+  // full skew, offsets to 100 ppm, then one lane pushed out of the window
   task automatic run_lanes();
     logic [31:0] zero [LANES] = '{32'h0, 32'h0, 32'h0, 32'h0};
-    real skew_out = 7.0;
+    real skew_out = SKEW_WORDS + 3.0;
     logic [31:0] status;
     logic [31:0] losses;
     watchdog_ns = 45000.0;
@@ -1192,10 +1196,10 @@ module fip_port_tb;
     traffic_until = $realtime + 3.0 * net.frame_period;
     repeat (3) begin
       wait_ns(net.frame_period);
-      expect_register(REG_STATUS, 32'h1FF, 32'h0FF, "lanes at four words of skew");
+      expect_register(REG_STATUS, 32'h1FF, 32'h0FF, "lanes at full skew");
     end
-    wait_delivered(10000.0, "lanes at four words of skew");
-    expect_clean_counters("lanes at four words of skew");
+    wait_delivered(10000.0, "lanes at full skew");
+    expect_clean_counters("lanes at full skew");
 
     // lane 1 drifts out of the window, one block a frame
     traffic_until = $realtime + 8.5 * net.frame_period;
@@ -1218,9 +1222,9 @@ module fip_port_tb;
 
     // and back, which needs a fast clock to keep frames of 2047 blocks or more
     lane_ppm[1] = 85.0;
-    net.planes[1].skew_target = 4.0;
+    net.planes[1].skew_target = SKEW_WORDS;
     wait_ns(4.5 * net.frame_period);
-    expect_register(REG_STATUS, 32'h1FF, 32'h0FF, "lane 1 back at four words of skew");
+    expect_register(REG_STATUS, 32'h1FF, 32'h0FF, "lane 1 back at full skew");
     wait_delivered(10000.0, "lanes");
     expect_counters(zero, 0, 0, -1, "lanes after lane 1 left and rejoined");
     read_register(REG_ALIGN_LOSSES, losses);
