@@ -103,7 +103,10 @@ foreach {unit master_name} $row_order {
     place_macro -macro_name $west -location [list $x $y] -orientation MY -exact
     set x [expr {$x + $width + $channel_width}]
     place_macro -macro_name $east -location [list $x $y] -orientation R0 -exact
-    set x [expr {$x + $width}]
+
+    # the next pair abuts exactly, because a gap of less than a site between
+    # two obstructions breaks the spacing rules of M1 to M4
+    set x [expr {$x + [$master getWidth] / double($dbu)}]
   }
 }
 
