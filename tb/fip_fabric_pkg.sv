@@ -86,6 +86,8 @@ package fip_fabric_pkg;
     int frame_blocks;
     bit gaps;
     int gap_slot;
+    int gaps_sent;
+    bit gap_on_step;
     real window_start[$];
     real window_end[$];
     int window_fate[$];
@@ -322,8 +324,13 @@ package fip_fabric_pkg;
         frame_blocks = 1;
         frame++;
         slot = 0;
+        gap_slot = -1;
         if (skew < skew_target) begin
           skew = (skew_target - skew > 1.0) ? skew + 1.0 : skew_target;
+          // the step makes the frame a block longer, which leaves room for a cycle without one
+          if (gaps && gap_on_step) begin
+            gap_slot = 20 + $urandom() % 1800;
+          end
         end else if (skew > skew_target) begin
           skew = (skew - skew_target > 1.0) ? skew - 1.0 : skew_target;
         end
@@ -331,7 +338,6 @@ package fip_fabric_pkg;
 
         // a frame of 2049 clock cycles carries one cycle without a block, which keeps
         // the rate of blocks, not just the clock, within the offset
-        gap_slot = -1;
         if (gaps && marker_time - now > (FRAME_BLOCKS + 0.5) * period) begin
           gap_slot = 20 + $urandom() % 1800;
         end
@@ -348,11 +354,13 @@ package fip_fabric_pkg;
       end
       slot++;
 
+      // the noise carries an invalid sync header, so a block taken by mistake is always counted
       if (slot == gap_slot) begin
         valid = 0;
         slot--;
         gap_slot = -1;
-        return {$urandom(), $urandom(), $urandom()};
+        gaps_sent++;
+        return {($urandom() % 2) ? 2'b11 : 2'b00, $urandom(), $urandom()};
       end
       frame_blocks++;
 
@@ -523,6 +531,8 @@ package fip_fabric_pkg;
     int requests_overtaken;
     int late_cells;
     int requests_peak;
+    real requests_moved = -1.0;
+    real grants_moved = -1.0;
 
     // own restart
     real restart_until = -1.0;
@@ -544,6 +554,12 @@ package fip_fabric_pkg;
 
     function bit restarting(real now);
       return now < restart_until;
+    endfunction
+
+    // cells requested and not granted, with no new request for a while
+    function bit waiting_for(real now, real margin);
+      return requests_received > grants_issued && now - requests_moved >= margin &&
+             now >= restart_until + margin;
     endfunction
 
     function void add_packet(packet item);
@@ -628,6 +644,7 @@ package fip_fabric_pkg;
           (grant_limit < 0 || grants_issued < grant_limit)) begin
         grants_issued++;
         changed = 1;
+        grants_moved = now;
       end
       if (changed) begin
         publish(now);
@@ -683,7 +700,11 @@ package fip_fabric_pkg;
         requests_overtaken++;
         return;
       end
+      if (difference == 0) begin
+        return;
+      end
       requests_received += difference;
+      requests_moved = now;
       if (requests_received - grants_issued > requests_peak) begin
         requests_peak = requests_received - grants_issued;
       end
@@ -831,6 +852,8 @@ package fip_fabric_pkg;
       dropped.delete();
       stream_offset = 0;
       owner.streams[id].switch_epoch();
+      requests_moved = now;
+      grants_moved = now;
       publish(now);
     endfunction
 
@@ -863,6 +886,8 @@ package fip_fabric_pkg;
       lost.delete();
       dropped.delete();
       resync = 1;
+      requests_moved = now;
+      grants_moved = now;
       owner.publish_restart(id, 1, now);
     endfunction
   endclass
@@ -883,6 +908,10 @@ package fip_fabric_pkg;
     int header_noise;
     int peer_timeout = DEFAULT_LOSS_TIMEOUT;
     real ingress_loss_until = -1.0;
+    // blocks reach the transmit pins well within this time after they are built
+    real rotation_margin = 200.0;
+    int last_seq_out[PORTS];
+    real last_cell_out[PORTS];
 
     // our port as the bench drives it
     int previous_own;
@@ -1151,9 +1180,35 @@ package fip_fabric_pkg;
       return 0;
     endfunction
 
+    // no request for a destination granted in full while another waits. The port holds
+    // every grant of a destination once it has sent all the cells granted
+    function void check_rotation(int dest, int total, real at);
+      peer target;
+      target = peers[dest];
+      if (port_release < 0.0 || port_reset_time > port_release ||
+          at < port_restart_end + rotation_margin || at < target.restart_until + rotation_margin) begin
+        return;
+      end
+      if (target.grants_issued == 0 || total != (target.grants_issued & 31) ||
+          last_seq_out[dest] != ((target.grants_issued - 1) & 63) ||
+          last_cell_out[dest] < target.grants_moved || at - last_cell_out[dest] < rotation_margin) begin
+        return;
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        if (port != own && port != dest && peers[port].waiting_for(at, rotation_margin)) begin
+          fail($sformatf("request field names port %0d, granted in full, while port %0d waits",
+                         dest, port));
+          return;
+        end
+      end
+    endfunction
+
     function void route_fields(plane lane, int request_dest, int request_total, int grant_target,
                                int grant_total, real at);
       message item;
+      if (request_dest != own) begin
+        check_rotation(request_dest, request_total, at);
+      end
       if (request_dest == own) begin
         int difference;
         difference = (request_total - self_requests) & 31;
@@ -1275,6 +1330,11 @@ package fip_fabric_pkg;
       end
       if (item.dest == trace_source) begin
         $display("trace %0.1f: transmit lane %0d carries %s", at, lane.index, item.describe());
+      end
+
+      if (item.dest != own) begin
+        last_seq_out[item.dest] = item.seq;
+        last_cell_out[item.dest] = at;
       end
 
       // fields of the header

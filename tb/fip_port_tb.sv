@@ -1186,7 +1186,7 @@ module fip_port_tb;
   // full skew, offsets to 100 ppm, then one lane pushed out of the window
   task automatic run_lanes();
     logic [31:0] zero [LANES] = '{32'h0, 32'h0, 32'h0, 32'h0};
-    real skew_out = SKEW_WORDS + 3.0;
+    real skew_out = SKEW_WORDS + 4.0;
     logic [31:0] status;
     logic [31:0] losses;
     watchdog_ns = 45000.0;
@@ -1194,9 +1194,28 @@ module fip_port_tb;
     clear_counters();
     all_traffic(2, 0);
     traffic_until = $realtime + 3.0 * net.frame_period;
-    repeat (3) begin
+
+    // lanes 0, 2 and 3 move one word later for a frame, which stays inside the window,
+    // and lane 1 follows a frame later. Each sends a cycle with rx_valid low on its step,
+    // and no lane ever steps earlier, which with a fast clock would shorten a frame to
+    // 2046 blocks
+    for (int lane = 0; lane < LANES; lane++) begin
+      net.planes[lane].gap_on_step = 1;
+    end
+    net.planes[0].skew_target = 1.0;
+    net.planes[2].skew_target = 3.0;
+    net.planes[3].skew_target = 2.0;
+    for (int frame = 0; frame < 3; frame++) begin
       wait_ns(net.frame_period);
       expect_register(REG_STATUS, 32'h1FF, 32'h0FF, "lanes at full skew");
+      if (frame == 0) begin
+        net.planes[1].skew_target = SKEW_WORDS + 1.0;
+      end
+      if (frame == 1) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          net.planes[lane].gap_on_step = 0;
+        end
+      end
     end
     wait_delivered(10000.0, "lanes at full skew");
     expect_clean_counters("lanes at full skew");
@@ -1204,34 +1223,165 @@ module fip_port_tb;
     // lane 1 drifts out of the window, one block a frame
     traffic_until = $realtime + 8.5 * net.frame_period;
     net.planes[1].skew_target = skew_out;
+    net.planes[1].gap_on_step = 1;
     wait_ns(4.0 * net.frame_period);
     $display("lanes: markers at %0.2f %0.2f %0.2f %0.2f", net.planes[0].last_marker,
              net.planes[1].last_marker, net.planes[2].last_marker, net.planes[3].last_marker);
-    // either end of the spread may leave the set, since both remaining sets fit the
-    // window, but the other lanes stay. A lane that drifts across the edge of the
+    // which lanes stay is not defined once the markers spread wider than the window,
+    // so the check is that some lane left, every lane stays locked and the lanes
+    // still in the set fit the window. A lane that drifts across the edge of the
     // window may leave and rejoin more than once
     read_register(REG_STATUS, status);
-    if (status[8:0] != 9'h0DF && status[8:0] != 9'h0EF) begin
-      fail($sformatf("lane 1 at %0.0f words of skew: STATUS is %03h, expected lane 0 or 1 out",
-                     skew_out, status[8:0]));
+    if (status[3:0] != 4'hF || status[7:4] == 4'hF || status[8]) begin
+      fail($sformatf("lane 1 at %0.0f words of skew: STATUS is %03h, expected all locked and a lane out",
+                     skew_out - 1.0, status[8:0]));
+    end
+    begin
+      real earliest = 1.0e12;
+      real latest = -1.0e12;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (status[4 + lane]) begin
+          earliest = (net.planes[lane].last_marker < earliest) ? net.planes[lane].last_marker : earliest;
+          latest = (net.planes[lane].last_marker > latest) ? net.planes[lane].last_marker : latest;
+        end
+      end
+      if (latest - earliest > (SKEW_WORDS + 2.5) * BLOCK_PERIOD) begin
+        fail($sformatf("lanes left in the set (STATUS %03h) have markers %0.2f ns apart",
+                       status[8:0], latest - earliest));
+      end
     end
     read_register(REG_ALIGN_LOSSES, losses);
-    if (losses[15:0] < 1 || losses[15:0] > 3) begin
+    // a lane at the edge of the window may leave and rejoin in each of the four frames
+    if (losses[15:0] < 1 || losses[15:0] > 12) begin
       fail($sformatf("ALIGN_LOSSES is %0d after lane 1 drifted out of the window", losses[15:0]));
     end
 
     // and back, which needs a fast clock to keep frames of 2047 blocks or more
     lane_ppm[1] = 85.0;
-    net.planes[1].skew_target = SKEW_WORDS;
+    net.planes[1].skew_target = SKEW_WORDS + 1.0;
     wait_ns(4.5 * net.frame_period);
     expect_register(REG_STATUS, 32'h1FF, 32'h0FF, "lane 1 back at full skew");
     wait_delivered(10000.0, "lanes");
     expect_counters(zero, 0, 0, -1, "lanes after lane 1 left and rejoined");
     read_register(REG_ALIGN_LOSSES, losses);
-    if (losses[15:0] < 1 || losses[15:0] > 6) begin
+    if (losses[15:0] < 1 || losses[15:0] > 24) begin
       fail($sformatf("ALIGN_LOSSES is %0d after lane 1 drifted out and back", losses[15:0]));
     end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (net.planes[lane].gaps_sent == 0) begin
+        fail($sformatf("bench: lane %0d never had rx_valid low", lane));
+      end
+    end
     check_every_flow();
+  endtask
+
+  // all sixteen window slots of two sources filled while the egress stalls. Each source
+  // sends its last cell one grant early, and its in-sequence cell arrives last, once
+  // the cells of another source have filled the way out
+  task automatic fill_windows(int first_source, int second_source, peer other, int hold_cycles);
+    peer sources [2];
+    packet whole [2];
+    cell_record first [2];
+    int frame;
+    int last_slot;
+    int position;
+    sources = '{net.peers[first_source], net.peers[second_source]};
+    other.add_packet(new_peer_packet(other.id, 12 * PAYLOAD_BYTES));
+    foreach (sources[index]) begin
+      sources[index].hold_send = 1;
+      whole[index] = new_peer_packet(sources[index].id, WINDOW * PAYLOAD_BYTES);
+      sources[index].add_packet(whole[index]);
+    end
+    wait_credit(other, 12, "full window");
+    foreach (sources[index]) begin
+      wait_credit(sources[index], MAX_REQUESTED, "full window");
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      while (net.planes[lane].scheduled.size() > 0) begin
+        cycles(2);
+      end
+    end
+
+    egress_hold_cycles = 1000000;
+    frame = net.planes[0].frame;
+    last_slot = net.planes[0].slot + 60;
+    if (last_slot > 1800) begin
+      frame++;
+      last_slot = 60;
+    end
+    for (position = 0; position < 12; position++) begin
+      schedule(other.take_cell(), position % LANES, frame,
+               last_slot + BLOCKS_PER_CELL * (position / LANES));
+    end
+    foreach (sources[index]) begin
+      first[index] = sources[index].take_cell();
+      for (int count = 0; count < WINDOW - 1; count++) begin
+        schedule(sources[index].take_cell(), position % LANES, frame,
+                 last_slot + BLOCKS_PER_CELL * (position / LANES));
+        position++;
+      end
+    end
+    foreach (first[index]) begin
+      schedule(first[index], index, frame, last_slot + BLOCKS_PER_CELL * (position / LANES + 2));
+    end
+    while (first[0].last_block_time == 0.0 || first[1].last_block_time == 0.0) begin
+      cycles(2);
+    end
+    cycles(hold_cycles);
+    egress_hold_cycles = 0;
+    foreach (whole[index]) begin
+      wait_packet(whole[index], 4000.0, "full window");
+    end
+  endtask
+
+  // plane 2 marked down just after its cell is complete, while the merge still holds
+  // that cell behind the other three lanes and the next cell's words arrive on lane 2
+  task automatic down_behind_merge(real offset);
+    int lane_source [LANES] = '{0, 6, 15, 9};
+    cell_record held;
+    int frame;
+    int last_slot;
+    real finish;
+    foreach (lane_source[lane]) begin
+      net.peers[lane_source[lane]].hold_send = 1;
+      net.peers[lane_source[lane]].add_packet(
+          new_peer_packet(lane_source[lane], lane == 2 ? 2 * PAYLOAD_BYTES : 50));
+    end
+    net.peers[12].add_packet(new_peer_packet(12, 40));
+    foreach (lane_source[lane]) begin
+      wait_credit(net.peers[lane_source[lane]], lane == 2 ? 2 : 1, "plane 2 down behind the merge");
+    end
+    wait_credit(net.peers[12], 1, "plane 2 down behind the merge");
+    frame = net.planes[0].frame;
+    last_slot = net.planes[0].slot + 150;
+    if (last_slot > 1900) begin
+      frame++;
+      last_slot = 150;
+    end
+
+    // a cell on lane 2 moves the merge pointer first, so lane 2 is served last
+    schedule(net.peers[12].take_cell(), 2, frame, last_slot - 40);
+    foreach (lane_source[lane]) begin
+      if (lane == 2) begin
+        held = net.peers[lane_source[lane]].take_cell();
+        schedule(held, lane, frame, last_slot);
+        schedule(net.peers[lane_source[lane]].take_cell(), lane, frame, last_slot + BLOCKS_PER_CELL);
+      end else begin
+        schedule(net.peers[lane_source[lane]].take_cell(), lane, frame, last_slot);
+      end
+    end
+
+    // the control task raises ctl_req 0.548 ns after it is called
+    while (held.emit_time == 0.0) begin
+      cycles(1);
+    end
+    finish = held.emit_time + (BLOCKS_PER_CELL - 1) * lane_period(2, $realtime);
+    if (finish + offset - 0.548 > $realtime) begin
+      wait_ns(finish + offset - 0.548 - $realtime);
+    end
+    write_plane_down(4'b0100);
+    write_plane_down(4'b0000);
+    wait_status(32'h1FF, 32'h0FF, 1.5 * net.frame_period, "plane 2 up behind the merge");
   endtask
 
   // four cells ending in one slot, the in-sequence one on each lane in turn
@@ -1239,7 +1389,11 @@ module fip_port_tb;
     real worst;
     peer source;
     peer pointer;
-    watchdog_ns = 30000.0;
+    int windowed [4] = '{0, 6, 9, 15};
+    int lost_before;
+    int maybe_before;
+    logic [31:0] data;
+    watchdog_ns = 45000.0;
     bring_up();
     clear_counters();
     source = net.peers[9];
@@ -1328,7 +1482,43 @@ module fip_port_tb;
     end
     wait_delivered(8000.0, "reordered bursts");
     egress_ready_percent = 100;
+
+    // full windows, each pair released at two points of the heads' walk half a lap apart.
+    // A head that ends in the wrong place declares a loss once the timeout has run, so
+    // each trial waits for it
+    write_register(REG_LOSS_TIMEOUT, 1024);
+    for (int trial = 0; trial < 4; trial++) begin
+      fill_windows(trial < 2 ? 9 : 0, trial < 2 ? 15 : 6, pointer, 60 + 16 * (trial % 2));
+      wait_ns(1100.0 * core_period);
+      expect_register(REG_LOST_CELLS, 32'hFFFF, 32'h0, $sformatf("full window %0d", trial));
+    end
+    foreach (windowed[index]) begin
+      net.peers[windowed[index]].hold_send = 0;
+      net.peers[windowed[index]].add_packet(new_peer_packet(windowed[index], 300));
+    end
+    wait_delivered(4000.0, "after a full window");
     expect_clean_counters("latency");
+
+    // plane 2 marked down 3 to 8 ns after its cell ends at the pins. The cell must arrive
+    // whole or be counted lost, and the lane leaves the aligned set once a trial
+    lost_before = net.lost_cells;
+    maybe_before = net.maybe_cells;
+    for (int trial = 0; trial < 6; trial++) begin
+      down_behind_merge(3.0 + trial);
+    end
+    wait_delivered(6000.0, "plane 2 down behind the merge");
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_register(REG_LANE_ERRORS + lane, 32'hFFFF_FFFF, 32'h0,
+                      $sformatf("plane 2 down behind the merge, LANE_ERRORS%0d", lane));
+    end
+    expect_register(REG_WINDOW_DROPS, 32'hFFFF, 32'h0, "plane 2 down behind the merge");
+    expect_register(REG_ALIGN_LOSSES, 32'hFFFF, 32'd6, "plane 2 down behind the merge");
+    read_register(REG_LOST_CELLS, data);
+    if (data[15:0] < net.lost_cells - lost_before ||
+        data[15:0] > net.lost_cells + net.maybe_cells - lost_before - maybe_before) begin
+      fail($sformatf("LOST_CELLS is %0d with %0d cells lost and %0d in doubt", data[15:0],
+                     net.lost_cells - lost_before, net.maybe_cells - maybe_before));
+    end
   endtask
 
   // losses, the loss timer and the counters they move
@@ -1852,6 +2042,14 @@ module fip_port_tb;
     watchdog_ns = 40000.0;
     bring_up();
     clear_counters();
+
+    // every other peer served first, so that the request field must stay on port 4
+    for (int port = 0; port < PORTS; port++) begin
+      if (port != own && port != 4) begin
+        ingress_queue.push_back(new_ingress_packet(port, 60));
+      end
+    end
+    wait_delivered(3000.0, "a packet to every peer");
     net.peers[4].hold_grants = 1;
     big = new_ingress_packet(4, 9000);
     ingress_queue.push_back(big);
