@@ -307,8 +307,10 @@ round trip later, so the fabric must keep the difference in delay between its
 planes below that round trip (about 64 core cycles, see the specification).
 The loss timeout must be longer than the longest time that a granted cell can
 take to arrive, queueing at the source included. At full load, timeouts below
-about 700 core cycles declared healthy cells lost in simulation, so
-LOSS_TIMEOUT must be at least 1024.
+about 700 core cycles declared healthy cells lost in simulation, and with the
+fabric round trip at its limit of 1024 core cycles a cell arrived 1077 cycles
+after its grant. LOSS_TIMEOUT must therefore be at least 2048, its reset
+value.
 
 Restart
 -------
@@ -383,7 +385,7 @@ low and the request waits.
      - LOSS_TIMEOUT
      - read, write
      - 2048
-     - Bits 15:0, the loss timeout in core cycles, 1024 or more.
+     - Bits 15:0, the loss timeout in core cycles, 2048 or more.
    * - 0x04
      - STATUS
      - read

@@ -199,8 +199,9 @@ Decisions and counterexamples
 -----------------------------
 
 Each decision below is a constant in its model. Set to false, it gives the
-counterexample in the table, and each counterexample is a case for the
-testbench.
+counterexample in the table. The last column names the testbench run that
+holds the matching case. Its checks and results are given in Testbench,
+Protocol model cases.
 
 .. list-table::
    :header-rows: 1
@@ -213,57 +214,57 @@ testbench.
        other. When it arrives it reads as new and leaves more cells pending
        than the cap. At window 2 a grant total does the same and arrives as
        a grant ahead of the requests.
-     - hold one plane's blocks back by close to the round trip while totals
-       advance, and check that no old total is accepted
+     - ``review``: plane 0 holds every total back by 59 ns more than the
+       fastest plane
    * - ``FLAGS_OUTLAST_FABRIC``
      - A source ends its restart before the destination has received any of
        its flags. The destination keeps its old totals, and one of its old
        grant totals reaches the source as a grant ahead of the requests.
-     - a source core reset with grants in flight towards it and restart
-       flags lost on one plane
+     - ``review``: a peer restart, and ``core_tx_resets``: a core reset, each
+       with a grant on its way to the restarting port and its flags lost on
+       one plane
    * - ``QUIET_COVERS_ROUND_TRIP``
      - The source clears on the destination's first flag, requests again and
        clears once more on the second flag. The request sent in between
        arrives after the destination's quiet period and draws a grant that
        the source no longer counts as requested.
-     - a destination core reset with requests in flight and the fabric delay
-       set to the round trip limit
+     - ``core_tx_resets``: a core reset with requests on their way and the
+       planes at 466 to 475 ns
    * - ``TIMEOUT_AFTER_LOSS_ONLY``
      - The timer expires on a cell whose grant has not reached the source.
        The destination reads past the lost slot and grants again, and the
        source then holds more credit than the window.
-     - the longest time from a grant to the arrival of its cell in the
-       fabric model, measured and compared with the reset value of
+     - every run: ``grant_to_cell_cycles`` below the reset value of
        LOSS_TIMEOUT
    * - ``DISCARD_AFTER_RESET``
      - After a destination core reset the source carries on with the rest of
        a packet. The reassembler receives a continuation cell with no open
        packet.
-     - a destination core reset in the middle of a multi-cell packet
+     - ``core_tx_resets``: a core reset after four cells of a 1500-byte
+       packet
    * - ``FORWARD_WAITS_FOR_READ``
      - A cell is read from the reorder buffer, which moves the read point of
        its source. In the next cycle the following cell of that source
        arrives in sequence and meets an empty delivery register. The SRAM
        output and the forwarded cell both load the delivery register at the
        end of that cycle.
-     - a reorder-buffer read followed, one cycle later, by the next cell of
-       the same source and, in another run, by an in-sequence cell of
-       another source, both with the output free
+     - ``latency``: an arrival of the same or another source swept over 0
+       to 11 slots behind a reorder-buffer read
    * - ``EXCLUDE_STALE_READINESS``
      - Restart flags of one source arrive in three consecutive cycles. The
        restart delivery is issued, and the next candidate, built from the
        readiness registered before that issue, names the same source again
        with a restart delivery that is no longer pending.
-     - back-to-back restart flags of one source with cells of that source
-       written behind them
+     - ``latency``: three flags of one source in one slot, then two of its
+       cells
    * - ``CLEAR_BEATS_PULSES``
      - A cell is forwarded and the next cycle brings a restart flag of its
        source together with the ``read_advance_valid`` pulse of that forward.
        Applied after the clearing, the pulse takes the unread count below
        zero, and a ``grant_issue_valid`` pulse would leave the reorder's copy
        of the grant total at one.
-     - a restart flag in the cycle after a forward and in the cycle after a
-       grant to the same source
+     - ``latency``: flags swept over the slots around a forward and after a
+       request
 
 Both models also show that a start cell inside an open packet never reaches
 the reassembler under these rules, as :doc:`egress_core` assumes.

@@ -33,7 +33,10 @@ package fip_fabric_pkg;
     int request_total;
     bit has_grant;
     int grant_total;
+    int request_count;
+    int grant_count;
     bit restart;
+    bit hidden;
   endclass
 
   // keep a queue ordered by arrival time
@@ -57,6 +60,7 @@ package fip_fabric_pkg;
     real skew_target;
     bit usable = 1;
     bit failed;
+    bit restart_lost;
 
     // towards our port
     message inbound[$];
@@ -64,7 +68,10 @@ package fip_fabric_pkg;
     cell_record scheduled[$];
     int request_total[PORTS];
     int grant_total[PORTS];
+    int request_count[PORTS];
+    int grant_count[PORTS];
     bit restart[PORTS];
+    bit restart_hidden[PORTS];
     bit known[PORTS];
     bit dirty[PORTS];
     real dirty_since[PORTS];
@@ -91,6 +98,15 @@ package fip_fabric_pkg;
     real window_start[$];
     real window_end[$];
     int window_fate[$];
+
+    // directed restart flags, and one that follows a peer's next request
+    int flag_frame[$];
+    int flag_slot[$];
+    int flag_source[$];
+    int trigger_source = -1;
+    int trigger_total;
+    int trigger_gap;
+    real trigger_time;
 
     // from our port
     logic [65:0] received[BLOCKS_PER_CELL];
@@ -166,15 +182,18 @@ package fip_fabric_pkg;
             end
           end else if (item.has_request && item.request_total != request_total[item.source]) begin
             request_total[item.source] = item.request_total;
+            request_count[item.source] = item.request_count;
             mark_dirty(item.source, now);
           end
           if (item.source != owner.own && item.has_grant &&
               item.grant_total != grant_total[item.source]) begin
             grant_total[item.source] = item.grant_total;
+            grant_count[item.source] = item.grant_count;
             mark_dirty(item.source, now);
           end
           if (item.kind == MESSAGE_RESTART) begin
             restart[item.source] = item.restart;
+            restart_hidden[item.source] = item.hidden;
             mark_dirty(item.source, now);
           end
         end
@@ -222,6 +241,9 @@ package fip_fabric_pkg;
           item.grant_target = owner.other_port();
           item.grant_total = $urandom() % 32;
           dirty[source] = 1;
+        end
+        if (item.request_dest == owner.own && item.grant_target == owner.own) begin
+          owner.totals_emitted(source, request_count[source], grant_count[source]);
         end
       end
       header = item.header();
@@ -279,6 +301,12 @@ package fip_fabric_pkg;
         return bare_idle_block();
       end
       rotate = source;
+
+      // a lost flag leaves its slot empty, as the peer sends nothing else meanwhile
+      if (restart[source] && restart_hidden[source]) begin
+        owner.flags_lost++;
+        return bare_idle_block();
+      end
       if (restart[source]) begin
         // totals in a restart block must be ignored, so send noise there
         block = idle_block(source, $urandom() % 16, $urandom() % 32, $urandom() % 16,
@@ -295,6 +323,16 @@ package fip_fabric_pkg;
         block = idle_block(source, owner.own, request_total[source] & 31, owner.own,
                            grant_total[source] & 31, 0);
         dirty[source] = 0;
+        owner.totals_emitted(source, request_count[source], grant_count[source]);
+        if (source == owner.trace_source) begin
+          $display("trace %0.1f: lane %0d sends request %0d grant %0d of %0d", now, index,
+                   request_total[source] & 31, grant_total[source] & 31, source);
+        end
+        if (source == trigger_source && (request_total[source] & 31) == trigger_total) begin
+          trigger_source = -1;
+          trigger_time = now;
+          schedule_flag(frame, slot + trigger_gap, source);
+        end
       end
       if (corrupt_idles > 0) begin
         corrupt_idles--;
@@ -381,6 +419,21 @@ package fip_fabric_pkg;
         return block;
       end
 
+      // directed restart flags
+      if (flag_slot.size() > 0) begin
+        if (frame > flag_frame[0] || (frame == flag_frame[0] && slot > flag_slot[0])) begin
+          fail($sformatf("bench: plane %0d missed the slot of a restart flag of port %0d", index,
+                         flag_source[0]));
+          void'(flag_frame.pop_front());
+          void'(flag_slot.pop_front());
+          void'(flag_source.pop_front());
+        end else if (frame == flag_frame[0] && slot == flag_slot[0]) begin
+          void'(flag_frame.pop_front());
+          void'(flag_slot.pop_front());
+          return owner.directed_flag(this, flag_source.pop_front(), now);
+        end
+      end
+
       // directed cells at their slot
       if (scheduled.size() > 0) begin
         cell_record next;
@@ -426,6 +479,19 @@ package fip_fabric_pkg;
       end
       position = 1;
       return blocks[0];
+    endfunction
+
+    function void schedule_flag(int at_frame, int at_slot, int source);
+      int position;
+      position = flag_slot.size();
+      while (position > 0 && (flag_frame[position - 1] > at_frame ||
+                              (flag_frame[position - 1] == at_frame &&
+                               flag_slot[position - 1] > at_slot))) begin
+        position--;
+      end
+      flag_frame.insert(position, at_frame);
+      flag_slot.insert(position, at_slot);
+      flag_source.insert(position, source);
     endfunction
 
     // a block from our transmit lane
@@ -510,6 +576,10 @@ package fip_fabric_pkg;
     real grant_origin[int];
     real loop_outside;
     int loop_samples;
+    int overtaken_steps;
+    real request_sent = -1.0;
+    int flags_lost_plane = -1;
+    real directed_flag_time = -1.0;
 
     // from our port
     int requests_received;
@@ -577,7 +647,7 @@ package fip_fabric_pkg;
     endfunction
 
     function void publish(real now);
-      owner.publish_fields(id, request_total & 31, grants_issued & 31, now);
+      owner.publish_fields(id, request_total, grants_issued, now);
     endfunction
 
     function void mark_dropped(cell_record item);
@@ -609,10 +679,12 @@ package fip_fabric_pkg;
 
     function void tick(real now);
       bit changed;
+      // the quiet period's idle blocks carry the cleared totals, not those from before
       if (restarting(now)) begin
         if (flag_published && now >= flag_until) begin
           flag_published = 0;
           owner.publish_restart(id, 0, now);
+          publish(now);
         end
         return;
       end
@@ -621,6 +693,7 @@ package fip_fabric_pkg;
       changed = 0;
       while (requested() < MAX_REQUESTED && unrequested() > 0) begin
         request_total++;
+        request_sent = now;
         changed = 1;
       end
 
@@ -698,6 +771,7 @@ package fip_fabric_pkg;
       difference = (total - requests_received) & 31;
       if (difference >= 16) begin
         requests_overtaken++;
+        overtaken_steps = (32 - difference > overtaken_steps) ? 32 - difference : overtaken_steps;
         return;
       end
       if (difference == 0) begin
@@ -726,6 +800,7 @@ package fip_fabric_pkg;
       end
       if (difference >= 16) begin
         grants_overtaken++;
+        overtaken_steps = (32 - difference > overtaken_steps) ? 32 - difference : overtaken_steps;
         return;
       end
       if (difference > requested()) begin
@@ -841,6 +916,7 @@ package fip_fabric_pkg;
       grant_received = 0;
       credit = 0;
       next_sequence = 0;
+      grant_origin.delete();
       requests_received = 0;
       grants_issued = 0;
       read_point = 0;
@@ -876,6 +952,7 @@ package fip_fabric_pkg;
       grant_received = 0;
       credit = 0;
       next_sequence = 0;
+      grant_origin.delete();
       requests_received = 0;
       grants_issued = 0;
       read_point = 0;
@@ -927,6 +1004,15 @@ package fip_fabric_pkg;
     int tx_since_marker;
     real first_flag;
     real last_flag;
+    int flags_lost;
+
+    // totals of the peers at our receive pins, and grant to cell
+    bit watch_totals;
+    int newest_request[PORTS];
+    int newest_grant[PORTS];
+    int totals_overtaken;
+    int totals_lag;
+    real grant_to_cell;
 
     // faults towards peers
     int drop_grant_copies[PORTS];
@@ -1003,16 +1089,18 @@ package fip_fabric_pkg;
     endfunction
 
     // peer side: fields and cells towards our port
-    function void publish_fields(int source, int request_total, int grant_total, real at);
+    function void publish_fields(int source, int request_count, int grant_count, real at);
       for (int lane = 0; lane < LANES; lane++) begin
         message item;
         item = new();
         item.kind = MESSAGE_FIELDS;
         item.source = source;
         item.has_request = 1;
-        item.request_total = request_total;
+        item.request_total = request_count & 31;
+        item.request_count = request_count;
         item.has_grant = 1;
-        item.grant_total = grant_total;
+        item.grant_total = grant_count & 31;
+        item.grant_count = grant_count;
         item.arrival = at + planes[lane].delay + planes[lane].field_delay;
         insert_message(planes[lane].inbound, item);
       end
@@ -1025,6 +1113,7 @@ package fip_fabric_pkg;
         item.kind = MESSAGE_RESTART;
         item.source = source;
         item.restart = flag;
+        item.hidden = (lane == peers[source].flags_lost_plane);
         item.has_request = 1;
         item.has_grant = 1;
         item.arrival = at + planes[lane].delay + planes[lane].field_delay +
@@ -1078,7 +1167,8 @@ package fip_fabric_pkg;
       item.fate = fate;
     endfunction
 
-    // grant at our transmit pins to the last block at our receive pins
+    // grant at our transmit pins to the last block at our receive pins. Directed cells,
+    // which the bench holds back on purpose, and late or broken cells are left out
     function void cell_emitted(cell_record item, real at);
       peer source;
       if (item.relay || item.peer_index < 0) begin
@@ -1088,8 +1178,58 @@ package fip_fabric_pkg;
       if (source.grant_origin.exists(item.peer_index)) begin
         source.loop_outside += at - source.grant_origin[item.peer_index];
         source.loop_samples++;
+        if (item.start_frame < 0 && item.extra_delay == 0.0 && item.corrupt == 0 &&
+            at - source.grant_origin[item.peer_index] > grant_to_cell) begin
+          grant_to_cell = at - source.grant_origin[item.peer_index];
+        end
         source.grant_origin.delete(item.peer_index);
       end
+    endfunction
+
+    // a peer's totals leave a plane for our port behind newer ones sent on another plane
+    function void totals_emitted(int source, int request_count, int grant_count);
+      if (!watch_totals || source == own) begin
+        return;
+      end
+      if (request_count < newest_request[source] || grant_count < newest_grant[source]) begin
+        totals_overtaken++;
+        if (newest_request[source] - request_count > totals_lag) begin
+          totals_lag = newest_request[source] - request_count;
+        end
+        if (newest_grant[source] - grant_count > totals_lag) begin
+          totals_lag = newest_grant[source] - grant_count;
+        end
+      end
+      if (request_count > newest_request[source]) begin
+        newest_request[source] = request_count;
+      end
+      if (grant_count > newest_grant[source]) begin
+        newest_grant[source] = grant_count;
+      end
+    endfunction
+
+    function void start_watching_totals();
+      watch_totals = 1;
+      totals_overtaken = 0;
+      totals_lag = 0;
+      newest_request = '{default: 0};
+      newest_grant = '{default: 0};
+    endfunction
+
+    // a directed restart flag starts its peer's restart, unless one is running
+    function logic [65:0] directed_flag(plane lane, int source, real at);
+      if (source == trace_source) begin
+        $display("trace %0.1f: lane %0d sends a directed restart flag of %0d", at, lane.index,
+                 source);
+      end
+      if (peers[source].directed_flag_time < 0.0) begin
+        peers[source].directed_flag_time = at;
+      end
+      if (!peers[source].restarting(at)) begin
+        peers[source].restart(at);
+      end
+      return idle_block(source, $urandom() % 16, $urandom() % 32, $urandom() % 16,
+                        $urandom() % 32, 1);
     endfunction
 
     // our port's side: blocks from the transmit lanes
@@ -1126,7 +1266,9 @@ package fip_fabric_pkg;
           fail($sformatf("transmit lane %0d: restart flag %0.1f ns after the core reset ended",
                          lane.index, at - port_release));
         end
-        if (source == own) begin
+        if (source == own && lane.restart_lost) begin
+          flags_lost++;
+        end else if (source == own) begin
           for (int port = 0; port < PORTS; port++) begin
             message item;
             if (port == own) begin

@@ -908,6 +908,13 @@ module fip_port_tb;
     end
     $display("%s: %0d packets in, %0d out whole, %0d cut, %0d dropped; %0d cells to peers, %0d lost",
              test_name, ingress_packets, whole, cut, vanished, cells, lost);
+
+    // the loss timer must outlast every grant's cell, at the reset value in every run
+    $display("FIGURE grant_to_cell_cycles %0.1f", net.grant_to_cell / core_period);
+    if (net.grant_to_cell >= DEFAULT_LOSS_TIMEOUT * core_period) begin
+      fail($sformatf("a cell arrived %0.1f ns after its grant, LOSS_TIMEOUT resets to %0d",
+                     net.grant_to_cell, DEFAULT_LOSS_TIMEOUT));
+    end
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1137,6 +1144,32 @@ module fip_port_tb;
       cycles(4);
     end
   endtask
+
+  // a new grant of ours on its way to a peer
+  function automatic bit grant_to_peer(int port);
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (net.planes[lane].outbound[index]) begin
+        message item;
+        item = net.planes[lane].outbound[index];
+        if (item.kind == MESSAGE_FIELDS && item.target == port && item.has_grant &&
+            ((item.grant_total - net.peers[port].grant_received) & 31) inside {[1:15]}) begin
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // a peer whose latest grant to us is still on every plane
+  function automatic int grant_to_port(real flight);
+    for (int port = 0; port < PORTS; port++) begin
+      if (port != own && net.peers[port].grants_issued > 0 &&
+          $realtime - net.peers[port].grants_moved < flight) begin
+        return port;
+      end
+    end
+    return -1;
+  endfunction
 
   task automatic wait_packet(packet item, input real timeout, input string what);
     real started;
@@ -1384,16 +1417,232 @@ module fip_port_tb;
     wait_status(32'h1FF, 32'h0FF, 1.5 * net.frame_period, "plane 2 up behind the merge");
   endtask
 
+  // cells and flags placed in the lane slots of one frame from the next free slot on
+  function automatic void first_slot(int span, output int frame, output int slot);
+    frame = net.planes[0].frame;
+    slot = net.planes[0].slot + 60;
+    if (slot + span > 1900) begin
+      frame++;
+      slot = 60;
+    end
+  endfunction
+
+  // granted cells held for a frame would time out, so a trial starts only where its
+  // cells and their grants fit into the rest of the frame
+  task automatic wait_frame_room(int span);
+    while (net.planes[0].slot > 1500 - span) begin
+      cycles(8);
+    end
+  endtask
+
+  task automatic wait_all_credit(int ports [$], input string what);
+    real started;
+    started = $realtime;
+    foreach (ports[index]) begin
+      while (net.peers[ports[index]].credit < net.peers[ports[index]].backlog.size()) begin
+        if ($realtime - started > 4000.0) begin
+          fail($sformatf("%s: port %0d has %0d grants for %0d cells", what, ports[index],
+                         net.peers[ports[index]].credit, net.peers[ports[index]].backlog.size()));
+          return;
+        end
+        cycles(4);
+      end
+    end
+  endtask
+
+  // a cell read from the reorder buffer, then an in-sequence arrival swept over the
+  // slots behind it: the next cell of the same source, or a cell of another source.
+  // Seen at the pins, the arrival meets the read's cycle when the read cell's first
+  // beat leaves one fastest latency after the arrival's last block
+  task automatic read_then_arrival(bit same_source, real fastest);
+    int readers [$] = '{0, 1, 2, 4, 5};
+    int others [$] = '{6, 7, 8, 10};
+    int ports [$];
+    packet first [12];
+    packet early [12];
+    packet next [12];
+    cell_record cells [12][3];
+    int frame;
+    int base;
+    int hits;
+    string offsets;
+    string kind;
+    ports = same_source ? readers : {readers, others};
+    wait_frame_room(48 * 12);
+    foreach (ports[index]) begin
+      net.peers[ports[index]].hold_send = 1;
+    end
+    foreach (first[trial]) begin
+      peer reader;
+      peer other;
+      reader = net.peers[readers[trial % readers.size()]];
+      other = same_source ? reader : net.peers[others[trial % others.size()]];
+      first[trial] = new_peer_packet(reader.id, PAYLOAD_BYTES);
+      early[trial] = new_peer_packet(reader.id, PAYLOAD_BYTES);
+      next[trial] = new_peer_packet(other.id, PAYLOAD_BYTES);
+      reader.add_packet(first[trial]);
+      reader.add_packet(early[trial]);
+      other.add_packet(next[trial]);
+    end
+    wait_all_credit(ports, "read then arrival");
+    first_slot(48 * 12, frame, base);
+    foreach (first[trial]) begin
+      int last_slot;
+      last_slot = base + 48 * trial;
+      cells[trial][0] = net.peers[first[trial].source].take_cell();
+      cells[trial][1] = net.peers[first[trial].source].take_cell();
+      cells[trial][2] = net.peers[next[trial].source].take_cell();
+      schedule(cells[trial][1], 1, frame, last_slot - 24);
+      schedule(cells[trial][0], 0, frame, last_slot);
+      schedule(cells[trial][2], 2, frame, last_slot + trial);
+    end
+    foreach (first[trial]) begin
+      wait_packet(next[trial], 4000.0, "read then arrival");
+      wait_packet(early[trial], 4000.0, "read then arrival");
+    end
+    hits = 0;
+    offsets = "";
+    foreach (first[trial]) begin
+      real apart;
+      apart = (early[trial].first_beat_time - cells[trial][2].last_block_time - fastest) /
+              core_period;
+      offsets = {offsets, $sformatf(" %0.1f", apart)};
+      if (apart > -0.5 && apart < 0.5) begin
+        hits++;
+      end
+    end
+    kind = same_source ? "the same source" : "another source";
+    $display("read then %s: read beat after the arrival minus the fastest latency, cycles:%s",
+             kind, offsets);
+    $display("read then %s: %0d of 12 trials meet the read's cycle as far as the pins show",
+             kind, hits);
+    foreach (ports[index]) begin
+      net.peers[ports[index]].hold_send = 0;
+    end
+  endtask
+
+  // every source of a round is granted before the first flag, because grants come
+  // slowly while other sources restart and a held grant would time out
+  task automatic prepare_sources(int ports [$], int cells);
+    foreach (ports[index]) begin
+      net.peers[ports[index]].hold_send = 1;
+      for (int count = 0; count < cells; count++) begin
+        net.peers[ports[index]].add_packet(new_peer_packet(ports[index], 40));
+      end
+    end
+  endtask
+
+  // restart flags placed around a forward, after a grant and before written cells. The
+  // first flag of each trial starts its peer's restart, so the later flags and the quiet
+  // period follow as usual
+  task automatic flag_after_forward(int ports [$], int first_offset);
+    packet items [$];
+    int frame;
+    int base;
+    first_slot(24 * ports.size(), frame, base);
+    foreach (ports[index]) begin
+      int last_slot;
+      last_slot = base + 24 * index;
+      items.push_back(net.peers[ports[index]].backlog[0].owner);
+      schedule(net.peers[ports[index]].take_cell(), 0, frame, last_slot);
+      net.planes[1].schedule_flag(frame, last_slot + first_offset + index, ports[index]);
+    end
+    while (net.planes[1].flag_slot.size() > 0) begin
+      cycles(4);
+    end
+    cycles(40);
+    foreach (items[index]) begin
+      $display("restart flag %0d slots after a forward of port %0d: cell %s", first_offset + index,
+               ports[index], items[index].delivered ? "delivered" : "discarded");
+    end
+  endtask
+
+  task automatic flag_after_grant(int ports [$]);
+    for (int lane = 1; lane < LANES; lane++) begin
+      net.planes[lane].field_delay = 30.0;
+    end
+    foreach (ports[index]) begin
+      peer source;
+      real started;
+      source = net.peers[ports[index]];
+      source.hold_send = 1;
+      while (net.planes[0].slot > 1900 || net.planes[0].slot < 20) begin
+        cycles(4);
+      end
+      net.planes[0].trigger_gap = 1 + index;
+      net.planes[0].trigger_total = (source.request_total + 1) & 31;
+      net.planes[0].trigger_source = source.id;
+      source.add_packet(new_peer_packet(source.id, 40));
+      started = $realtime;
+      while (!source.restarting($realtime) && $realtime - started < 500.0) begin
+        cycles(1);
+      end
+      if (!source.restarting($realtime)) begin
+        fail($sformatf("bench: no restart flag followed the request of port %0d", source.id));
+        net.planes[0].trigger_source = -1;
+      end
+    end
+    for (int lane = 1; lane < LANES; lane++) begin
+      net.planes[lane].field_delay = 0.0;
+    end
+  endtask
+
+  // three flags in one slot on lanes 0 to 2, then two cells of the source from before its
+  // restart on lane 3, the second of them in sequence. Their numbers are set to lie in the
+  // window that the flags clear
+  task automatic flags_then_cells(int ports [$], int first_offset);
+    int frame;
+    int base;
+    first_slot(32 * ports.size(), frame, base);
+    foreach (ports[index]) begin
+      cell_record first;
+      cell_record second;
+      int flag_slot;
+      flag_slot = base + 32 * index;
+      first = net.peers[ports[index]].take_cell();
+      second = net.peers[ports[index]].take_cell();
+      first.seq = 0;
+      second.seq = 1;
+      for (int lane = 0; lane < 3; lane++) begin
+        net.planes[lane].schedule_flag(frame, flag_slot, ports[index]);
+      end
+      schedule(second, 3, frame, flag_slot + first_offset + index);
+      schedule(first, 3, frame, flag_slot + first_offset + index + BLOCKS_PER_CELL);
+    end
+    while (net.planes[0].flag_slot.size() > 0) begin
+      cycles(4);
+    end
+  endtask
+
+  // the restarted sources must be granted and delivered again
+  task automatic after_restarts(int ports [$], input string what);
+    real latest;
+    latest = 0.0;
+    foreach (ports[index]) begin
+      if (net.peers[ports[index]].restart_until > latest) begin
+        latest = net.peers[ports[index]].restart_until;
+      end
+    end
+    wait_until(latest + 50.0);
+    foreach (ports[index]) begin
+      net.peers[ports[index]].hold_send = 0;
+      net.peers[ports[index]].add_packet(new_peer_packet(ports[index], 200));
+    end
+    wait_delivered(4000.0, what);
+  endtask
+
   // four cells ending in one slot, the in-sequence one on each lane in turn
   task automatic run_latency();
     real worst;
+    real fastest;
     peer source;
     peer pointer;
     int windowed [4] = '{0, 6, 9, 15};
     int lost_before;
     int maybe_before;
     logic [31:0] data;
-    watchdog_ns = 45000.0;
+    watchdog_ns = 60000.0;
+    fastest = 0.0;
     bring_up();
     clear_counters();
     source = net.peers[9];
@@ -1446,12 +1695,22 @@ module fip_port_tb;
       if (latency > worst) begin
         worst = latency;
       end
+      if (fastest == 0.0 || latency < fastest / core_period) begin
+        fastest = latency * core_period;
+      end
       if (latency > 18.0) begin
         fail($sformatf("in-sequence cell on lane %0d with the pointer at lane %0d took %0.2f cycles",
                        order[0], trial / 4, latency));
       end
     end
     $display("FIGURE cell_latency_cycles %0.2f", worst);
+
+    // reorder-buffer reads with the next arrival swept over the cycles behind them
+    for (int pass = 0; pass < 2; pass++) begin
+      read_then_arrival(1, fastest);
+      read_then_arrival(0, fastest);
+    end
+    wait_delivered(4000.0, "read then arrival");
 
     // back-to-back cells of one source in mixed order while the egress stalls
     egress_ready_percent = 60;
@@ -1519,6 +1778,37 @@ module fip_port_tb;
       fail($sformatf("LOST_CELLS is %0d with %0d cells lost and %0d in doubt", data[15:0],
                      net.lost_cells - lost_before, net.maybe_cells - maybe_before));
     end
+
+    // restart flags just behind a forward, a grant and written cells, in two rounds
+    // of fifteen sources
+    clear_counters();
+    wait_frame_room(24 * 10 + 32 * 5 + 120);
+    prepare_sources('{0, 1, 2, 4, 5, 6, 7, 8, 10, 11}, 1);
+    prepare_sources('{13, 14, 15, 9, 12}, 2);
+    wait_all_credit('{0, 1, 2, 4, 5, 6, 7, 8, 10, 11, 13, 14, 15, 9, 12}, "restart flags, first round");
+    flags_then_cells('{13, 14, 15, 9, 12}, 1);
+    flag_after_forward('{0, 1, 2, 4, 5, 6, 7, 8, 10, 11}, -2);
+    after_restarts('{0, 1, 2, 4, 5, 6, 7, 8, 10, 11, 13, 14, 15, 9, 12}, "restart flags, first round");
+    wait_frame_room(32 * 5);
+    prepare_sources('{13, 14, 15, 9, 12}, 2);
+    wait_all_credit('{13, 14, 15, 9, 12}, "restart flags, second round");
+    flags_then_cells('{13, 14, 15, 9, 12}, 6);
+    flag_after_grant('{0, 1, 2, 4, 5, 6, 7, 8, 10, 11});
+    after_restarts('{0, 1, 2, 4, 5, 6, 7, 8, 10, 11, 13, 14, 15, 9, 12}, "restart flags, second round");
+
+    // a cell from before a restart that arrives behind a flag outside the cleared window
+    // is dropped, which only the ten forwards and the twenty written cells can cause
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_register(REG_LANE_ERRORS + lane, 32'hFFFF_FFFF, 32'h0,
+                      $sformatf("restart flags, LANE_ERRORS%0d", lane));
+    end
+    read_register(REG_WINDOW_DROPS, data);
+    if (data[15:0] > 30) begin
+      fail($sformatf("restart flags: WINDOW_DROPS is %0d, at most 30 cells were in doubt",
+                     data[15:0]));
+    end
+    expect_register(REG_LOST_CELLS, 32'hFFFF, 32'h0, "restart flags");
+    expect_register(REG_ALIGN_LOSSES, 32'hFFFF, 32'h0, "restart flags");
   endtask
 
   // losses, the loss timer and the counters they move
@@ -1759,7 +2049,17 @@ module fip_port_tb;
   endtask
 
   // a core reset with the control port and ingress waiting on it
-  task automatic core_reset_in_traffic(int timeout);
+  task automatic core_reset_in_traffic(int timeout, bit grant_in_flight = 0);
+    if (grant_in_flight) begin
+      real started;
+      started = $realtime;
+      while (grant_to_port(5.0) < 0 && $realtime - started < 2000.0) begin
+        cycles(1);
+      end
+      if (grant_to_port(5.0) < 0) begin
+        fail("bench: no grant on its way to the port before its core reset");
+      end
+    end
     stop_traffic();
     ingress_queue.push_back(new_ingress_packet((own + 3) % PORTS, 300));
     fork
@@ -1778,7 +2078,7 @@ module fip_port_tb;
   task automatic run_core_tx_resets();
     int timeout;
     timeout = DEFAULT_LOSS_TIMEOUT;
-    watchdog_ns = 40000.0;
+    watchdog_ns = 50000.0;
     net.peer_timeout = timeout;
     bring_up(timeout);
     clear_counters();
@@ -1802,8 +2102,14 @@ module fip_port_tb;
     net.ingress_loss_until = $realtime + (timeout + 1000) * core_period;
     wait_ns(3000.0);
 
+    // the peers' grants are on their way to us, and plane 2 loses every restart flag
     phase = "core reset";
-    core_reset_in_traffic(timeout);
+    net.planes[2].restart_lost = 1;
+    core_reset_in_traffic(timeout, 1);
+    net.planes[2].restart_lost = 0;
+    if (net.flags_lost == 0) begin
+      fail("bench: no restart flag was lost on plane 2");
+    end
     clear_counters();
     all_traffic(2, 0);
     traffic_until = $realtime + 5000.0;
@@ -1812,6 +2118,63 @@ module fip_port_tb;
     expect_register(REG_WINDOW_DROPS, 32'hFFFF, 32'h0, "after the core reset");
     expect_register(REG_LOST_CELLS, 32'hFFFF, 32'h0, "after the core reset");
     check_every_flow();
+    core_reset_at_round_trip(timeout);
+  endtask
+
+  // a core reset with a peer half way through a packet and its requests on the way, with
+  // the planes just inside the round trip that the quiet period covers
+  task automatic core_reset_at_round_trip(int timeout);
+    real long_delays [LANES] = '{466.0, 472.0, 469.0, 475.0};
+    real short_delays [LANES];
+    peer source;
+    packet cut;
+    packet after;
+    real traffic_start;
+    phase = "core reset at the round trip limit";
+    source = net.peers[(own + 8) % PORTS];
+    for (int lane = 0; lane < LANES; lane++) begin
+      short_delays[lane] = net.planes[lane].delay;
+      net.planes[lane].delay = long_delays[lane];
+    end
+    all_traffic(2, 3);
+    traffic_until = 1.0e18;
+    traffic_start = $realtime;
+    cut = new_peer_packet(source.id, 1500);
+    source.add_packet(cut);
+    while (cut.cells[3].sent_time == 0.0 && $realtime < traffic_start + 4000.0) begin
+      cycles(1);
+    end
+    if (cut.cells[3].sent_time == 0.0 || cut.cells[cut.cells.size() - 1].sent_time != 0.0) begin
+      fail("bench: the packet was not half sent at the core reset");
+    end
+    if ($realtime - source.request_sent > long_delays[0]) begin
+      fail("bench: no request on its way to the port at its core reset");
+    end
+    core_reset_in_traffic(timeout);
+
+    // the rest of the cut packet reaches the port after its restart
+    after = new_peer_packet(source.id, 300);
+    source.add_packet(after);
+    all_traffic(2, 3);
+    traffic_until = $realtime + 1500.0;
+    wait_until(traffic_until);
+    wait_delivered(15000.0, "after the core reset at the round trip limit");
+
+    // the short delays return only once every total in flight is current, because a
+    // block on the short path would overtake older ones by far more than a round trip
+    wait_ns(long_delays[3] + 100.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      net.planes[lane].delay = short_delays[lane];
+    end
+    if (cut.cells[cut.cells.size() - 1].sent_time < net.port_restart_end) begin
+      fail("bench: the cut packet ended before the restart was over");
+    end
+    if (!after.delivered) begin
+      fail($sformatf("%s after a core reset in mid-packet did not arrive whole",
+                     after.describe()));
+    end
+    expect_register(REG_WINDOW_DROPS, 32'hFFFF, 32'h0, "after the core reset at the round trip limit");
+    expect_register(REG_LOST_CELLS, 32'hFFFF, 32'h0, "after the core reset at the round trip limit");
   endtask
 
   // every register, the counters, and a write that meets an increment
@@ -2107,6 +2470,7 @@ module fip_port_tb;
   task automatic run_review();
     int dropped;
     int overtaken;
+    int steps;
     watchdog_ns = 60000.0;
     bring_up();
     clear_counters();
@@ -2144,6 +2508,33 @@ module fip_port_tb;
       fail("bench: no total was overtaken");
     end
     expect_clean_counters("overtaken totals");
+
+    // plane 0 now holds totals back by 59 ns more than plane 2, just inside the round trip
+    net.planes[0].field_delay = 60.0;
+    overtaken = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      overtaken -= net.peers[port].grants_overtaken + net.peers[port].requests_overtaken;
+      net.peers[port].overtaken_steps = 0;
+    end
+    net.start_watching_totals();
+    all_traffic(2, 3);
+    traffic_until = $realtime + 2000.0;
+    wait_until(traffic_until);
+    wait_delivered(10000.0, "totals held back a round trip");
+    net.watch_totals = 0;
+    steps = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      overtaken += net.peers[port].grants_overtaken + net.peers[port].requests_overtaken;
+      steps = net.peers[port].overtaken_steps > steps ? net.peers[port].overtaken_steps : steps;
+    end
+    $display("review: %0d totals overtaken at the port's receive pins, up to %0d behind", net.totals_overtaken,
+             net.totals_lag);
+    $display("review: %0d totals overtaken at the peers, up to %0d behind", overtaken, steps);
+    $display("FIGURE overtaken_total_steps %0d", net.totals_lag > steps ? net.totals_lag : steps);
+    if (net.totals_overtaken == 0 || overtaken == 0) begin
+      fail("bench: no total was overtaken by a round trip");
+    end
+    expect_clean_counters("totals held back a round trip");
     net.planes[0].field_delay = 0.0;
 
     // cells queued for a peer when it restarts get new sequence numbers
@@ -2174,9 +2565,27 @@ module fip_port_tb;
     wait_ns(130.0);
     net.peers[8].restart($realtime);
     net.peers[15].restart($realtime);
+
+    // and one restarts with a grant of ours on its way and its flags lost on plane 0
+    net.peers[5].flags_lost_plane = 0;
+    begin
+      real started;
+      started = $realtime;
+      while (!grant_to_peer(5) && $realtime - started < 2000.0) begin
+        cycles(1);
+      end
+      if (!grant_to_peer(5)) begin
+        fail("bench: no grant on its way to port 5 before its restart");
+      end
+    end
+    net.peers[5].restart($realtime);
     wait_until(traffic_until);
     wait_delivered(12000.0, "restart of a source");
     net.planes[2].restart_delay = 0.0;
+    net.peers[5].flags_lost_plane = -1;
+    if (net.flags_lost == 0) begin
+      fail("bench: no restart flag of port 5 was lost");
+    end
 
     // our own restart with its flags late on one plane
     net.planes[3].restart_delay = 400.0;

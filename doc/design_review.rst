@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it, and a second review of the plan followed
+(items S1 to S6). The table keeps each fault that was shown with a failing
+case, the fix that the design carries, and the test or run that covers it.
+The runs are those of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - 40 cells wait for one destination and nothing bounds the cells
+       requested and not granted. The 5-bit total aliases, the destination
+       sees nothing pending and 32 cells stay queued for good.
+     - serious
+     - At most 15 cells requested and not yet granted per destination. The
+       rest wait unrequested.
+     - ``jumbo`` run: 161 cells to one destination with grants held back
+   * - R2
+     - One source streams while the egress stream is stalled. The window
+       counted from the arrival head lets cell 16 land on unread cell 0.
+     - serious
+     - A read point per source. Grants stop at 15 cells granted and not yet
+       read, and the window check starts at the read point.
+     - ``backpressure`` run: the egress stalls for 150 cycles while one source streams
+   * - R3
+     - Idle blocks built in ``tx_clk`` carry no request or grant, so traffic
+       never starts after reset.
+     - serious
+     - Idle blocks with request, grant and CRC-8 are built on the core side.
+       The ``tx_clk`` side adds only markers and bare idle blocks.
+     - every run starts from reset against peers that grant only requests they receive
+   * - R4
+     - Four cells end in one slot and the in-sequence one is merged last. With
+       the reorder buffer write and read in its path it takes 18.5 cycles.
+     - serious
+     - An in-sequence cell that meets a free reassembler is forwarded from the
+       reorder update stage.
+     - ``latency`` run: four cells ending in one slot, the in-sequence one on each lane
+   * - R5
+     - At depth 8 with 4 words of skew, the elastic buffer overflows while the
+       late marker is synchronized and decided.
+     - serious
+     - The elastic buffer drains every cycle into a core-clock deskew store of
+       ``ELASTIC_DEPTH``/2 + 2 words.
+     - ``lanes`` run: skew of ``ELASTIC_DEPTH``/2 words, ±100 ppm, a lane drifted out and back
+   * - R6
+     - A corrupted marker holds the other lanes for a whole frame, they
+       overflow and frame k is paired with frame k+1.
+     - serious
+     - The hold is bounded by the deskew store. A lane whose marker is missing
+       leaves the aligned set.
+     - ``planes`` run (corrupted marker, planes down and up) and ``rx_resets`` run
+   * - R7
+     - A source's last cell is lost. With no later arrival there is no gap and
+       no timer, and the next packet is the one dropped.
+     - serious
+     - The timer runs while granted cells are outstanding and the expected
+       cell is missing. A start flag limits the drop to the lost packet.
+     - ``loss`` run: the lost last cell of a source's last packet
+   * - R8
+     - A peer resets its core and restarts its sequence numbers at 0. Every
+       cell falls outside the window and the flow stops for good.
+     - serious
+     - A restart flag in idle blocks for one frame, then a quiet period.
+       Receivers clear that source's and that destination's state.
+     - ``core_tx_resets`` and ``review`` runs
+   * - R9
+     - One source's 16-cell window covers 72 cycles at the required rate, but
+       the request and grant loop is longer, and one stalled source blocks the
+       others in the reassembler.
+     - serious
+     - Totals are used once the header CRC-8 passes. The loop is budgeted in
+       the specification. The reassembler interleaves sources at cell
+       boundaries.
+     - ``workload`` and ``single`` runs
+   * - R10
+     - An early SRAM clock branch, 50 ps ahead at the fast corner, becomes 88
+       to 99 ps at the slow corner, over the 80 ps skew limit.
+     - serious
+     - SRAM clock pins are balanced with the registers. Short paths into the
+       SRAMs get delay cells.
+     - clock report after the first clock tree
+   * - R11
+     - A 10% derate makes the SRAM reads look 100 ps faster at the slow corner
+       than the kit's own slow-to-typical ratio gives.
+     - minor
+     - SRAM delays are derated late by 45% at the slow corner and 10% at the
+       others, and their figures are marked as estimates.
+     - slow-corner timing with the derate
+   * - R12
+     - A lost 56-byte end cell leaves the next packet's cells unrecognisable,
+       so it is dropped too.
+     - minor
+     - A start flag in the header. The sequence number is 6 bits.
+     - ``loss`` run: the lost 56-byte end cell
+   * - R13
+     - The kit's SRAM models OR a write into the old word, so a reused slot
+       reads wrong in simulation.
+     - minor
+     - The project's own behavioural SRAM models.
+     - every run, on the project's SRAM models; ``jumbo`` reuses all 512 buffer slots
+   * - R14
+     - The lane cell time of 9.94 ns left out the frame marker.
+     - minor
+     - 9.98 ns with the marker. The lane capacity of one cell per 2.49 cycles
+       was already right.
+     - none needed
+   * - S1
+     - A grant block is lost on a lane. The source is no longer a source with
+       requests, so its total is never sent again and its cell is stranded.
+     - serious
+     - The grant field rotates over every source with granted cells not yet
+       read or requests not yet granted, so a lost grant is repeated.
+     - ``review`` run: the first two copies of every new grant to one peer are lost
+   * - S2
+     - Grant total 11 is overtaken on another plane by 12 and read afterwards
+       as 31 new grants.
+     - serious
+     - At most 15 outstanding each way. A difference of 16 to 31 is an old
+       total and is ignored.
+     - ``review`` run: one plane carries every total 25 ns late
+   * - S3
+     - Cells queued before a peer's restart keep their old sequence numbers
+       and the pair never recovers.
+     - serious
+     - The sequence number is assigned at dequeue. A restart returns every
+       queued cell for that destination to unrequested.
+     - ``review`` run: 40 cells queued for a peer that restarts
+   * - S4
+     - Restart flags repeated for a frame clear state that is already in use
+       again, and old cells in flight take new slots.
+     - serious
+     - The restarted port sends no cells and ignores received cells,
+       requests and grants until a quiet period after its last flag.
+     - ``review`` run: restart flags 400 ns late on one plane, both ways
+   * - S5
+     - The traffic manager pauses in mid-packet for longer than the loss
+       timeout. The timer drops a healthy packet and the grant count goes
+       negative.
+     - serious
+     - The timer runs only while granted cells are outstanding.
+     - ``loss`` run: a packet paused mid-way for three timeouts
+   * - S6
+     - A cell forwarded to a free reassembler overtakes an earlier unread cell
+       of the same source.
+     - serious
+     - A cell is forwarded only when it is at its source's read point and no
+       reorder buffer read is in flight.
+     - ``latency`` run with the egress stalling, and ``backpressure`` run
