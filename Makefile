@@ -130,7 +130,7 @@ test_slvt_share: slvt_share
 # every level from a clean checkout to GDS, then sign-off and the own checks
 signoff: finish
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) own_checks
+	$(MAKE) own_checks layout_checks_test
 
 # pictures of the layout
 IMAGE_DEF = $(lastword $(wildcard $(BUILD)/place.def $(BUILD)/final.def))

@@ -10,9 +10,12 @@ SLVT_INPUT ?= $(lastword $(wildcard $(foreach stage,place cts route eco final,$(
 
 .PHONY: own_checks own_checks_test xprop xprop_netlist xprop_test scan_shift scan_shift_test slvt_share slvt_share_test
 
-own_checks: xprop xprop_netlist scan_shift slvt_share
+own_checks: xprop xprop_netlist scan_shift slvt_share clock_report gray_report
 
 own_checks_test: xprop_test scan_shift_test slvt_share_test
+
+# these need the clock tree, so they run with the sign-off and not in CI
+layout_checks_test: clock_report_test gray_report_test
 
 # simulate into a log, show its tail and stop on a failure
 define simulate
@@ -75,3 +78,32 @@ slvt_share_test:
 	tclsh checks/slvt_share.tcl tests/cases/slvt_within_limit.v $(SLVT_LIMIT_PCT)
 	$(call expect_failure,tclsh checks/slvt_share.tcl tests/cases/slvt_over_limit.def $(SLVT_LIMIT_PCT),$(CHECKS_DIR)/slvt_share_test/over_limit.log,FAIL: 2 of 4 standard cells are SLVT)
 	$(call expect_failure,tclsh checks/slvt_share.tcl tests/cases/no_such_layout.def $(SLVT_LIMIT_PCT),$(CHECKS_DIR)/slvt_share_test/unreadable.log,cannot read)
+
+.PHONY: clock_report gray_report clock_report_test gray_report_test
+
+# skew and insertion delay per clock, delay and spread of the 16 Gray pointer
+# buses, at SS and FF on the final layout; each exits 1 on a miss
+clock_report gray_report: $(BUILD)/final.odb
+	@mkdir -p $(CHECKS_DIR)
+	$(PNR) checks/$@.tcl > $(CHECKS_DIR)/$@.log 2>&1 || { grep -v '^\[' $(CHECKS_DIR)/$@.log | tail -40; exit 1; }
+	@grep -h '^ok\|^FAIL\|^note\|passed,' $(CHECKS_DIR)/$@.log
+
+# each report must fail on its broken copy of the clock tree stage, with a
+# FAIL line for every item of the case's .expected file, and on a DEF that
+# cannot be read
+report_case = for item in $$(cat $(3)); do \
+	  grep -q "^FAIL  $$item:" $(2) || { tail -20 $(2); echo "$(1): no FAIL for $$item"; exit 1; }; \
+	  echo "failed as expected: $$item"; \
+	done
+
+clock_report_test gray_report_test: $(BUILD)/cts.odb
+	@mkdir -p $(CHECKS_DIR)/$@
+	TIMED_DESIGN=$(BUILD)/cts.odb BROKEN_DESIGN=$(CHECKS_DIR)/$@/broken.odb \
+	  $(PNR) tests/cases/$(@:_report_test=)_broken.tcl > $(CHECKS_DIR)/$@/broken_copy.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/$@/broken_copy.log; exit 1; }
+	@if TIMED_DESIGN=$(CHECKS_DIR)/$@/broken.odb $(PNR) checks/$(@:_test=).tcl > $(CHECKS_DIR)/$@/broken.log 2>&1; then \
+	  echo "$@: the broken copy passed"; exit 1; fi
+	@$(call report_case,$@,$(CHECKS_DIR)/$@/broken.log,tests/cases/$(@:_report_test=)_broken.expected)
+	@if TIMED_DESIGN=tests/cases/report_unreadable.def $(PNR) checks/$(@:_test=).tcl > $(CHECKS_DIR)/$@/unreadable.log 2>&1; then \
+	  echo "$@: the unreadable DEF passed"; exit 1; fi
+	@$(call report_case,$@,$(CHECKS_DIR)/$@/unreadable.log,tests/cases/report_unreadable.expected)
