@@ -104,7 +104,7 @@ test:
 	test $$failed -eq 0
 
 test_bench:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
 
 test_place: place
 

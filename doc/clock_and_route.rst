@@ -453,6 +453,6 @@ estimates.
 
 Every slack, slew, capacitance and port buffer item of sign-off passed in
 both modes at the slow, typical and fast corner, and so did its placement,
-macro, grid and routing checks. The router ends with no marker, and the
+macro, grid, routing and clock checks. The router ends with no marker, and the
 routed layout fills 55% of the core. DRC, LVS, power and IR drop were not run
 on this layout.

@@ -1,0 +1,125 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is in ps at the
+slow corner on the flow's own extraction unless marked sign-off, hold is the
+worst of both modes at the fast corner, overflow counts the global-route
+edges above their adjusted capacity (all with free tracks left), and DRC is
+the router's count after detailed routing. The records beside this file give
+cause, fix and figures for the runs that changed the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 12 12 8 14 8 6 10
+
+   * - run
+     - input
+     - stage reached
+     - core_clk WNS
+     - TNS
+     - hold (FF)
+     - overflow
+     - DRC
+     - area (um2)
+   * - p1
+     - depth 8, first full RTL
+     - detailed placement
+     - -59.7
+     - -329
+     - not timed
+     - 2 tracks
+     - not run
+     - 53.6%
+   * - r1
+     - p1's placement
+     - GDS
+     - +49.2 (sign-off +57.4)
+     - 0
+     - sign-off -74.7 (shift)
+     - 24 edges
+     - 12
+     - 31,888, 55%
+   * - r2
+     - later placement, depth 8
+     - GDS
+     - +34.5
+     - 0
+     - not repaired in shift
+     - 16 edges
+     - 12
+     - 31,826, 55%
+   * - r3
+     - as r2, lane trees balanced
+     - GDS, ECO
+     - +42.0
+     - 0
+     - +7.8 after ECO
+     - 16 edges
+     - 12
+     - 31,966, 55%
+   * - r4
+     - as r3, hold margin 10 ps
+     - GDS, ECO
+     - +34.3 (sign-off +35.3)
+     - 0
+     - sign-off +8.8
+     - 16 edges
+     - 12
+     - 32,118, 56%
+   * - r5
+     - as r3, hold margin 5 ps
+     - GDS, ECO
+     - +34.2 (sign-off +35.4)
+     - 0
+     - sign-off +6.9
+     - 16 edges
+     - 12
+     - 32,006, 56%
+   * - p2
+     - depth 6, ``make test``
+     - detailed placement
+     - -11.3
+     - -11
+     - not timed
+     - 1 track
+     - not run
+     - 30,842, 53.8%
+   * - b6
+     - depth 6, SRAM pairs abutting
+     - GDS
+     - +50.0 (sign-off +63.0)
+     - 0
+     - sign-off -0.43 (SRAM input)
+     - 12 edges
+     - 0
+     - 31,856, 55%
+   * - b7
+     - as b6, SRAM hold uncertainty 15 ps
+     - GDS
+     - +34.1 (sign-off +51.6)
+     - 0
+     - sign-off +4.3
+     - 17 edges
+     - 0
+     - 31,881, 55%
+   * - s1
+     - ``make finish`` and a full sign-off on the b7 flow
+     - sign-off, all checks but ``record``
+     - sign-off +51.6
+     - 0
+     - sign-off +4.3
+     - 17 edges
+     - 0
+     - 31,881, 55.4%
+
+Records
+-------
+
+* :doc:`clock_tree_flavour`: LVT against SLVT clock buffers (r1).
+* :doc:`shift_hold_between_trees`: hold in shift mode between the six trees,
+  and the port buffers (r1 to r5).
+* :doc:`macro_spacing`: router markers between back-to-back SRAMs (r1 to r5,
+  fixed in b6).
+* :doc:`sram_hold_margin`: the hold miss at an SRAM write input (b6 to b7).
+* :doc:`placement_timing`: the placed core_clk miss at depth 8 and at depth 6
+  (p1 and p2).
