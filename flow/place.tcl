@@ -31,6 +31,34 @@ write_db $results/place_repair.odb
 detailed_placement
 check_placement
 
+# supplies and macros that sign-off would refuse
+set block [ord::get_db_block]
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    error "place: $net is not connected in one piece"
+  }
+}
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![$inst isFixed] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "place: macro [$inst getName] is not fixed inside the core"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "place: macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+  lappend macros $inst
+}
+
 # reports
 report_design_area > $reports/place_area.rpt
 estimate_parasitics -placement
