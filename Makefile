@@ -22,14 +22,15 @@ export ELASTIC_DEPTH
 
 # layout stages, each a script flow/STAGE.tcl run from the top of the checkout
 FLOW_DIR ?= flow
-FLOW_FILES = $(sort $(wildcard $(FLOW_DIR)/*.tcl $(FLOW_DIR)/*.py))
+# views.tcl only reads the finished layout, so it stays out of the stages' stamps
+FLOW_FILES = $(sort $(filter-out $(FLOW_DIR)/views.tcl,$(wildcard $(FLOW_DIR)/*.tcl $(FLOW_DIR)/*.py)))
 FLOORPLAN_CHECK := checks/floorplan_check.tcl
 
 # steps of make test
 TEST_STEPS := bench place equivalence early floorplan_check floorplan_check_broken own_checks_test scan_shift slvt_share
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco finish equivalence early test signoff images clean FORCE \
+.PHONY: all synth floorplan place cts route eco finish views equivalence early test signoff images clean FORCE \
   $(addprefix test_,$(TEST_STEPS))
 FORCE:
 
@@ -73,6 +74,24 @@ $(eval $(call layout_stage,cts,$(BUILD)/place.odb,$(BUILD)/cts.odb))
 $(eval $(call layout_stage,route,$(BUILD)/cts.odb,$(BUILD)/route.odb))
 $(eval $(call layout_stage,eco,$(BUILD)/route.odb,$(BUILD)/eco.odb))
 $(eval $(call layout_stage,finish,$(BUILD)/eco.odb,$(BUILD)/final.odb))
+
+# hand-off views for the chip top
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+
+$(BUILD)/stamps/views: $(BUILD)/final.odb FORCE
+	$(call stamp,$(BUILD)/final.odb $(BUILD)/final.v $(FLOW_DIR)/views.tcl $(FLOW_DIR)/settings.tcl $(SDC) tools/tools.mk,corners=$(VIEW_CORNERS))
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(BUILD)/stamps/views
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	$(PNR) $(FLOW_DIR)/views.tcl > $(VIEWS_DIR)/views.log 2>&1 || { tail -20 $(VIEWS_DIR)/views.log; exit 1; }
+
+# each corner's timing model in a session of its own
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).lef
+	VIEW_CORNER=$* $(PNR) $(FLOW_DIR)/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 
 # equivalence of the placed netlist with the RTL
 equivalence: $(BUILD)/equivalence/passed
