@@ -147,7 +147,7 @@ test_scan_shift: scan_shift
 test_slvt_share: slvt_share
 
 # every level from a clean checkout to GDS, then sign-off and the own checks
-signoff: finish
+signoff: finish views
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) own_checks layout_checks_test
 
