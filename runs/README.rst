@@ -104,13 +104,22 @@ cause, fix and figures for the runs that changed the flow.
      - 31,881, 55%
    * - s1
      - ``make finish`` and a full sign-off on the b7 flow
-     - sign-off, all checks but ``record``
+     - sign-off, all checks but ``record``, which had no table yet
      - sign-off +51.6
      - 0
      - sign-off +4.3
      - 17 edges
      - 0
      - 31,881, 55.4%
+   * - s2
+     - ``make finish`` from commit cd5856d, sign-off with ``--record``
+     - SIGNOFF PASS
+     - sign-off +51.6
+     - 0
+     - sign-off +4.3
+     - 17 edges
+     - 0
+     - 55.4%
 
 Records
 -------
@@ -123,3 +132,5 @@ Records
 * :doc:`sram_hold_margin`: the hold miss at an SRAM write input (b6 to b7).
 * :doc:`placement_timing`: the placed core_clk miss at depth 8 and at depth 6
   (p1 and p2).
+* :doc:`signoff`: excerpts of the full sign-off run s2 and of the project's
+  own checks on its layout. ``signoff.csv`` holds the figures it recorded.
