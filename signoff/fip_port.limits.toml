@@ -86,3 +86,10 @@ max = 4.5
 [[goal]]
 figure = "bench_max_cell_latency_cycles"
 max = 18
+
+# outline at RTL freeze: 53% utilization of the core by the scan netlist's
+# cells, taps and SRAMs (30,754 um2) at global placement, core 2:1
+# (340.7 x 170.3 um) and a 2.16 um margin on each side
+[[goal]]
+figure = "die_area_um2"
+max = 60253
