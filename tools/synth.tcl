@@ -26,11 +26,14 @@ read_lef -library $platform/lef/fakeram7_256x32.lef
 # cells barred
 # DFFHQx4 and DFFLQx4 have no scan twin for the swap after the floorplan, and
 # no scan flip-flop has a set or clear. Scan flip-flops come from that swap
-# and clock gates only from the RTL.
+# and clock gates only from the RTL. The RVT XOR2 and XNOR2 have an arc at the
+# fast corner that their slow view lacks, which a timer with both corners
+# loaded drops.
 set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
   DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
   SDF* ICG*
+  XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R
 }
 unset_dont_use ICGx1_ASAP7_75t_R
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
