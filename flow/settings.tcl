@@ -56,10 +56,13 @@ set scan_enable_fanout 32
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 
 # placement
-# the repairs take no cell that synthesis may not take
+# the repairs take no cell that synthesis may not take. the RVT XOR2 and
+# XNOR2 are barred because their fast view has an arc that their slow view
+# lacks, which the repairs would not see with both corners loaded.
 set place_density 0.60
 set dont_use_cells {
   *x1p*_ASAP7* *xp*_ASAP7*
   DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
   SDF* ICG*
+  XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R
 }
