@@ -28,6 +28,13 @@ set_timing_derate -late -cell_delay $sram_late $srams
 set_timing_derate -late -cell_check $sram_late $srams
 set_timing_derate -early -cell_delay 0.90 $srams
 
+# the SRAM view gives a flat 50 ps hold at every corner, where the kit's
+# flip-flops need up to 1.39 times their typical hold at the slow corner
+# (69.2 ps against 49.9 ps). so the SRAM clock pins take 20 ps more hold
+# uncertainty than every other endpoint, at every corner.
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram7_*" *] -filter "name == clk"]
+set_clock_uncertainty -hold 30 $sram_clock_pins
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

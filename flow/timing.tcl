@@ -24,8 +24,8 @@ set route_hold_margin 5
 
 # SRAM write inputs lose about 5 ps of hold from estimated to extracted
 # wires, more than other ends, so the repairs before routing give them that
-# much more hold uncertainty than the constraints' 10 ps
-set sram_hold_uncertainty 15
+# much more hold uncertainty than the constraints' 30 ps at the SRAM clock pins
+set sram_hold_uncertainty 35
 
 # the ECO round reads its own extraction, which sign-off read up to 2 ps
 # worse on hold at the fast corner
