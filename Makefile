@@ -27,7 +27,7 @@ FLOW_FILES = $(sort $(filter-out $(FLOW_DIR)/views.tcl,$(wildcard $(FLOW_DIR)/*.
 FLOORPLAN_CHECK := checks/floorplan_check.tcl
 
 # steps of make test
-TEST_STEPS := bench place equivalence early floorplan_check floorplan_check_broken own_checks_test scan_shift slvt_share
+TEST_STEPS := bench place equivalence early floorplan_check floorplan_check_broken own_checks_test scan_shift slvt_share corner_views
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route eco finish views equivalence early test signoff images clean FORCE \
@@ -145,6 +145,8 @@ test_own_checks_test: own_checks_test
 test_scan_shift: scan_shift
 
 test_slvt_share: slvt_share
+
+test_corner_views: corner_views
 
 # every level from a clean checkout to GDS, then sign-off and the own checks
 signoff: finish views

@@ -8,11 +8,12 @@ SLVT_LIMIT_PCT = 32
 SCAN_NETLIST ?= $(lastword $(wildcard $(foreach stage,place cts route eco final,$(BUILD)/$(stage).v)))
 SLVT_INPUT ?= $(lastword $(wildcard $(foreach stage,place cts route eco final,$(BUILD)/$(stage).def)))
 
-.PHONY: own_checks own_checks_test xprop xprop_netlist xprop_test scan_shift scan_shift_test slvt_share slvt_share_test
+.PHONY: own_checks own_checks_test xprop xprop_netlist xprop_test scan_shift scan_shift_test slvt_share slvt_share_test \
+  corner_views corner_views_test
 
-own_checks: xprop xprop_netlist scan_shift slvt_share clock_report gray_report
+own_checks: xprop xprop_netlist scan_shift slvt_share corner_views clock_report gray_report
 
-own_checks_test: xprop_test scan_shift_test slvt_share_test
+own_checks_test: xprop_test scan_shift_test slvt_share_test corner_views_test
 
 # these need the clock tree, so they run with the sign-off and not in CI
 layout_checks_test: clock_report_test gray_report_test
@@ -68,6 +69,16 @@ scan_shift_test: $(CELL_MODELS)
 	$(call expect_failure,$(call scan_shift_run,tests/cases/scan_stuck_enable.v,$(CHECKS_DIR)/scan_shift_test),$(CHECKS_DIR)/scan_shift_test/stuck_enable.log,SCAN FAIL)
 	$(call expect_failure,$(call scan_shift_run,tests/cases/scan_missing_chain.v,$(CHECKS_DIR)/scan_shift_test),$(CHECKS_DIR)/scan_shift_test/missing_chain.log,FAIL: chain 5 broken)
 	$(call expect_failure,$(call scan_shift_run,tests/cases/no_such_netlist.v,$(CHECKS_DIR)/scan_shift_test),$(CHECKS_DIR)/scan_shift_test/unreadable.log,cannot read)
+
+# no cell whose views differ between corners, in synthesis or layout
+corner_views:
+	@test -n "$(SCAN_NETLIST)" || { echo "corner_views: no placed netlist in $(BUILD)"; exit 1; }
+	tclsh checks/corner_views.tcl $(FLOW_DIR)/settings.tcl $(SYNTH_NETLIST) $(SCAN_NETLIST)
+
+corner_views_test:
+	$(call expect_failure,tclsh checks/corner_views.tcl tests/cases/corner_views_unbarred.tcl tests/cases/corner_views_xor.v,$(CHECKS_DIR)/corner_views_test/xor.log,FAIL  barred: XNOR2x2_ASAP7_75t_R)
+	@grep -qF 'FAIL  used: 1 instances of XOR2x1_ASAP7_75t_R' $(CHECKS_DIR)/corner_views_test/xor.log || { echo "corner_views_test: the XOR2x1 instance was not reported"; exit 1; }
+	$(call expect_failure,tclsh checks/corner_views.tcl $(FLOW_DIR)/settings.tcl tests/cases/no_such_netlist.v,$(CHECKS_DIR)/corner_views_test/unreadable.log,cannot read)
 
 # share of SLVT cells
 slvt_share:
