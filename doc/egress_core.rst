@@ -150,15 +150,49 @@ Read scheduling
 ~~~~~~~~~~~~~~~
 
 A source is ready when a restart delivery is pending for it or when the slot
-at its read point holds an arrival or a loss. Readiness is registered, and a
-round-robin choice over the ready sources is registered as the candidate in
-the next cycle, together with its slot and the kind of delivery. The
-candidate is issued in a cycle with no cell in the update, no read in flight
-and room in the delivery queue. A source that is issued or restarted in a
-cycle is left out of the choice made in that cycle. The registered readiness
-of an issued source is taken from the slot after its read point, which no
-cell can fill in that cycle, so that a source can be read every second
-cycle. The round-robin pointer moves past every issued source.
+at its read point holds an arrival or a loss. Readiness is registered in
+every cycle. In the next cycle a round-robin choice is made over the
+registered readiness, and the chosen source is registered as the candidate
+with its slot and the kind of delivery, both taken from its context in the
+cycle of the choice. The choice is made again in every cycle, so a candidate
+that is not issued is replaced by a new one. The candidate is issued in a
+cycle with no cell in the update, no read in flight and room in the delivery
+queue. The round-robin pointer moves past every issued source.
+
+The registered readiness describes the context of the cycle before the
+choice. A source whose candidate is issued, or which receives a restart flag,
+is therefore treated as follows.
+
+.. list-table:: Readiness around an issue or a restart flag
+   :header-rows: 1
+
+   * - source in this cycle
+     - choice made in this cycle
+     - readiness registered for the next cycle
+   * - candidate issued with a cell or a loss
+     - left out
+     - the slot after the read point holds an arrival or a loss
+   * - candidate issued with a restart delivery
+     - left out
+     - not ready
+   * - restart flag
+     - left out
+     - not ready
+   * - any other
+     - as registered
+     - ready as defined above
+
+The slot after the read point becomes the read point at the end of the issue
+cycle. No cell can fill it in that cycle, because a candidate is only issued
+without a cell in the update, and a loss declared there in that cycle is seen
+one cycle later. A source can thus be issued with a cell or a loss in every
+second cycle. A restart issue or a restart flag keeps the source out of two
+choices. In every other case the registered readiness still holds in the
+cycle of the choice, and the candidate's slot and kind still hold in the
+cycle of its issue, since only an issue or a restart flag of the source can
+change them. A cell in the update is only accepted into an empty slot, and it
+is never forwarded while the slot at the read point is full or a restart
+delivery is pending.
 
 .. list-table:: Issue of the candidate
    :header-rows: 1

@@ -128,39 +128,44 @@ as they were at the start of the cycle, as the hardware does. The model
 contains the update with its window check and forwarding conditions, the
 arrival head that moves one slot a cycle, the loss timer with its declaration
 rules, the registered readiness and candidate of the read scheduler with the
-exclusion of issued and restarted sources, the single-port reorder buffer
-whose read data reaches the delivery register one cycle later, the delivery
-register, the restart delivery, and the grant unit with its
-``grant_issue_valid`` and ``read_advance_valid`` pulses. It stalls only where
-:doc:`egress_core` stalls. A cell in the update blocks the candidate even when
-the cell is forwarded.
+readiness rules around an issue or a restart flag, the single-port reorder
+buffer, which is read at the candidate's slot and whose read data reaches the
+delivery queue one cycle later, the delivery queue of two entries, the restart
+delivery, and the grant unit with its ``grant_issue_valid`` and
+``read_advance_valid`` pulses. It stalls only where :doc:`egress_core` stalls.
+A cell in the update blocks the candidate even when the cell is forwarded.
 
 In each cycle the environment chooses freely whether a cell arrives and which
-granted cell it is, whether the reassembler takes the delivery register,
-whether a grant is issued and with which end flag, whether a restart flag
-arrives, and which loss timer expires. A granted cell can be lost, and only a
+granted cell it is, whether the reassembler takes the head of the delivery
+queue, whether a grant is issued and with which end flag, whether a restart
+flag arrives, which loss timer expires, and which source the round-robin
+choice takes when both are ready. A granted cell can be lost, and only a
 lost cell's timer can expire. The second source sends one-cell packets and
 never restarts or loses a cell. It exercises the shared read port, delivery
-register and candidate. Each source is shifted to read point zero, as in the
+queue and candidate. Each source is shifted to read point zero, as in the
 message model.
 
 The checks are: a write over an unread slot, a read of a slot with no
 arrival, a slot that holds the wrong cell, a candidate of a kind that is no
-longer there, the read data meeting a full delivery register, an unread count
-below zero or below the cells granted and not yet read, a grant for a slot
-still in use, an arrival head outside the span from the read point to the
-window end, deliveries of a source out of sequence, a cell from before a
-restart delivered after its restart delivery or one from after it delivered
-before, a start cell inside an open packet, and liveness (every granted cell
-leaves and every restart delivery is sent).
+longer there, the read data meeting a full spare entry, two deliveries in one
+cycle, an overflow of the delivery queue, an unread count below zero or below
+the cells granted and not yet read, a grant for a slot still in use, an
+arrival head outside the span from the read point to the window end,
+deliveries of a source out of sequence, a delivery from before a restart flag
+that leaves after the restart delivery of that flag or a cell from after it
+that leaves before, a start cell inside an open packet, and liveness (every
+granted cell leaves and every restart delivery is sent). A restart delivery
+that is still queued when a further flag of its source arrives counts as a
+delivery from before that flag.
 
 Results
 -------
 
-Each run uses four threads. The times are wall times of one ``make model`` on
-the project machine while other jobs shared it. On a quiet machine the first
-run took 211 s. Generating and compiling the three verifiers adds about two
-minutes.
+Each run uses four threads. The times are wall times of the verifiers in one
+``make model`` on the project machine while other jobs shared it. Generating
+and compiling the three verifiers adds about 80 s, and the whole run took
+8 minutes. The pipeline model spends most of its time on the liveness check,
+after its states are explored.
 
 .. list-table::
    :header-rows: 1
@@ -169,25 +174,29 @@ minutes.
      - window
      - restarts
      - states
+     - rules fired
      - time
      - result
    * - ``request_grant``
      - 3
      - no
      - 3,405,606
-     - 247 s
+     - 29,341,619
+     - 178 s
      - no error, liveness holds
    * - ``request_grant_restart``
      - 2
      - yes
      - 2,269,704
-     - 131 s
+     - 20,378,064
+     - 89 s
      - no error, liveness holds
    * - ``reorder_pipeline``
      - 3
      - yes
-     - 142,074
-     - 51 s
+     - 610,712
+     - 9,111,476
+     - 140 s
      - no error, liveness holds
 
 The message model with restarts at window 3 passed 50 million states without
@@ -243,15 +252,16 @@ Protocol model cases.
      - ``core_tx_resets``: a core reset after four cells of a 1500-byte
        packet
    * - ``FORWARD_WAITS_FOR_READ``
-     - A cell is read from the reorder buffer, which moves the read point of
-       its source. In the next cycle the following cell of that source
-       arrives in sequence and meets an empty delivery register. The SRAM
-       output and the forwarded cell both load the delivery register at the
-       end of that cycle.
+     - A cell is read from the reorder buffer. In the next cycle a cell of
+       the other source arrives in sequence and finds room in the delivery
+       queue. The SRAM output and the forwarded cell both load the queue in
+       that cycle, which takes one entry a cycle.
      - ``latency``: an arrival of the same or another source swept over 0
        to 11 slots behind a reorder-buffer read
    * - ``EXCLUDE_STALE_READINESS``
-     - Restart flags of one source arrive in three consecutive cycles. The
+     - Without it, an issued or flagged source stays in the choice and its
+       readiness is registered from its read point as for any other source.
+       Restart flags of one source arrive in three consecutive cycles. The
        restart delivery is issued, and the next candidate, built from the
        readiness registered before that issue, names the same source again
        with a restart delivery that is no longer pending.
@@ -284,10 +294,11 @@ What the models leave out
   its port runs normally, not during its own restart sequence.
 * A plane marked down, a restart flag lost on every plane for a whole flag
   phase, and the rotation of the request field over several destinations.
-* In the pipeline model, cells from before a restart or behind the read point
-  (the message model covers them), a restart flag and a cell in the same
-  cycle, and the beat timing of the reassembler, which is a free choice of
-  whether the delivery register is taken.
+* In the pipeline model, cells from before a restart, behind the read point
+  or already held (the message model covers them), so no cell is dropped in
+  the update. Nor does it have a restart flag and a cell in the same cycle,
+  or the beat timing of the reassembler, which is a free choice of whether
+  the head of the delivery queue is taken.
 * The loss timer's count and every other delay. The models assume the four
   timing conditions above, and only the testbench can measure them.
 

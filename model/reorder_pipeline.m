@@ -38,6 +38,7 @@ type
   candidate_t: record
     source: source_t;
     kind: kind_t;
+    slot: slot_t;
   end;
 
   -- fip_reorder context
@@ -79,6 +80,7 @@ var
   read_issued: boolean;
   read_data: item_t;
   delivery: item_t;
+  spare: item_t;
   grant_pulse: choice_t;
   advance_pulse: choice_t;
   open: array [source_t] of boolean;
@@ -104,23 +106,38 @@ begin
   return (context[s].read_point + (i + WINDOW - context[s].read_point % WINDOW) % WINDOW) % SEQ_MOD;
 end;
 
-function slot_full(s: source_t; i: slot_t): boolean;
+function slot_full(x: context_t; i: slot_t): boolean;
 begin
-  return context[s].arrived[i] | context[s].lost[i];
+  return x.arrived[i] | x.lost[i];
 end;
 
-function is_ready(s: source_t): boolean;
+function is_ready(x: context_t): boolean;
 begin
-  return context[s].restart_pending | slot_full(s, context[s].read_point % WINDOW);
+  return x.restart_pending | slot_full(x, x.read_point % WINDOW);
 end;
 
--- reassembler takes the delivery register
+-- the queue takes one item a cycle, from the forward, the SRAM output or
+-- the issue of a lost or restart delivery
+procedure load(x: item_t; var loaded: boolean);
+begin
+  assert !loaded "two deliveries in one cycle";
+  loaded := true;
+  if isundefined(delivery.source) then
+    delivery := x;
+  else
+    assert isundefined(spare.source) "delivery queue overflow";
+    spare := x;
+  end;
+end;
+
+-- reassembler takes the head of the delivery queue
 procedure reassemble(x: item_t);
 begin
-  if x.kind = RESTART then
+  -- a restart delivery queued before a later flag answers the earlier one
+  if x.stale then
+    assert behind_restart[x.source] "delivery from before a restart behind its restart delivery";
+  elsif x.kind = RESTART then
     behind_restart[x.source] := false;
-  elsif x.stale then
-    assert behind_restart[x.source] "cell from before a restart behind its restart delivery";
   else
     assert !behind_restart[x.source] "cell from after a restart ahead of its restart delivery";
     assert x.seq = expect[x.source] "delivery out of order";
@@ -173,7 +190,9 @@ begin
     end;
     context[s].read_point := 0;
     context[s].head := seq_diff(context[s].head, k);
-    context[s].grant_total := seq_diff(context[s].grant_total, k);
+    if s != PLAIN then
+      context[s].grant_total := seq_diff(context[s].grant_total, k);
+    end;
     grant[s].grant_total := seq_diff(grant[s].grant_total, k);
     expect[s] := seq_diff(expect[s], k);
     if !isundefined(read_data.source) & read_data.source = s & !isundefined(read_data.seq) then
@@ -182,13 +201,19 @@ begin
     if !isundefined(delivery.source) & delivery.source = s & !isundefined(delivery.seq) then
       delivery.seq := seq_diff(delivery.seq, k);
     end;
+    if !isundefined(spare.source) & spare.source = s & !isundefined(spare.seq) then
+      spare.seq := seq_diff(spare.seq, k);
+    end;
+    if !isundefined(candidate.source) & candidate.source = s then
+      candidate.slot := (candidate.slot + WINDOW - r) % WINDOW;
+    end;
   end;
 end;
 
 -- grant_issue_valid and read_advance_valid from the cycle before
 procedure take_pulses();
 begin
-  if grant_pulse < SOURCES then
+  if grant_pulse < SOURCES & grant_pulse != PLAIN then
     context[grant_pulse].grant_total := inc(context[grant_pulse].grant_total);
   end;
   if advance_pulse < SOURCES then
@@ -229,6 +254,10 @@ begin
     delivery.stale := true;
     undefine delivery.seq;
   end;
+  if !isundefined(spare.source) & spare.source = c then
+    spare.stale := true;
+    undefine spare.seq;
+  end;
   behind_restart[c] := true;
   expect[c] := 0;
 end;
@@ -257,10 +286,17 @@ begin
     behind_restart[s] := false;
     expect[s] := 0;
   end;
+
+  -- the timer of the plain source never expires, so the two fields that
+  -- only the timer reads stay undefined
+  undefine context[PLAIN].grant_total;
+  undefine context[PLAIN].head_moved;
+
   undefine candidate;
   read_issued := false;
   undefine read_data;
   undefine delivery;
+  undefine spare;
   grant_pulse := SOURCES;
   advance_pulse := SOURCES;
 end;
@@ -294,10 +330,13 @@ ruleset event: event_t; take: boolean; give: choice_t; last: boolean;
   var
     before: array [source_t] of context_t;
     was_read: boolean;
+    spare_full: boolean;
+    loaded: boolean;
     in_update: boolean;
     forwarded: boolean;
     cleared: choice_t;
     issued: choice_t;
+    issued_kind: kind_t;
     advanced: choice_t;
     a: source_t;
     i: slot_t;
@@ -307,6 +346,8 @@ ruleset event: event_t; take: boolean; give: choice_t; last: boolean;
     before := context;
     was_read := read_issued;
     read_issued := false;
+    spare_full := !isundefined(spare.source);
+    loaded := false;
     cleared := SOURCES;
     if event >= SOURCES * WINDOW & event < SOURCES * WINDOW + SOURCES then
       cleared := event - SOURCES * WINDOW;
@@ -320,36 +361,41 @@ ruleset event: event_t; take: boolean; give: choice_t; last: boolean;
     advanced := SOURCES;
     forwarded := false;
 
-    -- reassembler
+    -- reassembler, and the spare moves up
     if take & !isundefined(delivery.source) then
       reassemble(delivery);
-      undefine delivery;
+      delivery := spare;
+      undefine spare;
     end;
 
-    -- issue of the registered candidate
+    -- issue of the registered candidate, which needs room in the queue
     if !isundefined(candidate.source) & !in_update & !was_read &
-       isundefined(delivery.source) then
+       isundefined(spare.source) then
       issued := candidate.source;
+      issued_kind := candidate.kind;
       alias t: context[issued] do
+        undefine x;
+        x.source := issued;
+        x.stale := false;
         if candidate.kind = RESTART then
           assert t.restart_pending "restart delivery with none pending";
           t.restart_pending := false;
-          delivery.source := issued;
-          delivery.kind := RESTART;
-          delivery.stale := false;
+          x.kind := RESTART;
+          load(x, loaded);
         elsif candidate.kind = LOST then
           assert t.lost[t.read_point % WINDOW] "lost delivery with no loss at the read point";
           t.lost[t.read_point % WINDOW] := false;
-          delivery.source := issued;
-          delivery.kind := LOST;
-          delivery.seq := t.read_point;
-          delivery.stale := false;
+          x.kind := LOST;
+          x.seq := t.read_point;
+          load(x, loaded);
           t.read_point := inc(t.read_point);
           advanced := issued;
         else
+          -- read at the candidate slot
           assert t.arrived[t.read_point % WINDOW] "read of a slot with no arrival";
-          read_data := buffer[issued][t.read_point % WINDOW];
-          assert read_data.seq = t.read_point "slot holds the wrong cell";
+          read_data := buffer[issued][candidate.slot];
+          assert !isundefined(read_data.source) & read_data.seq = t.read_point
+            "slot holds the wrong cell";
           undefine buffer[issued][t.read_point % WINDOW];
           t.arrived[t.read_point % WINDOW] := false;
           t.read_point := inc(t.read_point);
@@ -375,9 +421,9 @@ ruleset event: event_t; take: boolean; give: choice_t; last: boolean;
         "granted cell outside the window";
       if x.seq = before[a].read_point & !before[a].restart_pending &
          (!was_read | !FORWARD_WAITS_FOR_READ) &
-         isundefined(delivery.source) then
+         isundefined(spare.source) then
         assert before[a].head = x.seq "forwarded cell away from the head";
-        delivery := x;
+        load(x, loaded);
         context[a].read_point := inc(x.seq);
         context[a].head := inc(x.seq);
         advanced := a;
@@ -391,8 +437,8 @@ ruleset event: event_t; take: boolean; give: choice_t; last: boolean;
 
     -- SRAM output from the read in the cycle before
     if was_read then
-      assert isundefined(delivery.source) "read data meets a full delivery register";
-      delivery := read_data;
+      assert !spare_full "read data meets a full spare entry";
+      load(read_data, loaded);
       undefine read_data;
     end;
 
@@ -417,7 +463,9 @@ ruleset event: event_t; take: boolean; give: choice_t; last: boolean;
           context[s].head := inc(t.head);
         end;
       end;
-      context[s].head_moved := context[s].head != before[s].head;
+      if s != PLAIN then
+        context[s].head_moved := context[s].head != before[s].head;
+      end;
     end;
 
     -- grant unit
@@ -474,13 +522,25 @@ ruleset event: event_t; take: boolean; give: choice_t; last: boolean;
         else
           candidate.kind := CELL;
         end;
+        candidate.slot := t.read_point % WINDOW;
       end;
     end;
+
+    -- a source issued with a cell or a loss registers the readiness of its
+    -- next slot, which only a loss declaration can fill in this cycle. A
+    -- restart issue or flag leaves the source out for one more cycle.
     for s: source_t do
-      ready[s] := (before[s].restart_pending |
-                   before[s].arrived[before[s].read_point % WINDOW] |
-                   before[s].lost[before[s].read_point % WINDOW]) &
-                  !(EXCLUDE_STALE_READINESS & (s = issued | s = cleared));
+      alias t: before[s] do
+        if !EXCLUDE_STALE_READINESS then
+          ready[s] := is_ready(t);
+        elsif s = cleared | (s = issued & issued_kind = RESTART) then
+          ready[s] := false;
+        elsif s = issued then
+          ready[s] := slot_full(t, (t.read_point + 1) % WINDOW);
+        else
+          ready[s] := is_ready(t);
+        end;
+      end;
       shift_source(s);
     end;
   end;
