@@ -124,12 +124,16 @@ module fip_port_tb;
   string phase = "bring-up";
   fabric net;
   int trace_source = -1;
+  real single_fabric_ns = 4.0;
+  int single_sources = 1;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("trace=%d", trace_source));
+    void'($value$plusargs("fabric_ns=%f", single_fabric_ns));
+    void'($value$plusargs("sources=%d", single_sources));
     void'($urandom(seed));
     build_tables();
     configure();
@@ -234,7 +238,8 @@ module fip_port_tb;
       "workload": planes_at('{0.0, 1.0, 2.0, 3.0}, '{8.0, 9.5, 11.0, 12.5});
       "lanes": planes_at('{0.0, SKEW_WORDS, 2.0, 1.0}, '{8.0, 8.0, 8.0, 8.0});
       "latency": planes_at('{0.0, 0.0, 0.0, 0.0}, '{8.0, 8.0, 8.0, 8.0});
-      "single": planes_at('{0.0, 1.0, 1.0, 0.0}, '{4.0, 4.0, 4.0, 4.0});
+      "single": planes_at('{0.0, 1.0, 1.0, 0.0}, '{single_fabric_ns, single_fabric_ns,
+                                                   single_fabric_ns, single_fabric_ns});
       default: planes_at('{0.0, 2.0, 1.0, 3.0}, '{8.0, 10.0, 9.0, 12.0});
     endcase
     net.start();
@@ -1521,6 +1526,81 @@ module fip_port_tb;
     end
   endtask
 
+  // a copy of a cell as a plane might duplicate it, outside the peer's own count
+  function automatic cell_record copy_of(cell_record item);
+    cell_record copy;
+    copy = new();
+    copy.dest = item.dest;
+    copy.source = item.source;
+    copy.seq = item.seq;
+    copy.start = item.start;
+    copy.last = item.last;
+    copy.length = item.length;
+    copy.payload = item.payload;
+    copy.crc16 = item.crc16;
+    copy.owner = item.owner;
+    copy.index = item.index;
+    copy.fate = FATE_SENT;
+    copy.lane = -1;
+    return copy;
+  endfunction
+
+  // copies of one cell that end in one slot on two or four lanes are merged in consecutive
+  // cycles. The first copy is taken and every later one must be dropped as a duplicate,
+  // whether the first was forwarded in sequence or written to wait for an earlier cell
+  task automatic copies_in_one_slot(output int copies);
+    int sources [5] = '{0, 1, 2, 4, 5};
+    int lane_sets [5][4] = '{'{0, 1, 0, 0}, '{1, 2, 0, 0}, '{2, 3, 0, 0}, '{3, 0, 0, 0},
+                             '{0, 1, 2, 3}};
+    int set_sizes [5] = '{2, 2, 2, 2, 4};
+    int ports [$];
+    packet items [$];
+    int frame;
+    int base;
+    copies = 0;
+    foreach (sources[index]) begin
+      ports.push_back(sources[index]);
+      net.peers[sources[index]].hold_send = 1;
+    end
+    wait_frame_room(48 * 10);
+
+    // trials 0 to 4 copy an in-sequence cell, trials 5 to 9 the cell after it
+    for (int trial = 0; trial < 10; trial++) begin
+      peer source;
+      source = net.peers[sources[trial % 5]];
+      repeat (trial < 5 ? 1 : 2) begin
+        items.push_back(new_peer_packet(source.id, 40));
+        source.add_packet(items[items.size() - 1]);
+      end
+    end
+    wait_all_credit(ports, "copies in one slot");
+    first_slot(48 * 10, frame, base);
+    for (int trial = 0; trial < 10; trial++) begin
+      int set;
+      int last_slot;
+      peer source;
+      cell_record copied;
+      set = trial % 5;
+      last_slot = base + 48 * trial;
+      source = net.peers[sources[set]];
+      if (trial >= 5) begin
+        schedule(source.take_cell(), (lane_sets[set][1] + 1) % LANES, frame, last_slot + 24);
+      end
+      copied = source.take_cell();
+      schedule(copied, lane_sets[set][0], frame, last_slot);
+      for (int copy = 1; copy < set_sizes[set]; copy++) begin
+        schedule(copy_of(copied), lane_sets[set][copy], frame, last_slot);
+        copies++;
+      end
+    end
+    foreach (items[index]) begin
+      wait_packet(items[index], 4000.0, "copies in one slot");
+    end
+    foreach (ports[index]) begin
+      net.peers[ports[index]].hold_send = 0;
+    end
+  endtask
+
   // every source of a round is granted before the first flag, because grants come
   // slowly while other sources restart and a held grant would time out
   task automatic prepare_sources(int ports [$], int cells);
@@ -1712,6 +1792,15 @@ module fip_port_tb;
     end
     wait_delivered(4000.0, "read then arrival");
 
+    // copies of one cell in one slot, each after the first dropped as a duplicate
+    begin
+      logic [31:0] zero [LANES] = '{32'h0, 32'h0, 32'h0, 32'h0};
+      int copies;
+      copies_in_one_slot(copies);
+      expect_counters(zero, copies, 0, 0, "copies in one slot");
+      clear_counters();
+    end
+
     // back-to-back cells of one source in mixed order while the egress stalls
     egress_ready_percent = 60;
     for (int batch = 0; batch < 24; batch++) begin
@@ -1744,11 +1833,10 @@ module fip_port_tb;
 
     // full windows, each pair released at two points of the heads' walk half a lap apart.
     // A head that ends in the wrong place declares a loss once the timeout has run, so
-    // each trial waits for it
-    write_register(REG_LOSS_TIMEOUT, 1024);
+    // each trial waits for it at the reset value of LOSS_TIMEOUT
     for (int trial = 0; trial < 4; trial++) begin
       fill_windows(trial < 2 ? 9 : 0, trial < 2 ? 15 : 6, pointer, 60 + 16 * (trial % 2));
-      wait_ns(1100.0 * core_period);
+      wait_ns((DEFAULT_LOSS_TIMEOUT + 76) * core_period);
       expect_register(REG_LOST_CELLS, 32'hFFFF, 32'h0, $sformatf("full window %0d", trial));
     end
     foreach (windowed[index]) begin
@@ -1828,8 +1916,8 @@ module fip_port_tb;
     packet cut [6];
     int background_before;
     logic [31:0] lane_errors [LANES] = '{32'h0, 32'h0, 32'h0, 32'h0};
-    timeout = 500;
-    watchdog_ns = 30000.0;
+    timeout = 2400;
+    watchdog_ns = 40000.0;
     net.peer_timeout = timeout;
     bring_up(timeout);
     clear_counters();
@@ -1837,7 +1925,7 @@ module fip_port_tb;
     // another source keeps flowing throughout
     peer_active[2] = 2;
     peer_size_mode[2] = 2;
-    traffic_until = $realtime + 7000.0;
+    traffic_until = $realtime + (3 * timeout + 2500) * core_period;
 
     middle = new_peer_packet(4, 280);
     middle.cells[2].corrupt = 3;
@@ -2188,6 +2276,8 @@ module fip_port_tb;
     int write_count;
     int read_start_count;
     int read_end_count;
+    int timeout;
+    timeout = 2100;
     watchdog_ns = 30000.0;
     core_rst_n = 1'b0;
     tx_rst_n = 1'b0;
@@ -2235,11 +2325,14 @@ module fip_port_tb;
     expect_register(REG_PLANE_DOWN, 32'hF, 32'hA, "PLANE_DOWN");
     write_plane_down(4'h0);
     expect_register(REG_PLANE_DOWN, 32'hF, 32'h0, "PLANE_DOWN");
-    write_register(REG_LOSS_TIMEOUT, 32'hFFFF_0321);
-    expect_register(REG_LOSS_TIMEOUT, 32'hFFFF, 32'h0321, "LOSS_TIMEOUT");
-    write_register(REG_LOSS_TIMEOUT, 32'd700);
-    expect_register(REG_LOSS_TIMEOUT, 32'hFFFF, 32'd700, "LOSS_TIMEOUT");
-    net.peer_timeout = 700;
+    // two complementary patterns move every bit of the field, both at or above the floor
+    // of 2048, and the bits above it are written as ones
+    write_register(REG_LOSS_TIMEOUT, 32'hFFFF_A5A5);
+    expect_register(REG_LOSS_TIMEOUT, 32'hFFFF, 32'hA5A5, "LOSS_TIMEOUT");
+    write_register(REG_LOSS_TIMEOUT, 32'hA5A5_5A5A);
+    expect_register(REG_LOSS_TIMEOUT, 32'hFFFF, 32'h5A5A, "LOSS_TIMEOUT");
+    write_register(REG_LOSS_TIMEOUT, timeout);
+    expect_register(REG_LOSS_TIMEOUT, 32'hFFFF, timeout, "LOSS_TIMEOUT");
     write_register(REG_PORT_ID, 32'h0);
     expect_register(REG_PORT_ID, 32'hFFFF_FFFF, PORT_ID_VALUE, "PORT_ID after a write");
     write_register(REG_STATUS, 32'h0);
@@ -2253,7 +2346,7 @@ module fip_port_tb;
     end
     expect_register(REG_SOURCE, 32'hF, own, "SOURCE after writes elsewhere");
     expect_register(REG_PLANE_DOWN, 32'hF, 32'h0, "PLANE_DOWN after writes elsewhere");
-    expect_register(REG_LOSS_TIMEOUT, 32'hFFFF, 32'd700, "LOSS_TIMEOUT after writes elsewhere");
+    expect_register(REG_LOSS_TIMEOUT, 32'hFFFF, timeout, "LOSS_TIMEOUT after writes elsewhere");
 
     check_restart_sequence();
     wait_status(32'h1FF, 32'h0FF, 3.0 * net.frame_period, "after the restart");
@@ -2277,6 +2370,12 @@ module fip_port_tb;
     wait_ns(1.5 * net.frame_period);
     wait_until(traffic_until);
     wait_delivered(6000.0, "counters");
+
+    // the three cells of the broken packet are declared lost one timeout after another
+    while (bad.cells[0].sent_time == 0.0) begin
+      cycles(10);
+    end
+    wait_until(bad.cells[0].sent_time + 3 * (timeout + 100) * core_period);
     lane_errors[0] = 32'd5;
     lane_errors[1] = 32'h0003_0000;
     expect_counters(lane_errors, 1, 3, 1, "counters");
@@ -2373,20 +2472,33 @@ module fip_port_tb;
     expect_clean_counters("backpressure");
   endtask
 
-  // one source and one destination alone
+  // one source and one destination alone, or up to four sources into the port
   task automatic run_single();
-    watchdog_ns = 30000.0;
+    int senders [4] = '{10, 0, 5, 14};
+    watchdog_ns = 30000.0 + 100.0 * single_fabric_ns;
+    // the fabric round trip must stay below the restart quiet period of 1024 cycles
+    if (single_sources < 1 || single_sources > 4 || single_fabric_ns < 0.0 ||
+        single_fabric_ns > 475.0) begin
+      fail($sformatf("single: %0d sources and a %0.1f ns fabric are outside the run's range",
+                     single_sources, single_fabric_ns));
+      return;
+    end
+    $display("single: %0d sources into the port, fabric %0.2f ns each way", single_sources,
+             single_fabric_ns);
     bring_up();
     clear_counters();
-    peer_active[10] = 4;
-    peer_size_mode[10] = 1;
+    for (int index = 0; index < single_sources; index++) begin
+      peer_active[senders[index]] = 4;
+      peer_size_mode[senders[index]] = 1;
+    end
     ingress_dests.push_back(13);
     ingress_size_mode = 1;
     traffic_until = $realtime + 10000.0;
     window_start = $realtime + 2500.0;
     window_end = $realtime + 9500.0;
     wait_until(traffic_until);
-    wait_delivered(8000.0, "single source");
+    // one flow towards a peer slows down as the fabric grows, and the cell buffer empties late
+    wait_delivered(8000.0 + 100.0 * single_fabric_ns, "single source");
     expect_clean_counters("single source");
     $display("single: %0.1f ns from a grant at the transmit pins to the last block of its cell at the receive pins",
              net.peers[10].loop_outside / net.peers[10].loop_samples);
@@ -2554,8 +2666,9 @@ module fip_port_tb;
     net.peers[11].grant_limit = -1;
     wait_delivered(12000.0, "restart of a destination");
 
-    // a peer restarts with its flags late on one plane
-    net.planes[2].restart_delay = 400.0;
+    // a peer restarts with its flags late on one plane. The 50 ns keep the planes well
+    // inside one round trip of each other, as the fabric must
+    net.planes[2].restart_delay = 50.0;
     all_traffic(2, 3);
     traffic_until = $realtime + 6000.0;
     wait_ns(1000.0);
@@ -2588,7 +2701,7 @@ module fip_port_tb;
     end
 
     // our own restart with its flags late on one plane
-    net.planes[3].restart_delay = 400.0;
+    net.planes[3].restart_delay = 50.0;
     all_traffic(2, 3);
     traffic_until = $realtime + 1500.0;
     wait_until(traffic_until);
