@@ -141,7 +141,7 @@ The runs are those of the top-level testbench.
      - serious
      - The restarted port sends no cells and ignores received cells,
        requests and grants until a quiet period after its last flag.
-     - ``review`` run: restart flags 400 ns late on one plane, both ways
+     - ``review`` run: restart flags 50 ns late on one plane, both ways
    * - S5
      - The traffic manager pauses in mid-packet for longer than the loss
        timeout. The timer drops a healthy packet and the grant count goes

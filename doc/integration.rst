@@ -3,73 +3,367 @@ Integration notes
 
 The port is delivered as a hardened block for the chip top. The chip holds four
 copies, one for each 100 Gb/s of line traffic. This page gives what the chip
-top must provide and what it can rely on.
+top must provide and what it can rely on. The measured figures come from run
+s2, in which ``make finish`` rebuilt the layout from commit cd5856d and the
+full sign-off followed.
 
 Placement and pins
 ------------------
 
-The outline is about twice as wide as it is high (339 by 170 um of core at the
-built size). Every lane and packet bus leaves on the south edge in the order
+In run s2 the die measures 343.548 by 173.880 um and the core 339.228 by
+169.560 um. Every lane and packet bus leaves on the south edge in the order
 that ``flow/pin_order.tcl`` writes: the ingress stream in the traffic
-manager's bit order, transmit lanes 0 to 3 in the PHY's lane order, ``core_clk``
-at the centre, receive lanes 0 to 3 each with its clock and valid beside its
-data, then the egress stream. The control port, the resets and the scan pins
-are on the west edge. The block routes on M1 to M7 and takes its supplies on M7
-straps. The SRAM row lies along the north edge.
+manager's bit order, transmit lanes 0 to 3 in the PHY's lane order with
+``tx_clk`` between lanes 1 and 2, ``core_clk`` at the centre, receive lanes 0
+to 3 each with its clock and valid beside its data, then the egress stream.
+These are 819 pins on M5. The control port, the resets and the scan pins
+follow from north to south on the west edge, 98 pins on M4, all below the
+SRAM row along the north edge. The block routes on M1 to M7 and takes its
+supplies on M7 straps. The chip can cross it only above M7.
+
+Port timing
+-----------
+
+The block was timed with a ``BUFx4_ASAP7_75t_R`` driving each input and a
+load of 5 fF on each output, in both modes and at all corners. The chip
+must drive each input at least as strongly and keep the load of each output,
+wire and pins together, at or below 5 fF. Inside the block each signal port
+but ``scan_en`` has a ``BUFx3`` (SLVT) at the pin, ``scan_en`` feeds the
+buffer tree of the scan enables, and the clock inputs go straight into
+their trees.
+
+Each budget counts from the mean arrival of its clock at the block's
+registers. The chip's register at the far end of a port is taken to be
+clocked at that same moment, and the chip's clock tree must be balanced to
+it. Inside the block the insertion delay is at most 266.8 ps at the slow
+corner in run s2. The clock uncertainties of the constraints (setup 30 ps on
+``core_clk`` and 35 ps on the lane clocks and the test clock, hold 10 ps)
+must cover the jitter of the chip's clocks.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - ports
+     - clock
+     - the chip must meet
+   * - ``rx_data<n>``, ``rx_valid<n>``
+     - ``rx_clk<n>``
+     - Each block changes at the pins no earlier than 40 ps and settles no
+       later than 520 ps after the clock edge.
+   * - ``tx_data<n>``
+     - ``tx_clk``
+     - The path from the pins to the PHY's registers may take up to 560 ps,
+       setup included. The PHY may need up to 30 ps of hold beyond the
+       shortest delay of that path.
+   * - ``ing_pkt_valid``, ``ing_pkt_data``, ``ing_pkt_sop``,
+       ``ing_pkt_eop``, ``ing_pkt_bytes``, ``ing_pkt_dest``,
+       ``egr_pkt_ready``
+     - ``core_clk``
+     - Each input changes no earlier than the clock edge and settles no later
+       than 450 ps after it.
+   * - ``ing_pkt_ready`` and the ``egr_pkt`` outputs
+     - ``core_clk``
+     - The path to the traffic manager's registers may take up to 500 ps,
+       setup included, and its shortest delay must cover their hold.
+   * - ``ctl_req``, ``ctl_write``, ``ctl_addr``, ``ctl_wdata``,
+       ``ctl_rdata``, ``ctl_ack``
+     - none
+     - The four-phase handshake below. Inside the block each path is bounded
+       at 1000 ps and has no hold check.
+   * - resets
+     - none
+     - Asserted and released in any phase (see the clock table).
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - none
+     - ``scan_en`` held at 0 and ``scan_in`` held still. ``scan_out`` is not
+       used.
+
+The requester of the control port sets ``ctl_addr``, ``ctl_write`` and
+``ctl_wdata`` at the pins no later than it raises ``ctl_req``, and holds all
+of them until it sees ``ctl_ack`` high. It must synchronize ``ctl_ack`` into
+its own clock before it reads ``ctl_rdata``, because the constraints bound
+both outputs at 1000 ps and set no skew between them. It then lowers
+``ctl_req`` and waits for ``ctl_ack`` to fall before the next request.
+
+In the shift mode the tester applies and strobes the ports on the test clock
+of 10 ns. Its budget is 2.0 ns outside the block at each port, in and out.
+
+.. list-table:: Shift mode
+   :header-rows: 1
+   :widths: 34 66
+
+   * - ports
+     - the chip and tester must meet
+   * - ``scan_en``, ``scan_in``, and the lane and stream data inputs
+     - Each input changes no earlier than the test clock edge and settles no
+       later than 2.0 ns after it.
+   * - ``scan_out``, ``tx_data<n>`` and the stream outputs
+     - The path to the tester's strobe may take up to 2.0 ns, setup included,
+       and its shortest delay must cover the hold.
+   * - control inputs
+     - Held still while shifting.
+   * - ``ctl_rdata``, ``ctl_ack``
+     - Not used.
+   * - resets
+     - Held inactive.
 
 Clocks and resets
 -----------------
 
 .. list-table::
    :header-rows: 1
+   :widths: 11 12 10 17 9 31 10
 
-   * - input
-     - requirement
+   * - clock
+     - frequency
+     - source
+     - clocks
+     - reset
+     - a reset of this domain alone
+     - minimum pulse
    * - ``core_clk``
-     - 1000 MHz from the chip PLL.
+     - 1000 MHz
+     - chip PLL
+     - every register not listed below, the write side of the transmit FIFOs
+       and the SRAMs
+     - ``core_rst_n``
+     - Clears the queues, the cells in both buffers, the totals, sequence
+       numbers, reorder state and registers. ``ing_pkt_ready``,
+       ``egr_pkt_valid`` and ``ctl_ack`` stay low, the transmit lanes send
+       markers and bare idle blocks, and received blocks are dropped. The
+       restart sequence follows the release.
+     - 4.97 ns
    * - ``tx_clk``
-     - 804.92 MHz from the PHY transmit PLL, asynchronous to the core.
+     - 804.92 MHz, at most 805.15 MHz
+     - PHY transmit PLL
+     - read side of the four transmit FIFOs, frame counter and output
+       registers
+     - ``tx_rst_n``
+     - Clears the transmit FIFOs and the frame counter. ``tx_data`` is zero,
+       cells caught in a lane are lost and the core sends no new cells to the
+       lanes. The first frame after the release starts with a marker. The
+       peers recover the lost cells through their loss timers.
+     - 4.97 ns
    * - ``rx_clk0`` to ``rx_clk3``
-     - 804.92 MHz recovered clocks, ±100 ppm between planes.
-   * - resets
-     - Active low, asynchronous. Each must last at least four cycles of the
-       slowest clock, with that clock running.
-   * - ``scan_clk``
-     - In shift mode the chip drives its 100 MHz test clock on all six clock
-       ports and holds ``scan_en`` high.
+     - 804.92 MHz, ±100 ppm between planes, at most 805.15 MHz
+     - PHY, recovered from lane n
+     - input register and write side of lane n's elastic buffer
+     - ``rx_rst<n>_n``
+     - Clears lane n's elastic buffer, frame lock and partial cell. Lane n
+       leaves the aligned set, and its blocks are dropped until it locks
+       again on two markers, one to two frames (2.5 to 5.1 us) after the
+       release. The other lanes carry on.
+     - 4.97 ns
+   * - test clock (``scan_clk``)
+     - 100 MHz
+     - chip test clock
+     - all registers, through all six clock ports, in the shift mode only
+     -
+     - The resets are held inactive while shifting.
+     -
 
-After ``core_rst_n`` is released, the port runs a restart sequence of 3584
-core cycles in which it sends no cells. The chip must write SOURCE with the
-port's own number before traffic starts. PLANE_DOWN marks planes that are out
-of service.
+The constraints time the lane clocks at 1.242 ns, the period of 804.92 MHz
+raised by 290 ppm in frequency. No lane clock may run faster than that
+(805.15 MHz). All six
+functional clocks are asynchronous to each other, and the chip need not
+relate their phases.
+
+The resets are active low. Each reaches only the three-stage synchronizers of
+the domains that it clears, and the chip can assert and release it in any
+phase. A pulse must last at least four cycles of the slowest clock
+(4 x 1.242 ns) with its clock running, because the kit has no scan flip-flop
+with an asynchronous clear and each register takes its reset synchronously.
+A FIFO between two domains is cleared when either side is reset, and while a
+domain is in reset its ports accept nothing. The four-state check of run s2
+asserts all six resets together from power-up for one such pulse with all
+clocks running, and no control output was unknown in 18,998 samples, on the
+RTL and on the synthesized netlist. The chip should start the port in the
+same way.
+
+After ``core_rst_n`` is released, the port runs a restart sequence of 3,584
+core cycles (2,560 with the restart flag in its idle blocks, then 1,024
+quiet) in which it sends no cells and ignores the cells, requests and
+grants that it receives. STATUS bit 8 is set while it runs. Before traffic
+starts, the chip must write SOURCE with the port's number, which no other
+port of the system may share, and PLANE_DOWN with the planes that are out of
+service.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop on one of eight chains, from
+``scan_in[n]`` to ``scan_out[n]``. The chip shifts them at 100 MHz with its
+test clock on all six clock ports, ``scan_en`` high and the resets inactive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - item
+     - value
+     - run
+   * - chains
+     - 8
+     - s2
+   * - length of each chain
+     - 3,011 flip-flops
+     - s2
+   * - flip-flops on the chains
+     - 24,088, all flip-flops of the design
+     - s2
+   * - scan shift simulation
+     - 25,624 bits through the 8 chains, each pattern 192 bits longer than
+       its chain (SCAN PASS)
+     - s2
+   * - lockup latches
+     - one ``DLLx1`` at each change of clock tree inside a chain, at most
+       five
+     - derived from the stitch order
+
+The scan pins are on the west edge below the resets, from north to south
+``scan_en``, ``scan_in[0]`` to ``scan_in[7]`` and ``scan_out[0]`` to
+``scan_out[7]``, at a pitch of 0.768 um.
+
+The chains are stitched by location after the first global placement. The
+flip-flops of ``core_clk`` come first, then those of ``tx_clk`` and
+``rx_clk0`` to ``rx_clk3`` from west to east, each tree walked in vertical
+strips 10 um wide. The walk is cut into eight chains whose lengths differ by
+at most one, and no chain ends on a synchronizer's first stage. The walk
+changes tree five times, and each change that falls inside a chain gets a
+lockup latch clocked by the launching tree, which holds the data for half a
+cycle. The scan flip-flop ``SDFH`` has only an inverted output, so each
+flip-flop inverts the data that it passes on. The scan check prints the
+inversions of each chain, which the test program must take from it.
+
+``scan_en`` reaches the scan enables through a tree of ``BUFx4`` buffers
+with at most 32 loads each. It is timed as an input of the shift mode and
+must meet its 2.0 ns budget at each change, the change into capture
+included. In the functional mode the constraints hold it at 0, which takes
+the scan muxes and the clock gates' test enable out of every functional
+path. The chip must hold it low outside test.
+
+The shift constraints define one test clock on all six ports and take the
+six arrivals at the pins as equal. A path between two trees is timed for hold
+against the difference of their latencies alone, which is why the lane trees
+end with ``core_clk``. The chip must therefore feed the six ports with
+matched delays. The records of run s2 do not give the hold slack of the paths
+between trees on their own, so no allowance for skew between the ports is
+stated here.
+
+Power and IR drop
+-----------------
+
+Run s2 measured 99.1 mW for one copy in the functional mode at the typical
+corner (0.7 V), with the activity of the testbench's sustained workload on
+the final netlist and extracted parasitics. The figure rests on the stated
+SRAM power of 8 mW for each 256x256 and 2 mW for each 256x32, which alone
+gives 52 mW for the six 256x256 and two 256x32 macros. Four copies draw about
+396 mW, or 566 mA at 0.7 V.
+
+The specification's limit of 3% per rail holds for the whole path from bump
+to cell. The drop in the chip's grid and the drop inside the block add, so
+the limit is shared between the two levels. Sign-off measures the block's
+part as the static drop from its M7 supply pins to its cells at the power
+above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - part of the path
+     - static drop on each rail
+     - source
+   * - bump to cell, the specification's limit
+     - 3% (21.0 mV)
+     - specification
+   * - block, M7 pins to cells
+     - 0.71% (5.0 mV)
+     - run s2
+   * - chip, bump to the block's M7 pins
+     - at most 2.29% (16.0 mV)
+     - the limit less the block
+
+The chip's share must hold with all four copies drawing their power. The
+block's figure rests on the same SRAM power as above, and a higher SRAM power
+would raise it and leave less to the chip.
 
 Fabric conditions
 -----------------
 
-The protocol relies on two conditions that the fabric and the software must
-keep:
+The protocol relies on these conditions, which the fabric and the software
+must keep:
 
-* The difference in delay between planes must stay below one request-and-grant
-  round trip, about 64 core cycles plus the fabric's own delay, or an old
-  total can be read as a new one.
-* LOSS_TIMEOUT must be longer than the longest time from a grant to the arrival
-  of its cell, repeats of a lost grant included. It must be at least 2048 core
-  cycles, its reset value.
+* The planes start their frames on a common tick, so a received frame is
+  2047 to 2049 blocks long and all markers leave in the same slot.
+* The markers of the four lanes reach the pins within 3 words of each other
+  (``ELASTIC_DEPTH``/2 at the built depth of 6), with one more word of
+  frame-length jitter. A lane 6 words or more behind the earliest leaves the
+  aligned set, is counted in ALIGN_LOSSES and delivers its cells without
+  alignment.
+* The difference in delay between planes stays below one request-and-grant
+  round trip, the 64 core cycles that the loop spends in the two ports plus
+  two fabric traversals, or an old total can be read as a new one.
+* The fabric round trip is shorter than 1,024 core cycles, the quiet period
+  of the restart sequence.
+* The fabric delivers each request to its destination and each grant to its
+  target.
+* LOSS_TIMEOUT is longer than the longest time from a grant to the arrival of
+  its cell, queueing at the source and repeats of a lost grant included. It
+  must be at least 2048 core cycles, its reset value.
 
-Power
------
+Request and grant loop
+~~~~~~~~~~~~~~~~~~~~~~
 
-The static IR drop limit of 3% per rail is shared between the block and the
-chip grid above it. The block's own share is measured on its M7 pins with the
-SRAMs at 8 mW for each 256x256 and 2 mW for each 256x32.
+A source has at most 15 cells granted and not yet read at one destination.
+The loop runs from a grant decision at the destination through the fabric to
+the source, which sends the cell back through the fabric to the
+destination's reorder update. The specification budgets 64 core cycles for
+it inside the two ports, and the fabric adds its delay twice. With N sources
+sending to one destination, each needs one cell per 4.5 x N core cycles, so
+the destination runs at the full rate while 64 + 2F stays below
+15 x 4.5 x N, where F is the fabric delay one way in core cycles (ns at
+1 GHz).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 16 16 34
+
+   * - sources per destination
+     - rate of each source
+     - loop allowed (core cycles)
+     - fabric delay one way, budget
+     - fabric delay one way, testbench
+   * - 1
+     - one cell per 4.5 cycles
+     - 67.5
+     - below 1.75 ns
+     - full rate up to 2.5 ns, short from 3.5 ns (4.53 cycles per cell)
+   * - 2
+     - one cell per 9 cycles
+     - 135
+     - below 35.5 ns
+     - full rate up to 38 ns, short from 40 ns
+   * - 4
+     - one cell per 18 cycles
+     - 270
+     - below 103 ns
+     - full rate up to 99 ns, short from 100 ns
+
+The testbench figures come from the ``single`` run with ``+sources=N`` and
+``+fabric_ns=F``, seeds 1 to 3, at commit 9840063. Its peers stand in for the
+source ports and turn a grant into a cell faster than a real port, while the
+port's own share of the loop under two-way traffic is longer than budgeted,
+so the testbench figures describe the port against fast peers and not two
+ports of this design. The lower of the two figures is the one to plan with.
+One flow alone runs close to, but not at, the full rate on any real fabric.
 
 Timing views
 ------------
 
 The SRAMs have a typical-corner view only. Their delays are derated late by
-45% at the slow corner and by 10% at the others, so every figure that rests on
-them is an estimate. Port budgets count from the mean clock arrival at the
-registers.
+45% at the slow corner and by 10% at the others, so every figure that rests
+on them is an estimate.
 
 Hand-off views
 --------------

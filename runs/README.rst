@@ -120,6 +120,25 @@ cause, fix and figures for the runs that changed the flow.
      - 17 edges
      - 0
      - 55.4%
+   * - b8
+     - ``make finish`` from commit d888e70 on a new machine, the layout of s2
+     - GDS, sign-off timing
+     - +34.1 (sign-off +51.6)
+     - 0
+     - sign-off +4.3
+     - 17 edges
+     - 0
+     - 31,881, 55%
+   * - c1
+     - b8 with the RVT XOR2 and XNOR2 barred and a 30 ps hold guard at the
+       SRAM clock pins
+     - GDS, sign-off timing
+     - +48.6 (sign-off +57.7)
+     - 0
+     - sign-off +8.6, SRAM inputs +9.4 against 30 ps
+     - 24 edges
+     - 0
+     - 32,192, 56%
 
 Records
 -------
@@ -132,5 +151,8 @@ Records
 * :doc:`sram_hold_margin`: the hold miss at an SRAM write input (b6 to b7).
 * :doc:`placement_timing`: the placed core_clk miss at depth 8 and at depth 6
   (p1 and p2).
+* :doc:`corner_views`: cells whose timing arcs differ between corners (b8 to
+  c1).
+* :doc:`sram_hold_guard`: the hold guard at the SRAM clock pins (b8 to c1).
 * :doc:`signoff`: excerpts of the full sign-off run s2 and of the project's
   own checks on its layout. ``signoff.csv`` holds the figures it recorded.
