@@ -90,3 +90,20 @@ names = [
   "ctl_wdata[28]", "ctl_wdata[29]", "ctl_wdata[30]", "ctl_wdata[31]",
 ]
 reason = "no register is wider than 16 bits, and a write to a counter clears it whatever the data"
+
+# faults of the project's own hazards, planted in a copy
+[[fault]]
+name = "single_stage_sync"
+patch = "tests/cases/single_stage_sync.patch"
+build = "make finish"
+fails = "crossings"
+
+[[fault]]
+name = "binary_pointer"
+patch = "tests/cases/binary_pointer.patch"
+fails = "bench"
+
+[[fault]]
+name = "reorder_back_to_back"
+patch = "tests/cases/reorder_back_to_back.patch"
+fails = "bench"
