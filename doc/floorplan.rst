@@ -12,7 +12,8 @@ the scan ports are on the west edge.
 
 The scripts derive every size below from the synthesized netlist, so the
 figures change with it. The figures given here are for the netlist at
-``ELASTIC_DEPTH`` 8, with 64,383 cells of which 24,393 are flip-flops.
+``ELASTIC_DEPTH`` 6 of run c1, with 64,730 cells of which 24,088 are
+flip-flops.
 
 Outline
 -------
@@ -29,20 +30,21 @@ each row.
    * - item
      - area (um2)
    * - standard cells with scan flip-flops
-     - 12,888
+     - 12,866
    * - macros, six 33.25 x 84 um and two 8.36 x 42 um
      - 17,460
-   * - taps, estimated (5,832 placed, 170 um2)
+   * - taps, estimated
      - 160
    * - total
-     - 30,508
+     - 30,486
    * - core at 53%
-     - 57,563
+     - 57,521
 
-A core of 57,563 um2 with a width of twice its height is 169.7 um high. It is
-rounded to 628 rows of 0.27 um (169.560 um) and to 6,287 sites of 0.054 um
-(339.498 um), which gives a core of 57,565 um2. The die adds a margin of
-2.16 um on every side, so it measures 343.818 x 173.880 um.
+A core of 57,521 um2 with a width of twice its height is 169.6 um high. It is
+rounded to 628 rows of 0.27 um (169.560 um) and to 6,282 sites of 0.054 um
+(339.228 um), which gives a core of 57,519 um2. The die adds a margin of
+2.16 um on every side, so it measures 343.548 x 173.880 um (59,736 um2,
+against the specification's goal of at most 60,253 um2).
 
 Macro row
 ---------
@@ -241,9 +243,9 @@ place instead.
    * - item
      - value
    * - scan flip-flops
-     - 24,393
+     - 24,088
    * - chains and lengths
-     - 8, of 3,049 and 3,050
+     - 8, of 3,011 each
    * - clock trees and lockup latches
      - 6 and 5
    * - synchronizer first stages
@@ -253,7 +255,8 @@ Placement of the units
 ----------------------
 
 No unit is fenced. Timing-driven placement puts each unit next to its pins
-and macros, as the registers of the units show after detailed placement.
+and macros, as the registers of the units show after detailed placement in
+run c1.
 
 .. list-table::
    :header-rows: 1
@@ -263,25 +266,26 @@ and macros, as the registers of the units show after detailed placement.
      - centre of its registers (x, y in um)
    * - ``u_segmenter``
      - ingress pins 15 to 68, cell buffer channel 35 to 66
-     - 51, 122
+     - 50, 121
    * - ``g_tx_lane[0]`` to ``[3]``
      - transmit pins 69 to 170
-     - 74 to 119, 39 to 43
+     - 97, 40 (all four)
    * - ``u_queue_manager``
      - cell buffer bank 1 and next-pointer SRAMs
-     - 162, 130
+     - 158, 129
    * - ``g_rx_lane[0]`` to ``[3]``
      - receive pins 171 to 275
-     - 198 to 274, 13 to 28
-   * - ``u_rx_cell``, ``u_cell_merge``, ``u_reorder``
+     - 257, 54 (all four, cell stages included)
+   * - ``u_cell_merge``, ``u_reorder``
      - reorder buffer 244 to 342
-     - 238 to 283, 85 to 100
+     - 275, 81 and 252, 98
    * - ``u_reassembler``
      - egress pins 275 to 329
-     - 311, 70
+     - 312, 68
 
-The 16 Gray pointer buses start at most 7.3 um from their first synchronizer
-stage. The control registers sit among the units whose status they read,
+In run c1 the 16 Gray pointer buses reach their first synchronizer stage
+within 230.1 ps of launch, with at most 60.1 ps between the bits of one bus
+(own Gray bus report, SS and FF). The control registers sit among the units whose status they read,
 about 150 um from their west pins, which the asynchronous control port
 allows.
 
@@ -295,14 +299,17 @@ Utilization
      - used (um2)
      - utilization
    * - target at the floorplan
-     - 30,508
+     - 30,486
      - 53.0%
    * - after global placement
-     - 30,780
+     - 30,756
      - 53.5%
    * - after stitching, repair and detailed placement
-     - 30,871
+     - 30,844
      - 53.6%
+   * - routed, after the ECO round
+     - 32,192
+     - 56.0%
 
 Global placement runs at a target density of 0.60, and the growth comes from
 the buffers of timing-driven placement, the scan enable tree and the lockup
