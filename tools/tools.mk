@@ -15,4 +15,8 @@ SIM := poppy sim --threads 4 --build-threads 4
 EQUIV := eqcheck --config
 EQUIV_JOB := python3 tools/eqcheck_job.py
 
+# the router's timer, set to time the inputs of a gate one by one as sign-off
+# does, while it writes the timing models
+export VIEW_MODEL_HOOK := tools/view_model_hook.tcl
+
 TOOL_FILES := tools/tools.mk tools/synth.tcl tools/eqcheck_job.py
