@@ -118,3 +118,61 @@ clock_report_test gray_report_test: $(BUILD)/cts.odb
 	@if TIMED_DESIGN=tests/cases/report_unreadable.def $(PNR) checks/$(@:_test=).tcl > $(CHECKS_DIR)/$@/unreadable.log 2>&1; then \
 	  echo "$@: the unreadable DEF passed"; exit 1; fi
 	@$(call report_case,$@,$(CHECKS_DIR)/$@/unreadable.log,tests/cases/report_unreadable.expected)
+
+.PHONY: view_checks view_checks_test view_constraints view_constraints_test view_models view_models_test \
+  view_abstract view_abstract_test
+
+# hand-off views, as found in VIEWS_DIR: constraints against sign-off's slack,
+# timing models against flat timing of the block, abstract against the layout
+VIEW_CHECKS_DIR = $(CHECKS_DIR)/views
+VIEW_MODES := func shift
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+VIEW_SDC_FILES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(mode)_$(corner).sdc))
+VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_CONSTRAINTS_CHECK = VIEWS_DIR=$(VIEWS_DIR) tclsh checks/view_constraints.tcl
+VIEW_MODELS_CHECK = VIEWS_DIR=$(VIEWS_DIR) tclsh checks/view_models.tcl
+VIEW_ABSTRACT_CHECK = VIEW_DEF=$(BUILD)/final.def $(PNR) checks/view_abstract.tcl
+
+view_checks: view_constraints view_models view_abstract view_checks_test
+
+view_checks_test: view_constraints_test view_models_test view_abstract_test
+
+view_constraints:
+	$(VIEW_CONSTRAINTS_CHECK) $(SIGNOFF_REPORT) $(VIEW_CHECKS_DIR)/constraints $(VIEW_SDC_FILES)
+
+view_models:
+	$(VIEW_MODELS_CHECK) $(VIEW_CHECKS_DIR)/models $(VIEW_MODELS)
+
+view_abstract:
+	@mkdir -p $(VIEW_CHECKS_DIR)
+	VIEW_LEF=$(VIEWS_DIR)/$(DESIGN).lef $(VIEW_ABSTRACT_CHECK) > $(VIEW_CHECKS_DIR)/abstract.log 2>&1 \
+	  || { grep -h '^FAIL\|passed,' $(VIEW_CHECKS_DIR)/abstract.log || tail -20 $(VIEW_CHECKS_DIR)/abstract.log; exit 1; }
+	@grep -h '^ok\|passed,' $(VIEW_CHECKS_DIR)/abstract.log
+
+# each check must fail on a broken copy of a delivered view and on a view
+# that cannot be read
+VIEW_TEST_DIR = $(VIEW_CHECKS_DIR)/test
+VIEW_BROKEN_SDC = $(VIEW_TEST_DIR)/constraints/func_SS.sdc
+VIEW_BROKEN_MODEL = $(VIEW_TEST_DIR)/models/$(DESIGN)_SS.lib
+VIEW_BROKEN_LEF = $(VIEW_TEST_DIR)/abstract/broken.lef
+
+view_constraints_test:
+	@mkdir -p $(VIEW_TEST_DIR)/constraints
+	tclsh tests/cases/view_constraints_broken.tcl $(VIEWS_DIR)/func_SS.sdc $(VIEW_BROKEN_SDC)
+	$(call expect_failure,$(VIEW_CONSTRAINTS_CHECK) $(SIGNOFF_REPORT) $(VIEW_TEST_DIR)/constraints/broken $(VIEW_BROKEN_SDC),$(VIEW_TEST_DIR)/constraints/broken.log,FAIL  func/SS/hold)
+	$(call expect_failure,$(VIEW_CONSTRAINTS_CHECK) $(SIGNOFF_REPORT) $(VIEW_TEST_DIR)/constraints/unreadable $(VIEW_TEST_DIR)/missing/func_SS.sdc,$(VIEW_TEST_DIR)/constraints/unreadable.log,cannot read)
+	$(call expect_failure,$(VIEW_CONSTRAINTS_CHECK) $(VIEW_TEST_DIR)/missing/report.json $(VIEW_TEST_DIR)/constraints/no_report $(VIEWS_DIR)/func_SS.sdc,$(VIEW_TEST_DIR)/constraints/no_report.log,cannot read)
+
+view_models_test:
+	@mkdir -p $(VIEW_TEST_DIR)/models
+	tclsh tests/cases/view_model_broken.tcl $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEW_BROKEN_MODEL)
+	$(call expect_failure,$(VIEW_MODELS_CHECK) $(VIEW_TEST_DIR)/models/broken $(VIEW_BROKEN_MODEL),$(VIEW_TEST_DIR)/models/broken.log,FAIL  SS/setup/ing_pkt_data[5])
+	$(call expect_failure,$(VIEW_MODELS_CHECK) $(VIEW_TEST_DIR)/models/unreadable $(VIEW_TEST_DIR)/missing/$(DESIGN)_SS.lib,$(VIEW_TEST_DIR)/models/unreadable.log,cannot read)
+
+view_abstract_test:
+	@mkdir -p $(VIEW_TEST_DIR)/abstract
+	tclsh tests/cases/view_abstract_broken.tcl $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_BROKEN_LEF)
+	@if VIEW_LEF=$(VIEW_BROKEN_LEF) $(VIEW_ABSTRACT_CHECK) > $(VIEW_TEST_DIR)/abstract/broken.log 2>&1; then \
+	  echo "view_abstract_test: the broken copy passed"; exit 1; fi
+	@$(call report_case,view_abstract_test,$(VIEW_TEST_DIR)/abstract/broken.log,tests/cases/view_abstract_broken.expected)
+	$(call expect_failure,VIEW_LEF=$(VIEW_TEST_DIR)/missing/$(DESIGN).lef $(VIEW_ABSTRACT_CHECK),$(VIEW_TEST_DIR)/abstract/unreadable.log,cannot read)
