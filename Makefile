@@ -82,14 +82,14 @@ VIEW_CORNERS := SS TT FF
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 
 $(BUILD)/stamps/views: $(BUILD)/final.odb FORCE
-	$(call stamp,$(BUILD)/final.odb $(BUILD)/final.v $(FLOW_DIR)/views.tcl $(FLOW_DIR)/settings.tcl $(SDC) tools/tools.mk,corners=$(VIEW_CORNERS))
+	$(call stamp,$(BUILD)/final.odb $(BUILD)/final.v $(FLOW_DIR)/views.tcl $(FLOW_DIR)/settings.tcl $(SDC) tools/tools.mk $(VIEW_MODEL_HOOK),corners=$(VIEW_CORNERS))
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(BUILD)/stamps/views
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
 	$(PNR) $(FLOW_DIR)/views.tcl > $(VIEWS_DIR)/views.log 2>&1 || { tail -20 $(VIEWS_DIR)/views.log; exit 1; }
 
-# each corner's timing model in a session of its own
+# each corner's timing model in a run of its own
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).lef
 	VIEW_CORNER=$* $(PNR) $(FLOW_DIR)/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 
@@ -148,10 +148,15 @@ test_slvt_share: slvt_share
 
 test_corner_views: corner_views
 
-# every level from a clean checkout to GDS, then sign-off and the own checks
+# every level from a clean checkout to GDS and the hand-off views, then
+# sign-off and the own checks, which run whatever sign-off's verdict
+SIGNOFF_FLAGS ?=
+
 signoff: finish views
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) own_checks layout_checks_test
+	@rm -f $(BUILD)/signoff_failed
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff_failed
+	$(MAKE) --no-print-directory own_checks own_checks_test layout_checks_test view_checks
+	@test ! -f $(BUILD)/signoff_failed || { echo "sign-off did not pass"; exit 1; }
 
 # pictures of the layout
 IMAGE_DEF = $(lastword $(wildcard $(BUILD)/place.def $(BUILD)/final.def))

@@ -23,7 +23,7 @@ foreach name {slow_lib_files dont_use_cells} {
   }
 }
 
-# every corner that sign-off times, read into one timer session
+# every corner that sign-off times, read into one timer run
 set script [file tempfile script_path corner_views.tcl]
 puts $script "define_corners SS TT FF"
 foreach corner {SS TT FF} {
@@ -48,7 +48,7 @@ if {![regexp {libraries read: (\d+)} $log -> library_count] || $library_count !=
   fail "the timer did not read every library"
 }
 
-# a cell whose arcs differ between corners loses them in a session with
+# a cell whose arcs differ between corners loses them in a timer run with
 # several corners, so it must stay out of the design
 set disagreeing [dict create]
 foreach line [split $log \n] {

@@ -46,7 +46,7 @@ KLayout script that ``finish.tcl`` runs for the GDS and the picture.
 Corners and modes
 -----------------
 
-Every timing stage holds two corners in one session: the slow corner (SS),
+Every timing stage holds two corners in one timer run: the slow corner (SS),
 at which setup is repaired and judged, and the fast corner (FF), which joins
 it for hold. Every flavour of cell has a slow and a fast Liberty view. The
 SRAMs have a typical view only, which serves both corners under the derates

@@ -21,6 +21,155 @@ follow from north to south on the west edge, 98 pins on M4, all below the
 SRAM row along the north edge. The block routes on M1 to M7 and takes its
 supplies on M7 straps. The chip can cross it only above M7.
 
+Pin order
+~~~~~~~~~
+
+Every lane and packet bus leaves on the south edge and every control, reset
+and scan pin on the west edge, in the order that ``flow/pin_order.tcl``
+gives. Buses run from bit 0 upward, so each lane is in the PHY's lane order
+and each packet stream in the traffic manager's bit order, bit 0 nearest the
+west end of the bus. ``make views`` writes ``fip_port_pins.csv`` into the
+views folder with one row for each pin of the final layout: name, direction,
+edge, layer, the centre of the pin shape in um and the pin's place in the
+order of its edge. The views step stops if the layout holds the pins of an
+edge in any other order than ``flow/pin_order.tcl``. The 32 VDD and 32 VSS
+straps on M7 follow in the same file with ``core`` as their edge.
+
+The south edge holds 819 pins on M5, each 0.024 um wide and 0.084 um deep, at
+a pitch of 0.384 um. They are counted from the west.
+
+.. list-table:: South edge, layout of run c1
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - order
+     - pins
+     - x of the pin centres (um)
+   * - 1
+     - ``ing_pkt_valid``
+     - 14.700
+   * - 2
+     - ``ing_pkt_ready``
+     - 15.084
+   * - 3 to 130
+     - ``ing_pkt_data[0]`` to ``ing_pkt_data[127]``
+     - 15.468 to 64.236
+   * - 131, 132
+     - ``ing_pkt_sop``, ``ing_pkt_eop``
+     - 64.620, 65.004
+   * - 133 to 136
+     - ``ing_pkt_bytes[0]`` to ``ing_pkt_bytes[3]``
+     - 65.388 to 66.540
+   * - 137 to 140
+     - ``ing_pkt_dest[0]`` to ``ing_pkt_dest[3]``
+     - 66.924 to 68.076
+   * - 141 to 206
+     - ``tx_data0[0]`` to ``tx_data0[65]``
+     - 68.460 to 93.420
+   * - 207 to 272
+     - ``tx_data1[0]`` to ``tx_data1[65]``
+     - 93.804 to 118.764
+   * - 273
+     - ``tx_clk``
+     - 119.148
+   * - 274 to 339
+     - ``tx_data2[0]`` to ``tx_data2[65]``
+     - 119.532 to 144.492
+   * - 340 to 405
+     - ``tx_data3[0]`` to ``tx_data3[65]``
+     - 144.876 to 169.836
+   * - 406
+     - ``core_clk``
+     - 170.220
+   * - 407, 408
+     - ``rx_clk0``, ``rx_valid0``
+     - 170.604, 170.988
+   * - 409 to 474
+     - ``rx_data0[0]`` to ``rx_data0[65]``
+     - 171.372 to 196.332
+   * - 475, 476
+     - ``rx_clk1``, ``rx_valid1``
+     - 196.716, 197.100
+   * - 477 to 542
+     - ``rx_data1[0]`` to ``rx_data1[65]``
+     - 197.484 to 222.444
+   * - 543, 544
+     - ``rx_clk2``, ``rx_valid2``
+     - 222.828, 223.212
+   * - 545 to 610
+     - ``rx_data2[0]`` to ``rx_data2[65]``
+     - 223.596 to 248.556
+   * - 611, 612
+     - ``rx_clk3``, ``rx_valid3``
+     - 248.940, 249.324
+   * - 613 to 678
+     - ``rx_data3[0]`` to ``rx_data3[65]``
+     - 249.708 to 274.668
+   * - 679
+     - ``egr_pkt_valid``
+     - 275.052
+   * - 680
+     - ``egr_pkt_ready``
+     - 275.436
+   * - 681 to 808
+     - ``egr_pkt_data[0]`` to ``egr_pkt_data[127]``
+     - 275.820 to 324.588
+   * - 809, 810
+     - ``egr_pkt_sop``, ``egr_pkt_eop``
+     - 324.972, 325.356
+   * - 811 to 814
+     - ``egr_pkt_bytes[0]`` to ``egr_pkt_bytes[3]``
+     - 325.740 to 326.892
+   * - 815 to 818
+     - ``egr_pkt_source[0]`` to ``egr_pkt_source[3]``
+     - 327.276 to 328.428
+   * - 819
+     - ``egr_pkt_error``
+     - 328.812
+
+The west edge holds 98 pins on M4, each 0.084 um deep and 0.024 um high, at a
+pitch of 0.768 um. They are counted from the north and all lie below the SRAM
+row.
+
+.. list-table:: West edge, layout of run c1
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - order
+     - pins
+     - y of the pin centres (um)
+   * - 1, 2
+     - ``ctl_req``, ``ctl_write``
+     - 80.652, 79.884
+   * - 3 to 10
+     - ``ctl_addr[0]`` to ``ctl_addr[7]``
+     - 79.116 to 73.740
+   * - 11 to 42
+     - ``ctl_wdata[0]`` to ``ctl_wdata[31]``
+     - 72.972 to 49.164
+   * - 43 to 74
+     - ``ctl_rdata[0]`` to ``ctl_rdata[31]``
+     - 48.396 to 24.588
+   * - 75
+     - ``ctl_ack``
+     - 23.820
+   * - 76 to 81
+     - ``core_rst_n``, ``tx_rst_n``, ``rx_rst0_n`` to ``rx_rst3_n``
+     - 23.052 to 19.212
+   * - 82
+     - ``scan_en``
+     - 18.444
+   * - 83 to 90
+     - ``scan_in[0]`` to ``scan_in[7]``
+     - 17.676 to 12.300
+   * - 91 to 98
+     - ``scan_out[0]`` to ``scan_out[7]``
+     - 11.532 to 6.156
+
+The supply straps run north to south over the whole core, from y = 2.151 to
+171.729 um, 0.544 um wide at a pitch of 10.8 um. The first VSS strap is
+centred at x = 4.160 um and the first VDD strap at x = 4.832 um.
+
 Port timing
 -----------
 
@@ -370,15 +519,18 @@ Hand-off views
 
 The chip top takes the port as an abstract, a netlist, parasitics,
 constraints and a timing model for each corner. ``make views`` writes them
-from ``final.odb`` into ``build/fip_port/views`` with ``flow/views.tcl``. A
-first session writes the abstract, the netlist, the parasitics and the
-constraints. Each timing model is then written in a session of its own, with
-only the cell libraries and parasitics of its corner loaded, because a
-session with several corners gives every model the slow corner's
+from the final layout (``final.odb`` and ``final.def``) into
+``build/fip_port/views`` with ``flow/views.tcl``. A first run of the router
+writes the abstract, the netlist and the pin table, and has OpenROAD's
+extractor write the parasitics. Each corner then has a run of its own, with
+only the cell libraries and parasitics of that corner loaded, which writes
+the constraints of both modes and the timing model of that corner. With
+several corners loaded, every model would get the slow corner's
 clock-to-output delays.
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 30 52
 
    * - view
      - file
@@ -390,67 +542,133 @@ clock-to-output delays.
        whole outline
    * - netlist
      - ``fip_port.v``
-     - copy of ``final.v``, which the last layout stage writes with
-       ``write_verilog`` and without tap and filler cells
+     - copy of ``final.v``, which the last layout stage writes without tap
+       and filler cells
+   * - pin table
+     - ``fip_port_pins.csv``
+     - every pin of the final layout with its edge, layer, position and
+       place in the pin order
    * - parasitics
      - ``fip_port_SS.spef``, ``fip_port_TT.spef``, ``fip_port_FF.spef``
-     - ``extract_parasitics`` with the platform's ``rcx_patterns.rules``
+     - ``extract_parasitics`` of OpenROAD on ``final.def``, with the
+       platform's ``rcx_patterns.rules`` and the via resistances of its
+       ``setRC.tcl``
    * - constraints
-     - ``func.sdc``, ``shift.sdc``
-     - copies of ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - ``func_SS.sdc``, ``func_TT.sdc``, ``func_FF.sdc``, ``shift_SS.sdc``,
+       ``shift_TT.sdc``, ``shift_FF.sdc``
+     - written from ``constraints/func.sdc`` and ``constraints/shift.sdc`` on
+       the final layout at each corner
+   * - model constraints
+     - ``func_model_SS.sdc``, ``func_model_TT.sdc``, ``func_model_FF.sdc``
+     - the functional constraints of the corner without
+       ``set_driving_cell``
    * - timing models
      - ``fip_port_SS.lib``, ``fip_port_TT.lib``, ``fip_port_FF.lib``
-     - ``write_timing_model`` of the functional mode, on the corner's SPEF
-       and ``func_model.sdc``
-   * - model constraints
-     - ``func_model.sdc``
-     - ``func.sdc`` without its ``set_driving_cell`` line
+     - ``write_timing_model`` of the functional mode, on the corner's
+       parasitics and model constraints
 
-The platform's extraction rules hold a single process corner, so the three
-SPEF files carry the same extraction and the corners differ only in their
-cell libraries.
+Constraints
+~~~~~~~~~~~
 
-The constraints are copied rather than written again with ``write_sdc``
-after the tree. Each port budget counts from the mean clock arrival at the
-registers, and the SRAM derate follows the corner, so the session that reads
-the file works both out for its own layout and corner. A file from
-``write_sdc`` holds the reference pins and the SRAM derate of the one corner
-at which it was written, and drops the comment that sign-off asks for beside
-every exception. Note that the copies source ``/opt/signoff/sdc.tcl``, which
-must be readable where the top is timed.
+The committed constraints remain the only source. They choose the SRAM
+derate by the corner that reads them, and count each port budget from the
+register that the sign-off installation's ``at_mean_arrival`` picks as the
+nearest to the mean arrival of its clock. A chip team's timer has neither.
+The views step therefore reads each committed file as sign-off reads it at
+that corner, records every timing command with its values, and writes it
+out with one command on each line and without variables, loops or sourced
+files. The reference pin of each budget and the SRAM derate (1.45 at SS,
+1.10 at TT and FF) stand in the file as plain values. Every command keeps the
+comments above it in the source, so the written reason stays beside each
+exception, also where a loop gives several commands. The reference pins
+differ between all three corners, so each corner has files of its own.
+
+Each file ends with ``set_operating_conditions -analysis_type
+on_chip_variation`` and ``set_propagated_clock [all_clocks]``, which sign-off
+sets outside the committed files. Sign-off also times recovery, removal and
+clock gating checks, which a timer that is to give its figures must have
+enabled.
+Read by OpenSTA with the netlist, the parasitics of its corner and the kit's
+libraries, each file gives sign-off's worst setup and hold slack of its mode
+and corner.
+
+Parasitics
+~~~~~~~~~~
+
+The parasitics are extracted as sign-off extracts them, so the chip top times
+the block on the wires that were signed off. The router's own extraction gave
+8.5% more capacitance in total and 8.9 ps less setup slack at SS than
+sign-off's. The platform's extraction rules hold a single process corner, so
+the three SPEF files carry the same extraction and the corners differ only
+in their cell libraries.
+
+Timing models
+~~~~~~~~~~~~~
 
 A timing model counts the driving cell of the clock ports into every arc,
 which makes hold at the top look better than in flat timing. The models are
-therefore written from ``func_model.sdc``. Each model session sets
-``SIGNOFF_ROLE`` to ``slow``, ``typical`` or ``fast`` for SS, TT and FF, so
-that the constraints apply the SRAM derate that sign-off applies at that
-corner.
+therefore written from the model constraints, which leave out
+``set_driving_cell``. The router may time inputs of one gate that carry the
+same signal as switching together, which neither sign-off's timer nor the
+chip top's does. The setting that times them one by one is given to the
+model runs from ``tools/`` through ``VIEW_MODEL_HOOK``.
 
-Every arc and check of a model that passes through an SRAM rests on the
-SRAMs' typical view under the derates given above, and is an estimate. Each
-Liberty file says so in a comment at its top. The models also leave out
-exceptions given with ``-to`` or ``-through``, so a check under such an
-exception can be tighter in the model than in the block itself. The
-shift mode has no model and is timed at the top from the netlist, the SPEF
-and ``shift.sdc``.
+Each model gives setup and hold of every clocked input against its clock and
+the clock-to-output delay of every output at the block's pins. The setup and
+hold checks include the block's on-chip variation derates and the
+clock-to-output arcs do not, so the chip top must time the model's instances
+under the same 5% early and late derates on cell delays. Every arc and
+check of a model that passes through an SRAM rests on the SRAMs' typical view
+under the derates given above, and is an estimate. Each Liberty file says so
+in a comment at its top. The models also leave out exceptions given with
+``-to`` or ``-through``, so a check under such an exception can be tighter in
+the model than in the block itself. The shift mode has no model and is timed
+at the top from the netlist, the parasitics and ``shift_<corner>.sdc``.
 
-The views of the layout at ``ELASTIC_DEPTH`` 6 read back in OpenROAD as
-follows.
+Checks
+~~~~~~
+
+``make view_checks`` runs three checks of the views and shows each of them
+failing on a broken copy of a view and on a view that cannot be read. The
+timing checks run in OpenSTA, the timer of sign-off and of the chip top, two
+runs at a time. Each check exits with a non-zero status on a miss and on
+any input that it cannot read. The logs are written to
+``build/fip_port/checks/views``.
 
 .. list-table::
    :header-rows: 1
+   :widths: 20 52 28
 
-   * - view
-     - result
-   * - ``fip_port.lef``
-     - one block of 343.548 by 173.88 um with 917 signal pins (819 on M5,
-       98 on M4), one power and one ground pin
-   * - ``fip_port_*.lib``
-     - 917 pins of which ``core_clk``, ``tx_clk`` and ``rx_clk0`` to
-       ``rx_clk3`` are clocks
-   * - ``fip_port_*.spef``
-     - every driver annotated except 1,240 outputs that drive no load
-       (unused carry outputs and SRAM read bits)
-   * - ``egr_pkt_valid`` after ``core_clk``
-     - rise of 411 ps (SS), 298 ps (TT) and 235 ps (FF) at the smallest
-       clock slew and load of the tables
+   * - target
+     - what is compared
+     - passes with
+   * - ``view_constraints``
+     - Each delivered SDC, read in a fresh run with only the delivered
+       netlist, the parasitics of its corner and the kit's libraries, gives
+       the worst setup and hold slack of its mode and corner in sign-off's
+       ``report.json`` (``SIGNOFF_REPORT``, by default
+       ``build/signoff/fip_port/report.json``). A warning while the file is
+       read is a failure.
+     - every difference within 3 ps
+   * - ``view_models``
+     - Each model, alone under a top module with the block's ports, against
+       the block flat, both with the corner's model constraints. Both sides
+       count the port budgets from the clock edge at the port, because the
+       model has no reference pin, and the model's side leaves out the
+       commands that name the SRAMs or inner cells. For each port with a
+       budget, the worst setup and hold slack are compared (408 inputs and
+       405 outputs).
+     - every difference within 3 ps
+   * - ``view_abstract``
+     - The abstract read with the kit's technology LEF, against
+       ``final.def``: outline, every signal pin's layer and shape, the
+       supply straps on M7 and an obstruction that covers the outline on
+       every routing layer that the layout uses.
+     - every item ``ok``
+
+On the layout of run c1 all three checks pass. The delivered constraints
+give sign-off's worst slack within 0.9 ps in both modes at all corners (func
+setup at FF), the models give the flat slack of every compared arc within
+0.8 ps (``ing_pkt_ready`` clock to output at SS), and the abstract matches
+the layout's 917 signal pins and 64 supply straps. The run record of the
+hand-off views gives the figures.

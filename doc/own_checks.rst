@@ -2,12 +2,14 @@ Own checks
 ==========
 
 ``fip_port`` has six clock domains that are reset one by one, full scan in
-eight chains that are stitched only after placement, and a limit on the share
-of SLVT cells. The sign-off command judges neither the port's outputs straight
-after reset, nor the scan shift, nor that share. Three scripts of the project
-cover them, each with a make target on the design and a test target that runs
-it on inputs that must fail. The targets are defined in ``checks/checks.mk``.
-The simulator behind them is named in ``tools/README.rst``.
+eight chains that are stitched only after placement, a limit on the share of
+SLVT cells, clock trees and 16 Gray pointer buses with limits of their own,
+and hand-off views that the chip top will time and route against. The
+sign-off command judges none of these. Scripts of the project cover them,
+each with a make target on the design and a test target that runs it on
+inputs that must fail. The targets are defined in ``checks/checks.mk``, and
+the simulator and the router that run some of them are named in
+``tools/README.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -30,14 +32,48 @@ The simulator behind them is named in ``tools/README.rst``.
      - ``SLVT_INPUT``, a netlist (``.v``) or DEF, by default the DEF of the
        latest stage that wrote one
      - ``slvt_share: pass``
+   * - ``corner_views``
+     - the libraries and barred cells of ``flow/settings.tcl``, the
+       synthesized netlist and ``SCAN_NETLIST``
+     - ``corner_views: PASS``
+   * - ``clock_report``
+     - ``build/fip_port/final.odb`` with the functional constraints
+     - ``24 passed, 0 failed``
+   * - ``gray_report``
+     - ``build/fip_port/final.odb`` with the functional constraints
+     - ``64 passed, 0 failed``
+   * - ``view_constraints``, ``view_models``, ``view_abstract``
+     - the hand-off views in ``build/fip_port/views``, sign-off's report and
+       ``build/fip_port/final.def``
+     - no ``FAIL`` line
    * - ``own_checks``
-     - all four above
+     - ``xprop`` to ``gray_report`` above
+     -
+   * - ``own_checks_test``
+     - ``xprop_test``, ``scan_shift_test``, ``slvt_share_test``,
+       ``corner_views_test``
+     -
+   * - ``layout_checks_test``
+     - ``clock_report_test``, ``gray_report_test``
+     -
+   * - ``view_checks``
+     - the three view checks and their tests
      -
 
 Every target exits with a non-zero status on a failure, and a check that
 cannot read its input fails. The default inputs are taken as found, so a file
-left from an earlier layout run is judged if no later stage has replaced it. Logs are written to ``build/fip_port/checks``.
-``own_checks_test`` runs the three test targets.
+left from an earlier layout run is judged if no later stage has replaced it.
+The simulations, the reports and the view checks write their logs to
+``build/fip_port/checks``.
+
+``make test`` runs ``own_checks_test``, ``scan_shift``, ``slvt_share`` and
+``corner_views`` on the placed design, where the latest netlist and DEF are
+those of placement. ``make signoff`` runs ``own_checks``,
+``own_checks_test``, ``layout_checks_test`` and ``view_checks`` on the final
+layout after the sign-off command, whatever its verdict, and fails if any of
+them fails. The floorplan check (``checks/floorplan_check.tcl``) also runs in
+``make test``, on the placed design and on a broken copy of it. It is
+described under Checks in :doc:`floorplan`.
 
 Cell models
 -----------
@@ -178,11 +214,120 @@ holds no standard cell.
 
 The count is by name only, and cell area and leakage are not weighed.
 
+Corner views
+------------
+
+Sign-off times each corner in a timer run of its own, but the flow repairs
+hold with the slow and the fast corner loaded together. When two views
+of a cell disagree, the timer warns that an arc of one view has no match in
+the other, keeps the arcs of the view that it read first and drops the
+unmatched ones. Such a cell is then timed on part of its arcs at one corner.
+The run record "Cells whose views differ between corners" gives the cells
+that the kit has and what they cost.
+
+``checks/corner_views.tcl`` takes the flow's settings and one or more
+netlists or DEFs. It reads every standard-cell library of the flow at SS, TT
+and FF into one timer run with three corners, and lists each cell that those
+warnings name, with its number of arcs. The SRAM libraries have a single view
+and are left out. The check fails when:
+
+* a library or an input cannot be read, the timer stops, or not every
+  library was read,
+* a listed cell matches no pattern of ``dont_use_cells`` in
+  ``flow/settings.tcl`` (``FAIL  barred:``),
+* an input holds an instance of a listed cell (``FAIL  used:``).
+
+Instances are found by the cell name in the text of the input. The check
+does not compare the values of arcs that the views share.
+
+Clock report
+------------
+
+``checks/clock_report.tcl`` measures the skew and the insertion delay of each
+functional clock at the slow and the fast corner, with the eight SRAM clock
+pins among the sinks of ``core_clk``. It runs in the router on the extracted
+final layout, or on the design that ``TIMED_DESIGN`` names, with the tree as
+built. A report that passes has 24 items, skew and insertion delay at two
+corners for each of the six clocks, and prints the SRAM arrivals of
+``core_clk`` beside those of its registers. The method, the items and the
+cases that make each fail are given under Clock and Gray bus reports in
+:doc:`clock_and_route`.
+
+Gray bus report
+---------------
+
+``checks/gray_report.tcl`` finds the write and read pointers of the four
+elastic buffers and the four transmit FIFOs by name and measures, for each of
+the 16 buses at the slow and the fast corner, the delay from the launch clock
+pin to the first synchronizer stage and the spread of the bits' arrival at
+that stage. It reads its input as the clock report does. A report that
+passes has 64 items. Its method and items are also given under Clock and
+Gray bus reports in :doc:`clock_and_route`.
+
+View checks
+-----------
+
+Three checks hold the hand-off views in ``build/fip_port/views`` to sign-off
+and to the layout. Each prints an ``ok`` or ``FAIL`` line for every item and
+ends with a count of both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - compares
+     - fails when
+   * - ``checks/view_constraints.tcl``
+     - the worst setup and hold slack of each delivered constraints file
+       (``func`` and ``shift`` at SS, TT and FF), timed by sign-off's timer
+       with only the delivered netlist and parasitics and the kit's
+       libraries of the corner, with the same figure in sign-off's report
+       (``build/signoff/fip_port/report.json``)
+     - a slack differs by more than 3 ps, the timer warns while it reads the
+       constraints, or a file or figure is missing
+   * - ``checks/view_models.tcl``
+     - the worst setup and hold slack at every port with a budget to a
+       clock, between the block timed flat and its timing model alone under
+       a top with the block's ports, both in sign-off's timer under the
+       model constraints of the corner
+     - a port differs by more than 3 ps, is missing from the model or is
+       not timed
+   * - ``checks/view_abstract.tcl``
+     - the abstract (``fip_port.lef``) with ``final.def``, in the router
+     - the outline differs from the die, a signal pin differs in direction,
+       layer or shapes or is on one side only, the VDD and VSS pins are not
+       on ``supply_pin_layer`` alone with the layout's shapes, or the
+       obstruction on a routing layer that the layout uses does not cover
+       the whole outline
+
+A timer warning counts as a failure because a query that matches nothing is
+only a warning. The constraints files name reference pins that were picked as
+the register nearest each clock's mean arrival, and sign-off's timer can pick
+a neighbour whose clock arrives a fraction of a picosecond apart, which the
+3 ps tolerance absorbs. The models have no inner registers, so in the model
+comparison both sides count each port budget from the clock's edge at the
+port, and both keep the derates of the constraints.
+
+Each check must fail on a broken copy of a delivered view and on a file that
+does not exist (``cannot read``), and the constraints check also on a missing
+sign-off report. ``view_constraints_test`` removes the reference pins from
+the ``core_clk`` budgets of ``func_SS.sdc`` and expects
+``FAIL  func/SS/hold``. ``view_models_test`` adds 20 ps to the setup of
+``ing_pkt_data[5]`` in the SS model and expects
+``FAIL  SS/setup/ing_pkt_data[5]``. ``view_abstract_test`` moves ``core_clk``
+by one pin pitch, puts ``scan_en`` on M3, cuts the M3 obstruction to its west
+half and puts the VDD straps on M6, and expects the items listed in
+``tests/cases/view_abstract_broken.expected`` to fail. ``view_checks`` runs
+only in ``make signoff``, after the sign-off command has written its report.
+
 Tests of the checks
 -------------------
 
 The test inputs are in ``tests/cases``. Each expected failure must also print
-the given text.
+the given text. The clock and Gray bus cases break a copy of the clock tree
+stage (``build/fip_port/cts.odb``), so ``layout_checks_test`` runs with
+sign-off and not in CI. These cases are described under Tests of the reports
+in :doc:`clock_and_route`.
 
 .. list-table::
    :header-rows: 1
@@ -216,11 +361,36 @@ the given text.
    * -
      - a DEF that does not exist
      - ``cannot read``
+   * - ``corner_views_test``
+     - ``corner_views_xor.v``, one RVT XOR2x1, read with
+       ``corner_views_unbarred.tcl``, the flow's settings with
+       ``XNOR2x2_ASAP7_75t_R`` taken off the barred list
+     - ``FAIL  barred: XNOR2x2_ASAP7_75t_R`` and
+       ``FAIL  used: 1 instances of XOR2x1_ASAP7_75t_R``
+   * -
+     - the flow's settings and a netlist that does not exist
+     - ``cannot read``
+   * - ``clock_report_test``
+     - the clock tree stage broken by ``clock_broken.tcl``
+     - ``FAIL`` for each item of ``clock_broken.expected``
+   * -
+     - ``report_unreadable.def``, a DEF cut off inside its components
+     - ``FAIL  input``
+   * - ``gray_report_test``
+     - the clock tree stage broken by ``gray_broken.tcl``
+     - ``FAIL`` for each item of ``gray_broken.expected``
+   * -
+     - ``report_unreadable.def``
+     - ``FAIL  input``
 
 Results
 -------
 
-At ``ELASTIC_DEPTH`` 8, on the netlists in ``build/fip_port`` after placement:
+Run c1 is the layout that ``make finish`` builds from the committed flow at
+``ELASTIC_DEPTH`` 6, with the RVT XOR2 and XNOR2 barred and the 30 ps hold
+guard at the SRAM clock pins. Its own checks were run with
+``make own_checks``, so the scan, SLVT and corner views checks read
+``final.v`` and ``final.def`` and the two reports read ``final.odb``.
 
 .. list-table::
    :header-rows: 1
@@ -230,18 +400,105 @@ At ``ELASTIC_DEPTH`` 8, on the netlists in ``build/fip_port`` after placement:
      - result
    * - ``xprop``
      - RTL
-     - no control output unknown in 18,998 samples, but the target fails on
-       an assertion of ``fip_reorder`` (``!(forward && issue)``), which is
-       evaluated while its synchronized reset is still unknown
+     - pass, no control output unknown in 18,998 samples
    * - ``xprop_netlist``
      - synthesized netlist
-     - pass, 18,998 samples
+     - pass, no control output unknown in 18,998 samples
    * - ``scan_shift``
-     - ``place.v``
-     - pass, chains of 3,112 (0 to 3) and 3,111 (4 to 7) flip-flops, 24,892
-       in all, five lockup latches in chain 7, 26,432 bits compared
+     - ``final.v``
+     - pass, eight inverting chains of 3,011 flip-flops each, 24,088 in
+       all, five lockup latches in chain 7, 3,203 bits through each chain
+       and 25,624 in all, none wrong
    * - ``slvt_share``
-     - ``place.def``
-     - pass, 1,339 of 70,422 cells (1.90%)
+     - ``final.def``
+     - pass, 3,271 of 86,224 standard cells (3.79%), 824,211 tap, filler and
+       decap cells not counted
+   * - ``corner_views``
+     - synthesized netlist, ``final.v``
+     - pass, seven cells with two disagreeing arcs each (the RVT HAxp5,
+       XNOR2x1, XNOR2x2, XNOR2xp5, XOR2x1, XOR2x2 and XOR2xp5), all barred
+       and none used
+   * - ``clock_report``
+     - ``final.odb``
+     - pass, 24 items
+   * - ``gray_report``
+     - ``final.odb``
+     - pass, 64 items
 
-The routed netlist has not been checked yet.
+The RTL run passes at this depth. At ``ELASTIC_DEPTH`` 8 it had failed on an
+assertion of ``fip_reorder``, which was evaluated while its synchronized
+reset was still unknown.
+
+The clock report gives, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - skew, slow
+     - skew, fast
+     - insertion, slow
+     - insertion, fast
+   * - ``core_clk``
+     - 21,722 (8 SRAM)
+     - 62.5
+     - 39.1
+     - 265.8
+     - 171.3
+   * - ``rx_clk0``
+     - 491
+     - 4.4
+     - 4.8
+     - 273.0
+     - 173.1
+   * - ``rx_clk1``
+     - 491
+     - 3.8
+     - 4.8
+     - 267.0
+     - 168.9
+   * - ``rx_clk2``
+     - 491
+     - 4.7
+     - 3.8
+     - 264.4
+     - 167.1
+   * - ``rx_clk3``
+     - 491
+     - 4.1
+     - 4.7
+     - 266.2
+     - 168.3
+   * - ``tx_clk``
+     - 410
+     - 3.7
+     - 2.9
+     - 264.0
+     - 169.0
+
+The skew of ``core_clk`` is set by the SRAMs. At the slow corner their clock
+pins see 203.3 to 234.5 ps and the registers 235.5 to 265.8 ps, and at the
+fast corner 132.2 to 154.1 ps against 147.0 to 171.3 ps. The earliest sink at
+both corners is the clock pin of ``u_cell_buffer.g_bank[0].u_low.u_macro``.
+
+The Gray bus report gives, in ps, the worst of the 16 buses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+     - bus
+   * - launch to first stage
+     - 230.1
+     - 106.4
+     - ``rx_lane2/write``
+   * - spread
+     - 60.1
+     - 28.0
+     - ``tx_lane1/read``
+
+The test targets and the view checks were not part of this run, so their
+results on c1 are not given here.

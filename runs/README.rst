@@ -154,5 +154,7 @@ Records
 * :doc:`corner_views`: cells whose timing arcs differ between corners (b8 to
   c1).
 * :doc:`sram_hold_guard`: the hold guard at the SRAM clock pins (b8 to c1).
+* :doc:`hand_off_views`: the hand-off views against sign-off and the block
+  (v1 on the layout of b8, and the views of c1).
 * :doc:`signoff`: excerpts of the full sign-off run s2 and of the project's
   own checks on its layout. ``signoff.csv`` holds the figures it recorded.

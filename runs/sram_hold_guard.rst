@@ -24,7 +24,7 @@ requirement.
 The guard is therefore 20 ps on top of the 10 ps of hold uncertainty, that is
 30 ps at the clock pins of the eight SRAMs, in both modes and at every
 corner. One value serves every corner because the flow repairs hold with
-the slow and the fast corner in one session, which reads one set of
+the slow and the fast corner in one timer run, which reads one set of
 constraints. At the fast corner it is larger than the estimate's error, so
 it costs some delay cells and no risk. Every other endpoint keeps 10 ps.
 
