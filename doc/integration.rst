@@ -4,13 +4,13 @@ Integration notes
 The port is delivered as a hardened block for the chip top. The chip holds four
 copies, one for each 100 Gb/s of line traffic. This page gives what the chip
 top must provide and what it can rely on. The measured figures come from run
-s2, in which ``make finish`` rebuilt the layout from commit cd5856d and the
-full sign-off followed.
+s3, in which ``make signoff`` rebuilt the design from a fresh clone and ran
+the full sign-off and the project's own checks.
 
 Placement and pins
 ------------------
 
-In run s2 the die measures 343.548 by 173.880 um and the core 339.228 by
+In run s3 the die measures 343.548 by 173.880 um and the core 339.228 by
 169.560 um. Every lane and packet bus leaves on the south edge in the order
 that ``flow/pin_order.tcl`` writes: the ingress stream in the traffic
 manager's bit order, transmit lanes 0 to 3 in the PHY's lane order with
@@ -184,8 +184,8 @@ their trees.
 Each budget counts from the mean arrival of its clock at the block's
 registers. The chip's register at the far end of a port is taken to be
 clocked at that same moment, and the chip's clock tree must be balanced to
-it. Inside the block the insertion delay is at most 266.8 ps at the slow
-corner in run s2. The clock uncertainties of the constraints (setup 30 ps on
+it. Inside the block the insertion delay is at most 273.0 ps at the slow
+corner in run s3. The clock uncertainties of the constraints (setup 30 ps on
 ``core_clk`` and 35 ps on the lane clocks and the test clock, hold 10 ps)
 must cover the jitter of the chip's clocks.
 
@@ -324,7 +324,7 @@ phase. A pulse must last at least four cycles of the slowest clock
 (4 x 1.242 ns) with its clock running, because the kit has no scan flip-flop
 with an asynchronous clear and each register takes its reset synchronously.
 A FIFO between two domains is cleared when either side is reset, and while a
-domain is in reset its ports accept nothing. The four-state check of run s2
+domain is in reset its ports accept nothing. The four-state check of run s3
 asserts all six resets together from power-up for one such pulse with all
 clocks running, and no control output was unknown in 18,998 samples, on the
 RTL and on the synthesized netlist. The chip should start the port in the
@@ -354,21 +354,20 @@ test clock on all six clock ports, ``scan_en`` high and the resets inactive.
      - run
    * - chains
      - 8
-     - s2
+     - s3
    * - length of each chain
      - 3,011 flip-flops
-     - s2
+     - s3
    * - flip-flops on the chains
      - 24,088, all flip-flops of the design
-     - s2
+     - s3
    * - scan shift simulation
      - 25,624 bits through the 8 chains, each pattern 192 bits longer than
        its chain (SCAN PASS)
-     - s2
+     - s3
    * - lockup latches
-     - one ``DLLx1`` at each change of clock tree inside a chain, at most
-       five
-     - derived from the stitch order
+     - five ``DLLx1``, one at each change of clock tree inside a chain
+     - s3
 
 The scan pins are on the west edge below the resets, from north to south
 ``scan_en``, ``scan_in[0]`` to ``scan_in[7]`` and ``scan_out[0]`` to
@@ -396,19 +395,19 @@ The shift constraints define one test clock on all six ports and take the
 six arrivals at the pins as equal. A path between two trees is timed for hold
 against the difference of their latencies alone, which is why the lane trees
 end with ``core_clk``. The chip must therefore feed the six ports with
-matched delays. The records of run s2 do not give the hold slack of the paths
+matched delays. The records of run s3 do not give the hold slack of the paths
 between trees on their own, so no allowance for skew between the ports is
 stated here.
 
 Power and IR drop
 -----------------
 
-Run s2 measured 99.1 mW for one copy in the functional mode at the typical
+Run s3 measured 99.8 mW for one copy in the functional mode at the typical
 corner (0.7 V), with the activity of the testbench's sustained workload on
 the final netlist and extracted parasitics. The figure rests on the stated
 SRAM power of 8 mW for each 256x256 and 2 mW for each 256x32, which alone
 gives 52 mW for the six 256x256 and two 256x32 macros. Four copies draw about
-396 mW, or 566 mA at 0.7 V.
+399 mW, or 570 mA at 0.7 V.
 
 The specification's limit of 3% per rail holds for the whole path from bump
 to cell. The drop in the chip's grid and the drop inside the block add, so
@@ -427,8 +426,8 @@ above.
      - 3% (21.0 mV)
      - specification
    * - block, M7 pins to cells
-     - 0.71% (5.0 mV)
-     - run s2
+     - 0.71% (4.9 mV) on VDD, 0.64% (4.5 mV) on VSS
+     - run s3
    * - chip, bump to the block's M7 pins
      - at most 2.29% (16.0 mV)
      - the limit less the block

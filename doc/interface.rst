@@ -82,7 +82,8 @@ Ports
    * - ``rx_clk0`` to ``rx_clk3``
      - in
      -
-     - Recovered clocks of receive lanes 0 to 3, 804.92 MHz each.
+     - Recovered clocks of receive lanes 0 to 3, 804.92 MHz each, every one
+       within ±100 ppm of that frequency, wander included.
    * - ``rx_rst0_n`` to ``rx_rst3_n``
      - in
      - async
@@ -416,7 +417,8 @@ low and the request waits.
 
 Counters saturate at all ones. A write of any value clears a counter. When a
 write and an increment of the same counter fall in one cycle, the write wins
-and the increment is lost. Other addresses read as zero and ignore writes.
+and the increment is lost. A write to PORT_ID or STATUS is acknowledged and
+changes nothing. Other addresses read as zero and ignore writes.
 SOURCE and PLANE_DOWN should be written before traffic starts. A change of
 SOURCE while cells are in flight leaves the peers' state for both numbers
 undefined until their loss timers expire.
