@@ -165,26 +165,40 @@ SRAMs would ease hold at their inputs but would grow into skew at the slow
 corner, where the tree is about 1.5 times as slow as at the fast corner, and
 it would take time from the SRAM read paths, which are among the longest of
 the design. The clock report prints the SRAM arrivals beside the register
-arrivals. On the routed design they lie inside the register range at the
-slow corner and end 5.5 ps after the latest register at the fast corner.
+arrivals. On the routed design of run b7 they lay inside the register range
+at the slow corner. In run c1, whose placement moved with the netlist, the
+tree reaches the SRAM clock pins up to 32 ps before the earliest register at
+the slow corner, and the skew of ``core_clk`` with the SRAMs rose from 27.2
+to 62.5 ps, inside the 80 ps limit. An early SRAM clock eases hold at the
+SRAM inputs and costs setup on the SRAM write paths, which keep more than
+50 ps at the slow corner, so the tree was left as built.
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
+   * - run, corner
      - SRAM clock pins (ps)
      - registers (ps)
-   * - SS
+   * - b7, SS
      - 232.5 to 249.7
      - 224.2 to 251.4
-   * - FF
+   * - b7, FF
      - 152.2 to 164.5
      - 138.5 to 159.0
+   * - c1, SS
+     - 203.3 to 234.5
+     - 235.5 to 265.8
+   * - c1, FF
+     - 132.2 to 154.1
+     - 147.0 to 171.3
 
 Hold at the SRAM inputs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The SRAM inputs need 50 ps of hold, and the clock uncertainty adds 10 ps.
+The SRAM view gives each input 50 ps of hold at every corner, and the
+constraints add 30 ps of hold uncertainty at the SRAM clock pins, 20 ps more
+than at other endpoints, because the kit's flip-flops need up to 1.39 times
+their typical hold at the slow corner.
 Many write data, mask and address inputs come straight from a register a
 few microns away (``u_cell_merge`` into the reorder buffer, the segmenter
 into the cell buffer), so at the fast corner they arrive some 35 ps too early.
@@ -199,11 +213,11 @@ the worst hold slack at any of the 1,680 connected SRAM inputs was at first
 inputs lose about 5 ps of hold from the estimates of the repairs to
 extraction, more than other ends, and an ECO round that padded them to 6.7 ps
 on estimates left 1.4 ps once they were routed. The repairs after the trees
-and on global routes therefore give the SRAM clock pins a hold uncertainty of
-15 ps in place of the constraints' 10 ps (``add_sram_hold_margin`` in
+and on global routes therefore give the SRAM clock pins 5 ps more hold
+uncertainty than the constraints (35 ps, ``add_sram_hold_margin`` in
 ``flow/timing.tcl``). The ECO round and the reports use the constraints as
-they are. With that margin the worst SRAM input has 3.4 ps of hold at the
-fast corner and 64.2 ps at the slow corner.
+they are. In run c1 the worst SRAM input has 9.4 ps of hold beyond the 30 ps
+guard at the fast corner and 86.3 ps at the slow corner (sign-off).
 
 Repair and routing
 ------------------

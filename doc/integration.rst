@@ -509,9 +509,11 @@ One flow alone runs close to, but not at, the full rate on any real fabric.
 Timing views
 ------------
 
-The SRAMs have a typical-corner view only. Their delays are derated late by
-45% at the slow corner and by 10% at the others, so every figure that rests
-on them is an estimate.
+The SRAMs have a typical-corner view only. Their delays and setup checks are
+derated late by 45% at the slow corner and by 10% at the others, and their
+clock pins carry 30 ps of hold uncertainty in place of 10 ps, because the
+view's flat 50 ps hold can be 19.4 ps short at the slow corner. Every figure
+that rests on them is an estimate.
 
 Hand-off views
 --------------
