@@ -139,6 +139,16 @@ cause, fix and figures for the runs that changed the flow.
      - 24 edges
      - 0
      - 32,192, 56%
+   * - s3
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+       dc720dc
+     - SIGNOFF PASS, own checks and view checks pass
+     - sign-off +57.7
+     - 0
+     - sign-off +8.6
+     - 24 edges
+     - 0
+     - 32,192, 56.0%
 
 Records
 -------
@@ -156,5 +166,5 @@ Records
 * :doc:`sram_hold_guard`: the hold guard at the SRAM clock pins (b8 to c1).
 * :doc:`hand_off_views`: the hand-off views against sign-off and the block
   (v1 on the layout of b8, and the views of c1).
-* :doc:`signoff`: excerpts of the full sign-off run s2 and of the project's
+* :doc:`signoff`: excerpts of the full sign-off run s3 and of the project's
   own checks on its layout. ``signoff.csv`` holds the figures it recorded.
