@@ -143,7 +143,7 @@ Each lane clock therefore gets a chain of ``BUFx4`` (SLVT) buffers between
 its pin and the root of its tree. The chain is grown one buffer at a time
 until the mean latency of the clock's registers at the slow corner is within
 half a buffer delay of the mean latency of the ``core_clk`` registers. The
-mean is that of the sign-off helper that the constraints source, which
+mean is that of the sign-off procedures that the constraints source, which
 leaves out the SRAMs and the clock gates. The chain is built of the same
 cells as the trees, so the fast corner follows the slow one. The buffers are
 kept from later repairs, which would otherwise size or remove them.
