@@ -419,54 +419,71 @@ tests, with logs in ``build/fip_port/checks``.
 Measured
 --------
 
-The figures below are those of the layout that make builds from the
-checkout at ``ELASTIC_DEPTH`` 6 (run b7), taken from the two reports and from
-``signoff run --only slack,electrical``. Figures of paths that touch an SRAM
-rest on its typical view under the derates of the constraints, so they are
-estimates.
+The figures below are those of run s3, the layout that ``make signoff``
+builds from a fresh clone at ``ELASTIC_DEPTH`` 6, taken from the two reports
+and from the full sign-off, beside those of run b7, the layout before the
+RVT XOR2 and XNOR2 were barred and the SRAM hold guard was added. Figures of
+paths that touch an SRAM rest on its typical view under the derates of the
+constraints, so they are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - SS
-     - FF
+     - s3, SS
+     - s3, FF
+     - b7, SS
+     - b7, FF
      - limit
    * - skew, ``core_clk`` with 8 SRAM clock pins (ps)
+     - 62.5
+     - 39.1
      - 27.2
      - 26.0
      - 80
    * - skew, lane clocks (ps)
+     - 3.7 to 4.7
+     - 2.9 to 4.8
      - 3.2 to 4.8
      - 4.1 to 9.1
      - 80
    * - insertion delay, largest of all clocks (ps)
+     - 273.0
+     - 173.1
      - 266.8
      - 169.9
      - 350
    * - Gray bus, launch to first stage, largest (ps)
+     - 230.1
+     - 106.4
      - 182.3
      - 83.6
      - 500
    * - Gray bus, spread, largest (ps)
+     - 60.1
+     - 28.0
      - 43.6
      - 20.6
      - 100
    * - setup slack, functional mode (ps)
+     - +57.7
+     - +307.5
      - +51.6
      - +302.5
      - 0
    * - hold slack, functional mode (ps)
+     - +15.8
+     - +8.6
      - +21.0
      - +4.6
      - 0
    * - hold slack, shift mode (ps)
+     - +15.8
+     - +8.6
      - +21.0
      - +4.3
      - 0
 
-Every slack, slew, capacitance and port buffer item of sign-off passed in
-both modes at the slow, typical and fast corner, and so did its placement,
-macro, grid, routing and clock checks. The router ends with no marker, and the
-routed layout fills 55% of the core. DRC, LVS, power and IR drop were not run
-on this layout.
+In s3 every check of sign-off passed in both modes at the slow, typical and
+fast corner, DRC, LVS, power and IR drop included. The router ends with no
+marker, and the routed layout fills 56% of the core.

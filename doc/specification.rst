@@ -344,6 +344,9 @@ port is built at the smallest, 6, and the planned size is corrected to about
      - 26,536
      - 6 words
 
+The RVT XOR2 and XNOR2 cells were later barred because their views differ
+between corners, and depth 6 then synthesizes to 64,730 cells.
+
 The four transmit lanes hold about 17,000 cells, a quarter of the port, most
 of it in their two 512-bit cell registers and the 16-block FIFOs. At depth 6
 the standard cells with taps take 13,294 um2 at global placement and the
