@@ -149,6 +149,15 @@ cause, fix and figures for the runs that changed the flow.
      - 24 edges
      - 0
      - 32,192, 56.0%
+   * - r1.0
+     - ``signoff run --release`` on the build of s3, commit 6e0cf9e
+     - SIGNOFF PASS with the release bars
+     - sign-off +57.7
+     - 0
+     - sign-off +8.6
+     - as s3
+     - 0
+     - as s3
 
 Records
 -------

@@ -127,3 +127,18 @@ cases, and the checks of the hand-off views), as the run printed them::
 
 Every failing case of the own checks failed as expected (28 cases), and the
 run ended with exit status 0.
+
+Release run r1.0
+----------------
+
+``signoff run signoff/fip_port.toml --release -j 8`` on the build of s3, after
+the clone was moved to commit 6e0cf9e (the records of s3 added), took 40
+minutes::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 359 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS fip_port: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every other check passed as in s3, with the same figures.
+
