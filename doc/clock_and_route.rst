@@ -159,8 +159,18 @@ half of each tree's levels gets a non-default rule of double spacing.
 SRAM clock pins
 ~~~~~~~~~~~~~~~
 
-The eight SRAM clock pins are ordinary sinks of the ``core_clk`` tree and are
-balanced with the registers around them. A separate, earlier branch to the
+Each SRAM clock pin is driven through the clock gate of its wrapper, which
+opens in the cycles that access the macro (see the specification, Memories).
+The gate's clock input is a sink of the ``core_clk`` tree, and the tree
+builder puts one ``BUFx12f`` between the gate and the macro's clock pin,
+because an ``ICGx1`` alone would drive the pin's 25 fF with a slew of 357 ps
+at the slow corner, over the cell's 320 ps limit. The gate's setup check
+comes one gate and one buffer delay before the macro's clock edge, so it is
+tighter than the macro's own chip-enable check, and it is the one that binds
+(120.6 ps of slack against 164.4 ps at the slow corner, on the first layout
+with the gates). In ``shift`` the test enable holds every gate open, as for
+the registers' gates, and the SRAMs, which are not on any chain, are clocked
+every cycle. The SRAM clock pins are balanced with the registers around them. A separate, earlier branch to the
 SRAMs would ease hold at their inputs but would grow into skew at the slow
 corner, where the tree is about 1.5 times as slow as at the fast corner, and
 it would take time from the SRAM read paths, which are among the longest of

@@ -156,3 +156,53 @@ The runs are those of the top-level testbench.
      - A cell is forwarded only when it is at its source's read point and no
        reorder buffer read is in flight.
      - ``latency`` run with the egress stalling, and ``backpressure`` run
+
+Release 1.1
+-----------
+
+Release 1.1 gates the clock of each SRAM with the macro's chip enable. The
+change was reviewed in the same way against the specification, with the
+cases of an access in the cycle that the gate opens, a write after reset,
+scan shift through the gated clocks and the hold guard at the SRAM inputs.
+Those cases showed no fault. The table keeps the faults that were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The SRAM view charges 1.345 pJ on every clock edge whatever its chip
+       enable is, 2.70 mW a macro. The gates remove about 15.6 mW of this,
+       which alone meets the release's power target, while the logic's own
+       power barely moves. The saving rests on a typical-only placeholder
+       view, and the SRAM power used for IR drop does not change.
+     - serious
+     - The target stays as the release sets it, but every power figure is
+       given in two parts, the SRAM views and the logic (``power_mw`` less
+       ``macro_power_mw``), beside release 1.0's, and the SRAM part is
+       marked as an estimate. The logic's own recovery is reported apart.
+     - sign-off power check on the workload, ``runs/power_breakdown.rst``
+   * - G2
+     - The clocking document said that the gate drives the macro's clock pin
+       and that the gate's enable check does not bind. An ``ICGx1`` alone
+       would drive the 25 fF pin with a 357 ps slew at the slow corner, and
+       the tree builder puts a ``BUFx12f`` behind each gate. The gate's setup
+       check is then the tighter one (120.6 ps against 164.4 ps).
+     - minor
+     - The document describes the gate and its buffer as built and gives the
+       gate's enable check as the one that binds.
+     - clock report, sign-off slack and slew checks
+   * - G3
+     - The specification said that a macro with its enable low keeps its read
+       data. The four-state models make the read data unknown after an idle
+       edge. With the gate an idle cycle brings no edge, so the read data hold
+       until the next access. No reader samples them outside the cycle after
+       an access, so no function changes.
+     - minor
+     - The specification states the new behaviour and the readers' rule.
+     - every testbench run on both model sets, four-state run after reset

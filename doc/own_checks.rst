@@ -88,8 +88,9 @@ The SRAMs are simulated with ``tests/fakeram7_256x256.v`` and
 ``tests/fakeram7_256x32.v``. Their contents start unknown. A write replaces
 the word, where the kit's model ORs the new data into the old word and so keeps
 an unknown word unknown. As in the kit's model, the read data are unknown
-after a cycle without access, and an unknown enable, write enable or address
-makes the whole array unknown.
+after a clock edge without access (behind the SRAM clock gates such an edge
+reaches a macro only in ``shift``), and an unknown enable, write enable or
+address makes the whole array unknown.
 
 Outputs after reset
 -------------------

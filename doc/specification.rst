@@ -54,7 +54,9 @@ active. The raw reset reaches the far side's synchronizer before the zeroed
 pointer does, so the far side stops first.
 
 Both modes use full scan and clock gating. Clock gates are ICGs behind the
-``fip_clock_gate`` wrapper, with the test enable on ``scan_en``. Eight chains
+``fip_clock_gate`` wrapper, with the test enable on ``scan_en``. Each SRAM
+wrapper gates its macro's clock with the macro's access enable, so an SRAM
+is clocked only in the cycles that read or write it. Eight chains
 are stitched by location after the first global placement. A chain that
 passes from one clock tree to another does so through a lockup latch, and no
 chain ends on a synchronizer's first stage.
@@ -227,7 +229,14 @@ Memories
 
 Every SRAM, clock gate and synchronizer sits behind a wrapper
 (``fip_sram_256x256``, ``fip_sram_256x32``, ``fip_clock_gate``, ``fip_sync``,
-``fip_reset_sync``). The kit's SRAM simulation models OR a write into the old
+``fip_reset_sync``). The SRAM wrappers contain a clock gate whose enable is
+the macro's own chip enable (``ce_in``). The macro's view charges its clock
+energy on every edge, whatever ``ce_in`` is, so the gate removes that energy
+in idle cycles. A macro keeps its contents in a cycle with ``ce_in`` low, and
+every reader samples the read data only in the cycle after an access, so the
+gate changes no function. The read data now hold until the next access,
+where with an ungated clock they could change on an idle edge. The saving
+rests on the macro's typical-only view and is an estimate. The kit's SRAM simulation models OR a write into the old
 word, so the project simulates each macro with its own behavioural model. The
 SRAMs have a typical-corner timing view only. At the slow corner their delays
 and checks are derated late by 45%, the kit's own slow-to-typical ratio for a

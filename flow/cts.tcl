@@ -19,8 +19,8 @@ detailed_placement
 
 # clock trees
 # SLVT buffers keep the core_clk insertion delay well under its limit at the
-# slow corner. the SRAM clock pins are ordinary sinks of the core_clk tree
-# and are balanced with the registers around them.
+# slow corner. the clock gates in front of the SRAM clock pins are ordinary
+# sinks of the core_clk tree and are balanced with the registers around them.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_delay_buffer BUFx4_ASAP7_75t_SL

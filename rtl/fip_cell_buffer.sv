@@ -25,6 +25,7 @@ module fip_cell_buffer (
 
     fip_sram_256x256 u_high (
       .clk(clk),
+      .test_enable(test_enable),
       .enable(enable),
       .write_enable(bank_write[bank]),
       .address(address),
@@ -34,6 +35,7 @@ module fip_cell_buffer (
 
     fip_sram_256x256 u_low (
       .clk(clk),
+      .test_enable(test_enable),
       .enable(enable),
       .write_enable(bank_write[bank]),
       .address(address),

@@ -471,6 +471,7 @@ module fip_port #(
 
   fip_reorder_buffer u_reorder_buffer (
     .clk(core_clk),
+    .test_enable(scan_en),
     .enable(reorder_enable),
     .write_enable(reorder_write_enable),
     .address(reorder_address),

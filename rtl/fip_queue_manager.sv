@@ -219,6 +219,7 @@ module fip_queue_manager
 
     fip_sram_256x32 u_next (
       .clk(clk),
+      .test_enable(test_enable),
       .enable(enable),
       .write_enable(write_enable),
       .address(address),

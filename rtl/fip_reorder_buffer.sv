@@ -1,5 +1,6 @@
 module fip_reorder_buffer (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write_enable,
   input  logic [7:0]   address,
@@ -10,6 +11,7 @@ module fip_reorder_buffer (
   // upper and lower halves of a slot
   fip_sram_256x256 u_high (
     .clk(clk),
+    .test_enable(test_enable),
     .enable(enable),
     .write_enable(write_enable),
     .address(address),
@@ -19,6 +21,7 @@ module fip_reorder_buffer (
 
   fip_sram_256x256 u_low (
     .clk(clk),
+    .test_enable(test_enable),
     .enable(enable),
     .write_enable(write_enable),
     .address(address),

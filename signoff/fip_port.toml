@@ -29,6 +29,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after the first global placement"
 
+# power recovery of release 1.1: the 52 mW of stated SRAM power plus at most
+# 33.4 mW for the rest, 30% below release 1.0's 47.8 mW (99.8 mW in all, run
+# s3), with the workload's activity at TT in the functional mode. this is the
+# release's own target, not the specification's.
+[[goal]]
+figure = "power_mw"
+max = 85.4
+
 # driver and load at every port
 [[timing.port]]
 name = "*"
