@@ -11,12 +11,12 @@ SLVT_INPUT ?= $(lastword $(wildcard $(foreach stage,place cts route eco final,$(
 .PHONY: own_checks own_checks_test xprop xprop_netlist xprop_test scan_shift scan_shift_test slvt_share slvt_share_test \
   corner_views corner_views_test
 
-own_checks: xprop xprop_netlist scan_shift slvt_share corner_views clock_report gray_report
+own_checks: xprop xprop_netlist scan_shift slvt_share corner_views clock_report gray_report hold_cells
 
 own_checks_test: xprop_test scan_shift_test slvt_share_test corner_views_test
 
 # these need the clock tree, so they run with the sign-off and not in CI
-layout_checks_test: clock_report_test gray_report_test
+layout_checks_test: clock_report_test gray_report_test hold_cells_test
 
 # simulate into a log, show its tail and stop on a failure
 define simulate
@@ -176,3 +176,29 @@ view_abstract_test:
 	  echo "view_abstract_test: the broken copy passed"; exit 1; fi
 	@$(call report_case,view_abstract_test,$(VIEW_TEST_DIR)/abstract/broken.log,tests/cases/view_abstract_broken.expected)
 	$(call expect_failure,VIEW_LEF=$(VIEW_TEST_DIR)/missing/$(DESIGN).lef $(VIEW_ABSTRACT_CHECK),$(VIEW_TEST_DIR)/abstract/unreadable.log,cannot read)
+
+.PHONY: hold_cells hold_cells_test
+
+# hold cells of the final layout and the chains that they form, by the pin
+# each chain ends on; exits 1 above the limit of 5,000 cells
+HOLD_DESIGN ?= $(BUILD)/final.odb
+
+hold_cells: $(BUILD)/final.odb
+	@mkdir -p $(CHECKS_DIR)
+	HOLD_DESIGN=$(HOLD_DESIGN) $(PNR) checks/hold_cells.tcl > $(CHECKS_DIR)/hold_cells.log 2>&1 \
+	  || { grep -h '^design\|^chains\|^ok\|^FAIL\|passed,' $(CHECKS_DIR)/hold_cells.log || tail -20 $(CHECKS_DIR)/hold_cells.log; exit 1; }
+	@grep -h '^design\|^chains\|^ok\|^FAIL\|passed,' $(CHECKS_DIR)/hold_cells.log
+
+# the check must fail on a copy of the clock tree stage with 5,100 hold cells
+# planted ahead of scan inputs, and on a DEF that cannot be read
+hold_cells_test: $(BUILD)/cts.odb
+	@mkdir -p $(CHECKS_DIR)/$@
+	HOLD_DESIGN=$(BUILD)/cts.odb PLANTED_DESIGN=$(CHECKS_DIR)/$@/planted.odb \
+	  $(PNR) tests/cases/hold_cells_planted.tcl > $(CHECKS_DIR)/$@/planted_copy.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/$@/planted_copy.log; exit 1; }
+	@if HOLD_DESIGN=$(CHECKS_DIR)/$@/planted.odb $(PNR) checks/hold_cells.tcl > $(CHECKS_DIR)/$@/planted.log 2>&1; then \
+	  echo "$@: the planted copy passed"; exit 1; fi
+	@$(call report_case,$@,$(CHECKS_DIR)/$@/planted.log,tests/cases/hold_cells_planted.expected)
+	@if HOLD_DESIGN=tests/cases/report_unreadable.def $(PNR) checks/hold_cells.tcl > $(CHECKS_DIR)/$@/unreadable.log 2>&1; then \
+	  echo "$@: the unreadable DEF passed"; exit 1; fi
+	@$(call report_case,$@,$(CHECKS_DIR)/$@/unreadable.log,tests/cases/report_unreadable.expected)

@@ -1,6 +1,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/timing.tcl
+source $flow_dir/scan.tcl
 
 set results $::env(RESULTS_DIR)
 set reports $results/reports
@@ -55,6 +56,15 @@ foreach clock {rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk} {
   }
 }
 detailed_placement
+
+# scan chains along the trees
+# the chains were stitched by location before the trees existed, so that
+# most shift paths ran between flip-flops on different leaf buffers, often
+# behind different clock gates, and carried the skew and on-chip variation of
+# some 200 ps of uncommon clock path at the fast corner: they took about ten
+# thousand of the hold repairs' delay cells. each chain's segments now follow
+# their clock tree, with the same flip-flops, ends and lockup latches.
+restitch_scan_chains $scan_chains $lockup_master
 
 # port budgets follow the tree
 # the constraints place the port delays at the mean clock arrival of the

@@ -58,5 +58,6 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
   file rename -force $results/eco_detailed.odb $results/eco.odb
 } else {
   puts "eco: nothing to repair"
+  file delete -force $results/eco.def $results/eco_after.spef $reports/eco_after.rpt $reports/eco_drc.rpt
   write_db $results/eco.odb
 }

@@ -313,3 +313,284 @@ proc stitch_scan_chains {chain_count lockup_master enable_fanout enable_buffer} 
   }
   puts "scan: $total scan flip-flops in $chain_count chains of [join $lengths {, }], $lockups lockup latches, [dict size $domains] clock trees, $first_stages synchronizer first stages, $level levels of scan enable buffers"
 }
+
+# restitching along the clock tree
+# the chains are stitched by location before the clock trees exist, so that
+# consecutive flip-flops often hang on different leaf buffers or behind
+# different clock gates, and the shift path between them then carries the
+# skew and the on-chip variation of the whole uncommon part of their clock
+# paths. once the trees are built, each segment of a chain (the flip-flops
+# of one tree between two lockup latches or ports) is put in the order of a
+# walk of its clock tree, so that most shift paths run between flip-flops of
+# one leaf net. every segment keeps its flip-flops and its first and last
+# flip-flop, so that the ports, the lockup latches, the chain lengths and the
+# chains' last flip-flops stay as stitched.
+
+# the next flip-flop (scan input), lockup latch (data input) or scan_out port
+# of a chain behind a net, through any buffers
+proc scan_successor {net lockup_master} {
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        return [list port $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        return [list flop $inst]
+      }
+      if {$master eq $lockup_master && $pin eq "D"} {
+        return [list latch $inst]
+      }
+      if {[string match BUF* $master]} {
+        lappend queue [[iterm_of $inst Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# the segments of a chain in scan order, each a list of flip-flops of one
+# clock tree, traced from its scan_in port
+proc scan_segments {chain lockup_master} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set segments {}
+  set segment {}
+  set steps 0
+  set most [llength [$block getInsts]]
+  while {1} {
+    set next [scan_successor $net $lockup_master]
+    if {$next eq "" || [incr steps] > $most} {
+      error "scan: chain $chain does not reach its scan_out port after [$net getName]"
+    }
+    lassign $next kind object
+    if {$kind eq "port"} {
+      break
+    }
+    if {$kind eq "latch"} {
+      lappend segments $segment
+      set segment {}
+      set net [[iterm_of $object Q] getNet]
+      continue
+    }
+    lappend segment $object
+    set net [[iterm_of $object QN] getNet]
+  }
+  lappend segments $segment
+  return $segments
+}
+
+# the clock nets from a register's clock pin up to its clock port
+proc clock_nets {inst} {
+  set nets {}
+  set net [[iterm_of $inst CLK] getNet]
+  while {$net ne "NULL" && $net ne ""} {
+    lappend nets $net
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    lassign $driver kind driver
+    if {$kind eq "port"} {
+      break
+    }
+    set input [pass_input [$driver getInst]]
+    if {$input eq ""} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $nets
+}
+
+# the flip-flops below a clock net in the order of a walk of the tree: at
+# each net, the flip-flops that it clocks and the subtrees of the buffers and
+# clock gates that it drives are taken nearest first from where the walk
+# stands, each subtree whole. the subtree of the segment's first flip-flop
+# is taken first and that of its last flip-flop last.
+proc walk_clock_tree {net tree_name cursor_name order_name} {
+  upvar $tree_name tree $cursor_name cursor $order_name order
+  set items {}
+  foreach inst [dict get $tree flops $net] {
+    lappend items [list flop $inst {*}[dict get $tree place $inst]]
+  }
+  foreach child [dict get $tree children $net] {
+    lassign [dict get $tree sum $child] count x y
+    lappend items [list tree $child [expr {$x / $count}] [expr {$y / $count}]]
+  }
+  while {[llength $items] > 0} {
+    set pick -1
+    set best ""
+    set index 0
+    foreach item $items {
+      lassign $item kind object x y
+      if {$kind eq "tree" && [dict exists $tree first $object]} {
+        set distance -1
+      } elseif {$kind eq "tree" && [dict exists $tree last $object]} {
+        set distance 1e18
+      } else {
+        set distance [expr {abs($x - [lindex $cursor 0]) + abs($y - [lindex $cursor 1])}]
+      }
+      if {$pick < 0 || $distance < $best} {
+        set pick $index
+        set best $distance
+      }
+      incr index
+    }
+    lassign [lindex $items $pick] kind object x y
+    set items [lreplace $items $pick $pick]
+    if {$kind eq "flop"} {
+      lappend order $object
+      set cursor [list $x $y]
+    } else {
+      walk_clock_tree $object tree cursor order
+    }
+  }
+}
+
+# one segment in the order of its clock tree, first and last flip-flop kept
+proc clock_tree_order {segment} {
+  set first [lindex $segment 0]
+  set last [lindex $segment end]
+  set tree [dict create flops {} children {} sum {} place {} first {} last {}]
+  set roots {}
+  foreach inst $segment {
+    set nets [clock_nets $inst]
+    set location [$inst getLocation]
+    dict set tree place $inst $location
+    set child ""
+    foreach net $nets {
+      if {![dict exists $tree sum $net]} {
+        dict set tree sum $net {0 0 0}
+        dict set tree children $net {}
+        dict set tree flops $net {}
+      }
+      lassign [dict get $tree sum $net] count x y
+      dict set tree sum $net [list [incr count] [expr {$x + [lindex $location 0]}] [expr {$y + [lindex $location 1]}]]
+      if {$child eq ""} {
+        if {$inst ne $first && $inst ne $last} {
+          dict set tree flops $net [linsert [dict get $tree flops $net] end $inst]
+        }
+      } elseif {$child ni [dict get $tree children $net]} {
+        dict set tree children $net [linsert [dict get $tree children $net] end $child]
+      }
+      if {$inst eq $first} {
+        dict set tree first $net 1
+      } elseif {$inst eq $last} {
+        dict set tree last $net 1
+      }
+      set child $net
+    }
+    if {$child ni $roots} {
+      lappend roots $child
+    }
+  }
+  set cursor [$first getLocation]
+  set order [list $first]
+  foreach root $roots {
+    walk_clock_tree $root tree cursor order
+  }
+  lappend order $last
+  return $order
+}
+
+# a net left without loads goes, with the buffers that drove only it; gives
+# the number of buffers removed
+proc remove_unloaded_buffers {net} {
+  set removed 0
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return $removed
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || [lindex $driver 0] ne "pin"} {
+      return $removed
+    }
+    set buffer [[lindex $driver 1] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      return $removed
+    }
+    set input [[iterm_of $buffer A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input
+  }
+  return $removed
+}
+
+# length, first and last flip-flop of each segment of a chain
+proc segment_shape {segments} {
+  lmap segment $segments {list [llength $segment] [lindex $segment 0] [lindex $segment end]}
+}
+
+# hops of a list of flip-flops whose two ends share a leaf clock net
+proc shared_leaf_hops {flops} {
+  set shared 0
+  for {set i 1} {$i < [llength $flops]} {incr i} {
+    set from [[iterm_of [lindex $flops $i-1] CLK] getNet]
+    incr shared [expr {[[iterm_of [lindex $flops $i] CLK] getNet] eq $from}]
+  }
+  return $shared
+}
+
+proc restitch_scan_chains {chain_count lockup_master} {
+  set flops 0
+  set hops 0
+  set shared_before 0
+  set shared_after 0
+  set removed 0
+  set segment_count 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set segments [scan_segments $chain $lockup_master]
+    foreach segment $segments {
+      incr segment_count
+      incr flops [llength $segment]
+      incr hops [expr {[llength $segment] - 1}]
+      incr shared_before [shared_leaf_hops $segment]
+      if {[llength $segment] < 3} {
+        incr shared_after [shared_leaf_hops $segment]
+        continue
+      }
+      set order [clock_tree_order $segment]
+      if {[lsort $order] ne [lsort $segment]} {
+        error "scan: the tree walk of a segment of chain $chain lost or doubled flip-flops"
+      }
+      incr shared_after [shared_leaf_hops $order]
+
+      # each scan input to the output of the flip-flop before it
+      set freed {}
+      for {set i 1} {$i < [llength $order]} {incr i} {
+        set scan_input [iterm_of [lindex $order $i] SI]
+        set from [[iterm_of [lindex $order $i-1] QN] getNet]
+        set old [$scan_input getNet]
+        if {$old ne $from} {
+          $scan_input disconnect
+          $scan_input connect $from
+          lappend freed $old
+        }
+      }
+      foreach net [lsort -unique $freed] {
+        incr removed [remove_unloaded_buffers $net]
+      }
+    }
+
+    # the chain keeps the lengths and ends of its segments
+    if {[segment_shape [scan_segments $chain $lockup_master]] ne [segment_shape $segments]} {
+      error "scan: chain $chain changed its segments in restitching"
+    }
+  }
+  puts [format "scan: %d flip-flops in %d segments restitched along the clock trees, %d of %d shift paths within one leaf clock net (%d before), %d buffers left without load removed" \
+    $flops $segment_count $shared_after $hops $shared_before $removed]
+}

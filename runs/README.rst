@@ -158,6 +158,16 @@ cause, fix and figures for the runs that changed the flow.
      - as s3
      - 0
      - as s3
+   * - h1
+     - as s3, scan chains restitched along the clock trees before the hold
+       repairs; 4,841 hold cells against 14,312
+     - GDS (``make finish``), no ECO needed, own checks; sign-off not run
+     - +53.0
+     - 0
+     - +5.2 (shift), no sign-off
+     - 16 edges
+     - 0
+     - 31,649, 55%
 
 Records
 -------
@@ -175,5 +185,7 @@ Records
 * :doc:`sram_hold_guard`: the hold guard at the SRAM clock pins (b8 to c1).
 * :doc:`hand_off_views`: the hand-off views against sign-off and the block
   (v1 on the layout of b8, and the views of c1).
+* :doc:`scan_order_hold`: hold cells on the scan paths, and the chains
+  restitched along the clock trees (s3 to h1).
 * :doc:`signoff`: excerpts of the full sign-off run s3 and of the project's
   own checks on its layout. ``signoff.csv`` holds the figures it recorded.
