@@ -202,3 +202,41 @@ hold_cells_test: $(BUILD)/cts.odb
 	@if HOLD_DESIGN=tests/cases/report_unreadable.def $(PNR) checks/hold_cells.tcl > $(CHECKS_DIR)/$@/unreadable.log 2>&1; then \
 	  echo "$@: the unreadable DEF passed"; exit 1; fi
 	@$(call report_case,$@,$(CHECKS_DIR)/$@/unreadable.log,tests/cases/report_unreadable.expected)
+
+.PHONY: worst_paths worst_paths_test
+
+# worst paths of every path group at SS and FF in both modes, on
+# sign-off's layout and parasitics. the router's timer cannot read sign-off's
+# database and times it apart from sign-off, so the runs use the timer that
+# sign-off runs, one thread each and four runs side by side.
+WORST_PATHS_DIR ?= $(patsubst %/,%,$(dir $(SIGNOFF_REPORT)))
+WORST_PATHS_LAYOUT ?= $(WORST_PATHS_DIR)/layout/final.odb
+WORST_PATHS_SPEF_DIR ?= $(WORST_PATHS_DIR)/parasitics
+WORST_PATHS_OUT = $(CHECKS_DIR)/worst_paths
+WORST_PATHS_RUNS := func_SS func_FF shift_SS shift_FF
+TIMER := openroad -no_init -no_splash -threads 1 -exit
+
+# sign-off's role of each corner
+corner_role = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
+
+# one run: mode, corner, folder of the SPEF files, table
+worst_paths_run = SIGNOFF_MODE=$(1) SIGNOFF_CORNER=$(2) SIGNOFF_ROLE=$(call corner_role,$(2)) \
+  SIGNOFF_DIR=$(WORST_PATHS_DIR) TIMED_DESIGN=$(WORST_PATHS_LAYOUT) TIMED_SPEF=$(3)/$(2).spef \
+  PATHS_TABLE=$(4) $(TIMER) checks/worst_paths.tcl
+
+worst_paths:
+	@$(MAKE) --no-print-directory -j 4 -O $(foreach run,$(WORST_PATHS_RUNS),$(WORST_PATHS_OUT)/$(run).txt)
+	@echo "tables in $(WORST_PATHS_OUT)"
+
+$(WORST_PATHS_OUT)/%.txt: FORCE
+	@mkdir -p $(@D)
+	@$(call worst_paths_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(WORST_PATHS_SPEF_DIR),$@) \
+	  > $(@:.txt=.log) 2>&1; status=$$?; \
+	  grep -h '^ok\|^FAIL\|^note\|passed,' $(@:.txt=.log) || tail -20 $(@:.txt=.log); exit $$status
+
+# the report must fail on a missing SPEF and on constraints that leave a
+# clock without paths
+worst_paths_test:
+	$(call expect_failure,$(call worst_paths_run,func,SS,tests/cases/no_such_parasitics,$(WORST_PATHS_OUT)/test/missing.txt),$(WORST_PATHS_OUT)/test/missing.log,FAIL  input: cannot read tests/cases/no_such_parasitics/SS.spef)
+	$(call expect_failure,TIMED_SDC=tests/cases/worst_paths_cut_clock.sdc $(call worst_paths_run,func,SS,$(WORST_PATHS_SPEF_DIR),$(WORST_PATHS_OUT)/test/cut_clock.txt),$(WORST_PATHS_OUT)/test/cut_clock.log,FAIL  func/SS/setup/tx_clk: no path)
+	@grep -qF 'FAIL  func/SS/hold/tx_clk: no path' $(WORST_PATHS_OUT)/test/cut_clock.log || { echo "worst_paths_test: the hold group of tx_clk was not reported"; exit 1; }

@@ -59,6 +59,13 @@ the simulator and the router that run some of them are named in
    * - ``view_checks``
      - the three view checks and their tests
      -
+   * - ``worst_paths``
+     - sign-off's database and parasitics in ``WORST_PATHS_DIR``, by default
+       the folder of ``SIGNOFF_REPORT``, with the constraints of both modes
+     - ``13 passed, 0 failed`` (func), ``3 passed, 0 failed`` (shift)
+   * - ``worst_paths_test``
+     - a missing SPEF, and ``tests/cases/worst_paths_cut_clock.sdc``
+     -
 
 Every target exits with a non-zero status on a failure, and a check that
 cannot read its input fails. The default inputs are taken as found, so a file
@@ -321,6 +328,110 @@ half and puts the VDD straps on M6, and expects the items listed in
 ``tests/cases/view_abstract_broken.expected`` to fail. ``view_checks`` runs
 only in ``make signoff``, after the sign-off command has written its report.
 
+Worst paths
+-----------
+
+``checks/worst_paths.tcl`` lists the worst paths of every path group, with
+what makes up each of them, for the release record. It runs in sign-off's
+timer (see Steps in Tools) and loads the design as sign-off does: one mode at one corner in each run, the kit's libraries of
+the corner in sign-off's order with sign-off's own copies of the sequential
+libraries where its folder holds them, the database, the SPEF of the
+corner, then ``/opt/signoff/sdc.tcl`` and the constraints of the mode with
+``SIGNOFF_MODE``, ``SIGNOFF_CORNER`` and ``SIGNOFF_ROLE`` set (``slow`` at
+SS, ``typical`` at TT, ``fast`` at FF). The SPEF is read a second time after
+the constraints, as sign-off reads it, because the port loads of the
+constraints do not reach the nets that the first search has reduced. Every
+clock is propagated and timed with on-chip variation, and recovery, removal
+and clock gating checks are on.
+
+``make worst_paths`` runs func and shift at SS and at FF, four runs side by
+side with one thread each. Each run writes a log and a table,
+``build/fip_port/checks/worst_paths/MODE_CORNER.txt``, with three parts:
+
+* the three worst endpoints of each path group at setup and at hold,
+* the ``path delay`` group split by launch clock, capture clock and bound,
+  with the number of endpoints and the worst path of each part,
+* the worst path out of the SRAMs and into them at setup and at hold.
+
+The groups are those of the timer, one for each capture clock and
+``path delay`` for the paths under ``set_max_delay``. Each row gives the
+slack, the startpoint and endpoint, and these figures in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``cells``, ``cell_ps``
+     - the cells of the data path with the launching register or SRAM, and
+       their delay
+   * - ``wire_ps``
+     - the delay of the wires of the data path
+   * - ``sram_ps``
+     - the delay of SRAM arcs on the data path
+   * - ``chain_ps``
+     - the number and delay of the kit's hold delay cells (``HB1xp67`` to
+       ``HB4xp67``) on the data path
+   * - ``derate_ps``
+     - the delay that the derates of the constraints add to the data path
+       (negative at hold), against the arcs' own delays
+   * - ``launch_ps``, ``capture_ps``
+     - the clock latency at the launching and capturing register, ``-``
+       where the bound ignores clock latency
+   * - ``crpr_ps``, ``uncertainty_ps``
+     - the credit for the shared clock path and the clock uncertainty
+
+The ``dominant`` column names the part that takes most of the path's
+budget. The budget is the time between launch and capture edge, or the
+bound of ``set_max_delay``. The first rule that holds gives the name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - dominant
+     - check
+     - when
+   * - SRAM access
+     - both
+     - an SRAM arc is on the data path
+   * - hold delay chain
+     - both
+     - hold delay cells give a third of the data path delay or more
+   * - clock skew
+     - setup
+     - launch less capture latency less CRPR is 10% of the budget or more
+   * - wire
+     - setup
+     - wires give a third of the data path delay or more
+   * - port budget
+     - setup
+     - the input and output delays of the constraints take half the budget
+       or more
+   * - logic depth
+     - setup
+     - none of the above
+   * - clock skew, uncertainty, hold time, derate
+     - hold
+     - the largest of: capture less launch latency less CRPR, the clock
+       uncertainty, the library's hold time, and the delay that the early
+       derate takes from the data path
+
+The figures come from the timer's own report of the path and from its
+points. Each report line must be one that the script knows, every arc must
+be found in the timing graph, and the clock pin, external delay, cells and
+wires must add up to the timer's data arrival within 0.01 ps. A path that
+fails any of these cannot be classified. A run fails with a ``FAIL`` line
+and a non-zero exit when an input cannot be read (``FAIL  input``), when a
+clock has no path in its group at setup or hold, when ``path delay`` has
+none at setup or a group of sign-off's report has none (``no path``), when a
+path cannot be classified, and when a listed slack is more than 1 ps from
+sign-off's own ``setup.rpt`` or ``hold.rpt`` of the mode and corner, rank by
+rank as far as sign-off lists them. The SRAM rows are printed as ``note``
+lines and judged only for a missing path or classification.
+
+``worst_paths_test`` needs sign-off's folder, as ``worst_paths`` does, so it
+runs by hand and not in CI.
+
 Tests of the checks
 -------------------
 
@@ -383,6 +494,13 @@ in :doc:`clock_and_route`.
    * -
      - ``report_unreadable.def``
      - ``FAIL  input``
+   * - ``worst_paths_test``
+     - a SPEF folder that does not exist
+     - ``FAIL  input: cannot read tests/cases/no_such_parasitics/SS.spef``
+   * -
+     - ``worst_paths_cut_clock.sdc``, the functional constraints with a
+       false path to ``tx_clk``, at SS on sign-off's layout
+     - ``FAIL  func/SS/setup/tx_clk: no path`` and the same for hold
 
 Results
 -------
