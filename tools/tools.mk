@@ -19,4 +19,7 @@ EQUIV_JOB := python3 tools/eqcheck_job.py
 # does, while it writes the timing models
 export VIEW_MODEL_HOOK := tools/view_model_hook.tcl
 
+# the router's hold repair, held to the ends that miss the margin
+export HOLD_REPAIR_HOOK := tools/hold_repair_hook.tcl
+
 TOOL_FILES := tools/tools.mk tools/synth.tcl tools/eqcheck_job.py
