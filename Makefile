@@ -62,7 +62,7 @@ define layout_stage
 $(1): $(3)
 
 $(BUILD)/stamps/$(1): $(2) FORCE
-	$$(call stamp,$(2) $$(FLOW_FILES) $$(SDC) tools/tools.mk,depth=$$(ELASTIC_DEPTH))
+	$$(call stamp,$(2) $$(FLOW_FILES) $$(SDC) tools/tools.mk $$(HOLD_REPAIR_HOOK),depth=$$(ELASTIC_DEPTH))
 
 $(3): $(BUILD)/stamps/$(1)
 	$$(PNR) $$(FLOW_DIR)/$(1).tcl > $(BUILD)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1).log; exit 1; }

@@ -83,7 +83,7 @@ detailed_placement
 # hold repair, with the delay cells
 unset_dont_use $hold_delay_cells
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin {*}$hold_repair_options
 set_dont_use $hold_delay_cells
 detailed_placement
 check_placement

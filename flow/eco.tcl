@@ -45,7 +45,7 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin
   unset_dont_use $hold_delay_cells
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
   set_dont_use $hold_delay_cells
   detailed_placement
   check_placement

@@ -28,7 +28,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
 set_dont_use $hold_delay_cells
 detailed_placement
 check_placement

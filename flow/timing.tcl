@@ -17,6 +17,12 @@ foreach lib $fast_lib_files {
 # repair after the tree
 # the kit's delay cells stay barred except for hold repair
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# options of the hold repairs that belong to the router, from tools/
+set hold_repair_options {}
+if {[info exists ::env(HOLD_REPAIR_HOOK)]} {
+  source $::env(HOLD_REPAIR_HOOK)
+}
+
 set cts_setup_margin 10
 set cts_hold_margin 5
 set route_setup_margin 10
