@@ -68,6 +68,7 @@ scan_shift_test: $(CELL_MODELS)
 	@grep -h '^SCAN PASS' $(CHECKS_DIR)/scan_shift_test/small.log
 	$(call expect_failure,$(call scan_shift_run,tests/cases/scan_stuck_enable.v,$(CHECKS_DIR)/scan_shift_test),$(CHECKS_DIR)/scan_shift_test/stuck_enable.log,SCAN FAIL)
 	$(call expect_failure,$(call scan_shift_run,tests/cases/scan_missing_chain.v,$(CHECKS_DIR)/scan_shift_test),$(CHECKS_DIR)/scan_shift_test/missing_chain.log,FAIL: chain 5 broken)
+	$(call expect_failure,$(call scan_shift_run,tests/cases/scan_spare_clocked.v,$(CHECKS_DIR)/scan_shift_test),$(CHECKS_DIR)/scan_shift_test/spare_clocked.log,17 scan flip-flops in the netlist)
 	$(call expect_failure,$(call scan_shift_run,tests/cases/no_such_netlist.v,$(CHECKS_DIR)/scan_shift_test),$(CHECKS_DIR)/scan_shift_test/unreadable.log,cannot read)
 
 # no cell whose views differ between corners, in synthesis or layout

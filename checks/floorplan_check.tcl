@@ -341,7 +341,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 set scan_cells 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
     incr scan_cells
   }
 }
@@ -386,6 +386,92 @@ result [expr {[llength $chain_errors] == 0}] scan/chains "[llength $chain_errors
 result [expr {[lindex $lengths end] - [lindex $lengths 0] <= 1 && [lindex $lengths 0] > 0}] scan/balance "lengths [lindex $lengths 0] to [lindex $lengths end]"
 result [expr {[dict size $chained] == $scan_cells && $plain_flops == 0}] scan/coverage \
   "[dict size $chained] of $scan_cells scan flip-flops on chains, $plain_flops plain flip-flops"
+
+# spare cells
+# every input of a spare is on the tie net of a spare tie cell and every
+# output is open, so that no spare flip-flop or clock gate has a clock
+set expected [dict create tielo $spare_groups icg [expr {($spare_groups + $spare_clock_gate_every - 1) / $spare_clock_gate_every}]]
+foreach {kind master_name count} $spare_group {
+  dict set expected $kind [expr {$spare_groups * $count}]
+}
+set found [dict create]
+set loose {}
+set groups {}
+foreach inst [$block getInsts] {
+  if {![is_spare $inst]} {
+    continue
+  }
+  set name [$inst getName]
+  if {![regexp "^${spare_prefix}_(\\w+)_\\d+\$" $name -> kind]} {
+    set kind $name
+  }
+  dict incr found $kind
+  if {$kind eq "tielo"} {
+    set box [$inst getBBox]
+    lappend groups [list [$box xMin] [$box yMin]]
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal]} {
+      set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+      if {$driver eq "" || [lindex $driver 0] ne "pin" || ![is_spare [[lindex $driver 1] getInst]]
+          || [[[[lindex $driver 1] getInst] getMaster] getName] ne $spare_tie} {
+        lappend loose "$name/$pin"
+      }
+    } elseif {[$iterm isOutputSignal] && $kind ne "tielo" && $net ne "NULL"
+              && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend loose "$name/$pin"
+    }
+  }
+}
+set counts {}
+set miscounted {}
+dict for {kind count} $expected {
+  set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
+  lappend counts "$have $kind"
+  if {$have != $count} {
+    lappend miscounted "$kind $have of $count"
+  }
+}
+result [expr {[llength $miscounted] == 0 && [dict size $found] == [dict size $expected]}] spares/count \
+  "[join $counts {, }] [lrange $miscounted 0 2]"
+result [expr {[llength $loose] == 0}] spares/tied "[llength $loose] pins not tied low or outputs in use [lrange $loose 0 2]"
+
+# each unit's outline holds a group
+set outlines [dict create]
+foreach inst [$block getInsts] {
+  set unit [lindex [split [string map {\\ {}} [$inst getName]] .] 0]
+  if {$unit ni $spare_units} {
+    continue
+  }
+  set box [$inst getBBox]
+  set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[dict exists $outlines $unit]} {
+    lassign [dict get $outlines $unit] x_min y_min x_max y_max
+    set outline [list [expr {min($x_min, [$box xMin])}] [expr {min($y_min, [$box yMin])}] \
+      [expr {max($x_max, [$box xMax])}] [expr {max($y_max, [$box yMax])}]]
+  }
+  dict set outlines $unit $outline
+}
+set bare {}
+foreach unit $spare_units {
+  set held 0
+  if {[dict exists $outlines $unit]} {
+    lassign [dict get $outlines $unit] x_min y_min x_max y_max
+    foreach corner $groups {
+      lassign $corner x y
+      if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+        set held 1
+        break
+      }
+    }
+  }
+  if {!$held} {
+    lappend bare $unit
+  }
+}
+result [expr {[llength $bare] == 0}] spares/units "[llength $bare] of [llength $spare_units] units hold no group [lrange $bare 0 2]"
 
 puts "$passed passed, $failed failed"
 if {$failed > 0} {

@@ -185,9 +185,34 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # every scan flip-flop on a chain
+# a flip-flop whose clock comes from a tie cell is a spare and stays off the
+# chains
+proc tied {net} {
+  global loads masters
+  if {[regexp {^1'b[01]$} $net]} {
+    return 1
+  }
+  if {[dict exists $loads $net]} {
+    foreach load [dict get $loads $net] {
+      if {[string match TIE* [dict get $masters [lindex $load 0]]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set scan_flops 0
+set spare_flops 0
 dict for {inst master} $masters {
-  incr scan_flops [expr {[kind_of $master] eq "flop"}]
+  if {[kind_of $master] ne "flop"} {
+    continue
+  }
+  if {[tied [output_net $inst CLK]]} {
+    incr spare_flops
+  } else {
+    incr scan_flops
+  }
 }
 foreach net [dict keys $loads] {
   if {[regexp {^scan_in\[(\d+)\]$} $net -> index] && $index >= $chain_count} {
@@ -204,4 +229,4 @@ if {[llength $failures] > 0} {
 set channel [open $plusarg_file w]
 puts $channel [join $plusargs \n]
 close $channel
-puts "scan_chains: $flop_total scan flip-flops in $chain_count chains"
+puts "scan_chains: $flop_total scan flip-flops in $chain_count chains, $spare_flops spare flip-flops with a tied clock"

@@ -221,7 +221,8 @@ threshold flavour once the floorplan and grid are built. SDFH has only an
 inverted output, like the DFFHQN that synthesis maps to, so each chain
 inverts from one cell to the next. After the first global placement eight
 chains are stitched by location from ``scan_in[n]`` to ``scan_out[n]``, and
-``scan_en`` reaches every scan enable through a buffer tree.
+``scan_en`` reaches every scan enable through a buffer tree. The spare
+flip-flops, added after the chains, are on none of them (see Spare cells).
 
 The flip-flops are grouped by the clock port behind their clock pin. Each
 group is walked in vertical strips 10 um wide, upwards in one strip and
@@ -315,6 +316,169 @@ Global placement runs at a target density of 0.60, and the growth comes from
 the buffers of timing-driven placement, the scan enable tree and the lockup
 latches.
 
+Spare cells
+-----------
+
+The layout holds 854 spare cells for changes that are made in metal alone.
+The routed layout of run e1 has 85,576 standard cells, so the spares are 1.0%
+of them. They stand in 64 groups of thirteen cells, a tie cell and twelve
+others, and every third group also holds a clock gate. All are RVT cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - in a group
+     - in all
+   * - ``nand2``
+     - ``NAND2x1``
+     - 2
+     - 128
+   * - ``nor2``
+     - ``NOR2x1``
+     - 2
+     - 128
+   * - ``inv``
+     - ``INVx2``
+     - 2
+     - 128
+   * - ``buf``
+     - ``BUFx4``
+     - 1
+     - 64
+   * - ``aoi22``
+     - ``AOI22x1``
+     - 1
+     - 64
+   * - ``oai22``
+     - ``OAI22x1``
+     - 1
+     - 64
+   * - ``ao21``
+     - ``AO21x1``
+     - 1
+     - 64
+   * - ``oa21``
+     - ``OA21x2``
+     - 1
+     - 64
+   * - ``sdfh``
+     - ``SDFHx1``
+     - 1
+     - 64
+   * - ``icg``
+     - ``ICGx1``
+     - every third group
+     - 22
+   * - ``tielo``
+     - ``TIELOx1``
+     - 1
+     - 64
+
+NAND2, NOR2 and the inverters can build any function, and most fixes of one
+or two gates need nothing else. The BUFx4 drives a new or lengthened net, or
+takes part of a load. With the group's inverters, AOI22 and OAI22 make a
+2:1 multiplexer or an XOR. AO21 and OA21 add an enable or a hold term to a
+signal in one cell, and the layout of run c1 holds 1,073 AO21 and 311 OA21.
+The flip-flop is the SDFHx1 that
+every register of the design uses, so a register added later times like its
+neighbours and could be put on a chain. The clock gate is the ICGx1 of the
+design's own clock gates. RVT cells are used because a spare leaks for the
+life of the part, and the 854 spares of run e1 leak 0.10 uW together at the
+typical corner. They occupy 99 um2, 0.17% of the core, which took placement
+from 30,844 to 30,943 um2 (53.8%).
+
+The groups are placed by ``flow/spares.tcl`` after the chains are stitched
+and before electrical repair and detailed placement. Synthesis flattens the
+logic, so a unit is found by the cells that keep its instance name
+(registers, clock gates and macros, such as every name that starts with
+``u_segmenter.`` or ``g_tx_lane[2].``). Each unit gets the whole part of its
+share of the 64 groups by its count of named cells, and at least one, and the
+groups left over go to the largest remainders. A unit's named cells are cut
+into as many parts of equal count as it has groups, in columns across the
+unit and rows up each column. A group is placed at the
+cell nearest the centre of each part that lies at least 10 um from every
+group placed before, so the groups of the overlapping lane units do not fall
+together. The reorder buffer has no standard cells of its own, and its group
+stands in the channel between its two SRAMs. A group is laid out in two rows
+of 3.24 um, and the legalizer then spreads it over a few neighbouring rows
+(group 0 covers 3.7 by 1.4 um in run e1).
+
+.. list-table:: Groups of run e1
+   :header-rows: 1
+
+   * - unit
+     - named cells
+     - groups
+   * - ``u_segmenter``
+     - 1,358
+     - 4
+   * - ``u_queue_manager``
+     - 597
+     - 2
+   * - ``u_cell_buffer``
+     - 483
+     - 1
+   * - ``u_scheduler``
+     - 571
+     - 1
+   * - ``g_tx_lane[0]`` to ``[3]``
+     - 2,283 each
+     - 6 each
+   * - ``g_rx_lane[0]``
+     - 1,352
+     - 4
+   * - ``g_rx_lane[1]`` to ``[3]``
+     - 1,352 each
+     - 3 each
+   * - ``u_deskew``
+     - 1,708
+     - 4
+   * - ``u_cell_merge``
+     - 642
+     - 2
+   * - ``u_reorder``
+     - 2,103
+     - 5
+   * - ``u_reorder_buffer``
+     - none, two SRAMs
+     - 1
+   * - ``u_grant``
+     - 242
+     - 1
+   * - ``u_reassembler``
+     - 1,752
+     - 5
+   * - ``u_registers``
+     - 250
+     - 1
+
+In run e1 half of the standard cells lie within 8.7 um of a group's tie cell,
+90% within 16.3 um and all within 60.6 um. Only 69 spares moved after
+detailed placement, none by more than 1.6 um.
+
+Each spare is named ``spare_<kind>_<n>``, with the kinds of the table above
+and n counted from 0 for each kind in the order of the groups (for example
+``spare_nand2_17`` or ``spare_sdfh_3``). The tie net of group g is
+``spare_low_<g>``. ``get_cells spare_*`` or ``get_cells spare_aoi22_*`` finds
+them in the timer, and the same pattern on instance names in the layout
+database. ``reports/place_spares.rpt`` lists every group with its unit and
+place and counts each kind, and ``reports/final_spares.rpt`` counts the
+spares of the final layout by cell.
+
+Every input of a group is on its tie net, which the group's TIELOx1 holds
+low. That includes the flip-flop's clock, data, scan enable and scan input
+and the clock gate's clock and both enables. Every output is left open. The
+spare flip-flops therefore have no clock, belong to no clock tree and no scan
+chain, and keep whatever state they power up in, and a spare clock gate
+holds its output low. The gates, the tie cells and the tie nets are
+dont_touch, which keeps every repair from buffering, resizing or removing
+them. The flip-flops and clock gates are not, because the clock tree builder
+stops on a dont_touch register. With their inputs on dont_touch nets, no
+clock and no load, they lie on no timed path and are left alone. Scan
+stitching skips any flip-flop whose name has the spare prefix.
+
 Checks
 ------
 
@@ -325,5 +489,8 @@ edge in the order above, each under a blockage over its halo with no cell in
 it, channels of at least 18 um and no row under 14 um, every port in the pin
 order on its edge and in order, supply pins on M7 and nothing above M7, and
 eight balanced chains from ``scan_in[n]`` to ``scan_out[n]`` that hold every
-scan flip-flop, change clock tree only through a lockup latch and end on no
-synchronizer's first stage.
+scan flip-flop but the spares, change clock tree only through a lockup latch
+and end on no synchronizer's first stage. Of the spares it requires the count
+of each kind that ``flow/settings.tcl`` gives, every input on a net driven by
+a spare tie cell and no output in use, and a tie cell inside the outline of
+the named cells and macros of every unit.

@@ -341,9 +341,10 @@ service.
 Scan
 ----
 
-Every flip-flop is a scan flip-flop on one of eight chains, from
-``scan_in[n]`` to ``scan_out[n]``. The chip shifts them at 100 MHz with its
-test clock on all six clock ports, ``scan_en`` high and the resets inactive.
+Every flip-flop but the spares is a scan flip-flop on one of eight chains,
+from ``scan_in[n]`` to ``scan_out[n]``. The chip shifts them at 100 MHz with
+its test clock on all six clock ports, ``scan_en`` high and the resets
+inactive.
 
 .. list-table::
    :header-rows: 1
@@ -368,6 +369,10 @@ test clock on all six clock ports, ``scan_en`` high and the resets inactive.
    * - lockup latches
      - five ``DLLx1``, one at each change of clock tree inside a chain
      - s3
+   * - spare flip-flops
+     - 64 ``SDFHx1``, on no chain, with clock, scan enable and scan input
+       tied low
+     - e1
 
 The scan pins are on the west edge below the resets, from north to south
 ``scan_en``, ``scan_in[0]`` to ``scan_in[7]`` and ``scan_out[0]`` to
@@ -398,6 +403,26 @@ end with ``core_clk``. The chip must therefore feed the six ports with
 matched delays. The records of run s3 do not give the hold slack of the paths
 between trees on their own, so no allowance for skew between the ports is
 stated here.
+
+Metal-only changes
+------------------
+
+A change after tape-out can be made in the metal and via masks alone with the
+854 spare cells of the layout (run e1, described under Spare cells in
+:doc:`floorplan`). They stand in 64 groups over every unit, and half of the
+standard cells lie within 8.7 um of a group, all within 60.6 um. Each group
+holds two ``NAND2x1``, two ``NOR2x1``, two ``INVx2``, a ``BUFx4``, an
+``AOI22x1``, an ``OAI22x1``, an ``AO21x1``, an ``OA21x2`` and an ``SDFHx1``
+scan flip-flop, and every third group an ``ICGx1`` clock gate. Their inputs
+are held low by the group's ``TIELOx1`` on the net ``spare_low_<g>`` and their
+outputs are open, so a spare is put to use by cutting its inputs from that
+net and wiring them and its output into the logic. The tie cell can also hold
+low an input that the change frees. A spare flip-flop takes its clock from a
+leaf net of its clock tree or from a spare clock gate, and keeps its scan
+enable and scan input tied low unless the change also rewires a chain. Each
+such flip-flop adds a sink to its tree, so skew and hold are timed again.
+The spares are named ``spare_<kind>_<n>`` (for example ``spare_oai22_12``),
+and their leakage is part of the block's power.
 
 Power and IR drop
 -----------------

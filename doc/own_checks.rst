@@ -170,10 +170,12 @@ A flip-flop adds one cycle and, through its ``QN`` output, one inversion. A
 lockup latch adds neither, because it is open while its clock is low. The
 trace fails if a chain ends anywhere but its own ``scan_out``, forks, loops or
 holds no flip-flop, if a scan input beyond the expected count is used, or if
-any scan flip-flop of the netlist is on no chain. The expected number of
-chains is read from ``set scan_chains`` in ``flow/settings.tcl``. The trace
-prints the length, lockup latches and inversions of each chain and passes
-them to the simulation.
+any scan flip-flop of the netlist is on no chain. A flip-flop whose clock pin
+is on the net of a tie cell is a spare. It is counted apart and expected on
+no chain, so a spare that is given a clock or put on a chain fails the count.
+The expected number of chains is read from ``set scan_chains`` in
+``flow/settings.tcl``. The trace prints the length, lockup latches and
+inversions of each chain and passes them to the simulation.
 
 ``tests/scan_shift_tb.sv`` drives one 100 MHz test clock onto all six clock
 ports, holds ``scan_en`` at 1 and the resets inactive, and shifts a pattern
@@ -453,8 +455,13 @@ in :doc:`clock_and_route`.
      - ``XPROP FAIL``
    * - ``scan_shift_test``
      - ``scan_small.v``, eight chains of one to three flip-flops with a gated
-       clock, buffers and a lockup latch between ``core_clk`` and ``tx_clk``
+       clock, buffers and a lockup latch between ``core_clk`` and ``tx_clk``,
+       and a spare flip-flop whose inputs are tied low
      - pass
+   * -
+     - ``scan_spare_clocked.v``, the same with the spare flip-flop on
+       ``core_clk``
+     - ``17 scan flip-flops in the netlist``
    * -
      - ``scan_stuck_enable.v``, the same with one scan enable tied low
      - ``SCAN FAIL``

@@ -19,6 +19,19 @@ global_connect
 check_placement
 report_design_area > $reports/final_area.rpt
 
+# spare cells by master
+set spares [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ${spare_prefix}_* [$inst getName]]} {
+    dict incr spares [[$inst getMaster] getName]
+  }
+}
+set report [open $reports/final_spares.rpt w]
+dict for {master count} $spares {
+  puts $report [format "%-22s %5d" $master $count]
+}
+close $report
+
 write_def $results/final.def
 write_verilog -remove_cells [list $tap_master {*}$fillers] $results/final.v
 

@@ -22,6 +22,9 @@ report_design_area > $reports/place_global_area.rpt
 stitch_scan_chains $scan_chains $lockup_master $scan_enable_fanout $scan_enable_buffer
 write_db $results/place_scan.odb
 
+# spare cells
+source $flow_dir/spares.tcl
+
 # electrical repair
 estimate_parasitics -placement
 repair_design

@@ -8,6 +8,11 @@ proc scan_twin {master_name} {
   return ""
 }
 
+# spare cells are named by prefix, and their flip-flops have no clock
+proc is_spare {inst} {
+  string match ${::spare_prefix}_* [$inst getName]
+}
+
 proc is_register {inst} {
   regexp {^(DFF|SDF)} [[$inst getMaster] getName]
 }
@@ -173,7 +178,7 @@ proc stitch_scan_chains {chain_count lockup_master enable_fanout enable_buffer} 
   set domains {}
   set first_stages 0
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} {
       continue
     }
     set root [clock_root $inst]

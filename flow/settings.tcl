@@ -66,3 +66,30 @@ set dont_use_cells {
   SDF* ICG*
   XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R
 }
+
+# spare cells
+# each group is tied low by a tie cell of its own. the flip-flop and the
+# clock gate are the design's own kinds, and every third group has a clock gate.
+set spare_prefix spare
+set spare_groups 64
+set spare_group {
+  nand2 NAND2x1_ASAP7_75t_R 2
+  nor2 NOR2x1_ASAP7_75t_R 2
+  inv INVx2_ASAP7_75t_R 2
+  buf BUFx4_ASAP7_75t_R 1
+  aoi22 AOI22x1_ASAP7_75t_R 1
+  oai22 OAI22x1_ASAP7_75t_R 1
+  ao21 AO21x1_ASAP7_75t_R 1
+  oa21 OA21x2_ASAP7_75t_R 1
+  sdfh SDFHx1_ASAP7_75t_R 1
+}
+set spare_clock_gate ICGx1_ASAP7_75t_R
+set spare_clock_gate_every 3
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_spacing 10.0
+set spare_units {
+  u_segmenter u_queue_manager u_cell_buffer u_scheduler
+  g_tx_lane[0] g_tx_lane[1] g_tx_lane[2] g_tx_lane[3]
+  g_rx_lane[0] g_rx_lane[1] g_rx_lane[2] g_rx_lane[3]
+  u_deskew u_cell_merge u_reorder u_reorder_buffer u_grant u_reassembler u_registers
+}

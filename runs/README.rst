@@ -168,6 +168,15 @@ cause, fix and figures for the runs that changed the flow.
      - 16 edges
      - 0
      - 31,649, 55%
+   * - e1
+     - c1's netlist with 854 spare cells in 64 groups
+     - GDS, own checks
+     - +101.4
+     - 0
+     - +9.8 after ECO
+     - 20 edges
+     - 0
+     - 32,184, 56%
 
 Records
 -------
@@ -189,3 +198,4 @@ Records
   restitched along the clock trees (s3 to h1).
 * :doc:`signoff`: excerpts of the full sign-off run s3 and of the project's
   own checks on its layout. ``signoff.csv`` holds the figures it recorded.
+* :doc:`spare_cells`: the spare cells for metal-only changes (c1 to e1).

@@ -1,6 +1,8 @@
-# breaks a copy of the placed design in four ways that the floorplan check
+# breaks a copy of the placed design in five ways that the floorplan check
 # must report: a west pin moved to the north edge, two south pins swapped,
-# a macro turned out of its mirrored pair and a scan chain cut.
+# a macro turned out of its mirrored pair, a scan chain cut and a spare
+# flip-flop given a clock.
+source [file join [file dirname [info script]] .. .. flow settings.tcl]
 read_db $::env(PLACED_DESIGN)
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -41,10 +43,18 @@ $west setPlacementStatus LOCKED
 
 # a chain cut at the first scan flip-flop found
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match ${spare_prefix}_* [$inst getName]]} {
     [$inst findITerm SI] disconnect
     break
   }
 }
+
+# a spare flip-flop on core_clk
+set spare [$block findInst ${spare_prefix}_sdfh_0]
+set clock [$spare findITerm CLK]
+set tie_net [$clock getNet]
+$tie_net setDoNotTouch 0
+$clock disconnect
+$clock connect [[$block findBTerm core_clk] getNet]
 
 write_db $::env(BROKEN_DESIGN)

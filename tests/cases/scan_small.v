@@ -30,6 +30,7 @@ module fip_port (core_clk,
   wire q_7_0;
   wire lockup_7;
   wire q_7_1;
+  wire spare_low_0;
 
   TIELOx1_ASAP7_75t_R tie (.L(zero));
   ICGx1_ASAP7_75t_R gate (.CLK(core_clk),
@@ -65,6 +66,9 @@ module fip_port (core_clk,
   SDFHx1_ASAP7_75t_R r_7_0 (.CLK(core_clk), .D(zero), .SE(scan_en), .SI(scan_in[7]), .QN(q_7_0));
   DLLx1_ASAP7_75t_R lockup (.CLK(core_clk), .D(q_7_0), .Q(lockup_7));
   SDFHx1_ASAP7_75t_R r_7_1 (.CLK(tx_clk), .D(zero), .SE(scan_en), .SI(lockup_7), .QN(q_7_1));
+
+  TIELOx1_ASAP7_75t_R spare_tielo_0 (.L(spare_low_0));
+  SDFHx1_ASAP7_75t_R spare_sdfh_0 (.CLK(spare_low_0), .D(spare_low_0), .SE(spare_low_0), .SI(spare_low_0));
 
   assign scan_out[0] = q_0_0;
   assign scan_out[1] = q_1_1;
