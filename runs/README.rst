@@ -196,6 +196,8 @@ Records
   (v1 on the layout of b8, and the views of c1).
 * :doc:`scan_order_hold`: hold cells on the scan paths, and the chains
   restitched along the clock trees (s3 to h1).
+* :doc:`power_breakdown`: the power of s3 by group, unit, clock gate and bus,
+  and the fixes ranked by expected saving.
 * :doc:`signoff`: excerpts of the full sign-off run s3 and of the project's
   own checks on its layout. ``signoff.csv`` holds the figures it recorded.
 * :doc:`spare_cells`: the spare cells for metal-only changes (c1 to e1).
