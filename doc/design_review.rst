@@ -206,3 +206,30 @@ Those cases showed no fault. The table keeps the faults that were shown.
      - minor
      - The specification states the new behaviour and the readers' rule.
      - every testbench run on both model sets, four-state run after reset
+   * - G4
+     - The clock gates of the reorder contexts, the grant totals and the
+       registers rest on enables that cover every update. With the
+       reorder's term for a filled head slot removed, the head waits on a
+       filled slot while the egress is stalled, and losses come about
+       80 cycles late, yet every testbench run still passes.
+     - minor
+     - The enables were proved complete for any start state in one step
+       against the RTL before the change (each gated register keeps its
+       value whenever its enable is low), and a random run of old against
+       new RTL showed no difference. The locked testbench cannot gain a
+       test, so the surviving mutant of that term is listed in the
+       testbench notes.
+     - mutant run (survivor listed), every testbench run on both RTLs
+   * - G5
+     - A lint waiver on the grant unit's unused test enable stayed after
+       the unit began to use it.
+     - minor
+     - The waiver is removed.
+     - lint
+   * - G6
+     - The clocking document gave the gate count of release 1.0, and the
+       reorder document said that every update "above" needs a term of the
+       enable, where some are described below.
+     - minor
+     - Both are corrected.
+     - document review

@@ -121,6 +121,15 @@ The head is kept modulo 32 so that it compares directly with the grant total.
 Both start at zero after a reset or a restart and move by one per granted
 cell, so the source has granted cells outstanding exactly when they differ.
 
+Every context except the loss timer sits behind a clock gate of its own
+source, which opens in a cycle with a reset, a restart flag or a cell from
+the source, a grant to it, the source as read candidate, a head that moved
+in the previous cycle or whose slot is filled, or a finished timer in the
+source's declaration turn. Every update of the context needs one of these, and each
+term comes from a register or from the cell's header, so the gate's enable
+stays off the window check. The timers count on most cycles while traffic
+is outstanding and stay on the free clock.
+
 Arrival head
 ~~~~~~~~~~~~
 
@@ -273,7 +282,9 @@ decrements the unread count of its source, and it already counts in the grant
 decision of its own cycle, so a source at 15 unread cells can be granted in
 the cycle in which one of them is reported read. A restart flag from source S
 clears all three values for S in the cycle of the event and no grant is
-issued to S in that cycle.
+issued to S in that cycle. The three values of a source sit behind a clock gate of
+its own, which opens in a cycle with a reset, an event from the source, a
+read of its cells or the source eligible for a grant.
 
 .. list-table:: State of each source
    :header-rows: 1

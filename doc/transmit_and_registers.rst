@@ -309,3 +309,8 @@ cycle. A pulse that is counted in the same cycle is lost, as
 :doc:`interface` requires. ALIGN_LOSSES adds the number of lanes that left the
 aligned set in one cycle, up to four, and stops at all ones. The lane error
 registers clear both their CRC-8 and CRC-16 halves on a write.
+
+The configuration registers, the counters and ``ctl_rdata`` change only in an
+access cycle or a cycle with a registered event pulse, so they share one
+clock gate that opens in those cycles and during reset. The handshake and
+the event registers stay on the free clock.

@@ -1,9 +1,7 @@
 module fip_grant (
   input  logic       clk,
   input  logic       reset_n,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic       test_enable,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic [3:0] own_source,
   input  logic       restart_quiet,
 
@@ -97,40 +95,65 @@ module fip_grant (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      request_total <= '0;
-      grant_total <= '0;
-      unread <= '0;
-      grant_last <= '0;
-    end else begin
-      grant_total <= grant_total_next;
+  // each source's totals are clocked only in cycles that may change them: an
+  // event from it, a read of its cells, or a grant, which needs it eligible
+  for (genvar source = 0; source < PORTS; source++) begin : g_source
 
-      for (int source = 0; source < PORTS; source++) begin
-        logic up;
-        logic down;
-        up = grant & grant_pick[source];
-        down = read_hit[source] & (unread[source] != '0);
+    logic [TOTAL_BITS-1:0] request_total_value;
+    logic [TOTAL_BITS-1:0] grant_total_value;
+    logic [UNREAD_BITS-1:0] unread_value;
+    logic touched;
+    logic source_clk;
+    logic up;
+    logic down;
+
+    assign touched = ~reset_n | event_hit[source] | read_hit[source] | eligible[source];
+    assign up = grant & grant_pick[source];
+    assign down = read_hit[source] & (unread_value != '0);
+
+    fip_clock_gate u_gate (
+      .clk(clk),
+      .enable(touched),
+      .test_enable(test_enable),
+      .gated_clk(source_clk)
+    );
+
+    always_ff @(posedge source_clk) begin
+      if (!reset_n) begin
+        request_total_value <= '0;
+        grant_total_value <= '0;
+        unread_value <= '0;
+      end else begin
+        grant_total_value <= grant_total_next[source];
 
         if (restart_hit[source]) begin
-          request_total[source] <= '0;
-          unread[source] <= '0;
+          request_total_value <= '0;
+          unread_value <= '0;
         end else begin
           if (request_take && event_hit[source]) begin
-            request_total[source] <= event_request_count;
+            request_total_value <= event_request_count;
           end
 
           if (up && !down) begin
-            unread[source] <= unread[source] + 1'b1;
+            unread_value <= unread_value + 1'b1;
           end else if (down && !up) begin
-            unread[source] <= unread[source] - 1'b1;
+            unread_value <= unread_value - 1'b1;
           end
         end
       end
+    end
 
-      if (grant) begin
-        grant_last <= port_index(grant_pick);
-      end
+    assign request_total[source] = request_total_value;
+    assign grant_total[source] = grant_total_value;
+    assign unread[source] = unread_value;
+
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      grant_last <= '0;
+    end else if (grant) begin
+      grant_last <= port_index(grant_pick);
     end
   end
 

@@ -157,6 +157,7 @@ module fip_port #(
   fip_registers u_registers (
     .clk(core_clk),
     .reset_n(core_reset_n),
+    .test_enable(scan_en),
     .ctl_req(ctl_req),
     .ctl_write(ctl_write),
     .ctl_addr(ctl_addr),

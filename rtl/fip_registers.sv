@@ -3,6 +3,7 @@ module fip_registers
 (
   input  logic                 clk,
   input  logic                 reset_n,
+  input  logic                 test_enable,
   input  logic                 ctl_req,
   input  logic                 ctl_write,
   input  logic [7:0]           ctl_addr,
@@ -73,25 +74,6 @@ module fip_registers
     end
   end
 
-  // configuration
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      own_source <= '0;
-      plane_down <= '0;
-      loss_timeout <= LOSS_TIMEOUT_RESET;
-    end else if (write_strobe) begin
-      if (ctl_addr == ADDRESS_SOURCE) begin
-        own_source <= ctl_wdata[PORT_BITS-1:0];
-      end
-      if (ctl_addr == ADDRESS_PLANE_DOWN) begin
-        plane_down <= ctl_wdata[LANES-1:0];
-      end
-      if (ctl_addr == ADDRESS_LOSS_TIMEOUT) begin
-        loss_timeout <= ctl_wdata[15:0];
-      end
-    end
-  end
-
   // event pulses, registered because they come from units across the block
   logic [LANES-1:0] crc8_event;
   logic [LANES-1:0] crc16_event;
@@ -115,6 +97,39 @@ module fip_registers
     end
   end
 
+  // configuration, counters and read data change only with an access or an
+  // event, so they share one gated clock
+  logic any_event;
+  logic held_clk;
+
+  assign any_event = |{crc8_event, crc16_event, window_drop_event, cell_lost_event, lane_dropped_event};
+
+  fip_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(~reset_n | access | any_event),
+    .test_enable(test_enable),
+    .gated_clk(held_clk)
+  );
+
+  // configuration
+  always_ff @(posedge held_clk) begin
+    if (!reset_n) begin
+      own_source <= '0;
+      plane_down <= '0;
+      loss_timeout <= LOSS_TIMEOUT_RESET;
+    end else if (write_strobe) begin
+      if (ctl_addr == ADDRESS_SOURCE) begin
+        own_source <= ctl_wdata[PORT_BITS-1:0];
+      end
+      if (ctl_addr == ADDRESS_PLANE_DOWN) begin
+        plane_down <= ctl_wdata[LANES-1:0];
+      end
+      if (ctl_addr == ADDRESS_LOSS_TIMEOUT) begin
+        loss_timeout <= ctl_wdata[15:0];
+      end
+    end
+  end
+
   // counters
   logic [LANES-1:0][15:0] crc8_count;
   logic [LANES-1:0][15:0] crc16_count;
@@ -129,7 +144,7 @@ module fip_registers
 
     assign clear_lane[lane] = write_strobe && ctl_addr == ADDRESS_LANE_ERRORS + 8'(lane);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge held_clk) begin
       if (!reset_n || clear_lane[lane]) begin
         crc8_count[lane] <= '0;
         crc16_count[lane] <= '0;
@@ -145,7 +160,7 @@ module fip_registers
 
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge held_clk) begin
     if (!reset_n || (write_strobe && ctl_addr == ADDRESS_WINDOW_DROPS)) begin
       window_drop_count <= '0;
     end else if (window_drop_event && window_drop_count != '1) begin
@@ -153,7 +168,7 @@ module fip_registers
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge held_clk) begin
     if (!reset_n || (write_strobe && ctl_addr == ADDRESS_LOST_CELLS)) begin
       lost_count <= '0;
     end else if (cell_lost_event && lost_count != '1) begin
@@ -171,7 +186,7 @@ module fip_registers
 
   assign align_loss_sum = {1'b0, align_loss_count} + 17'(dropped_lanes);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge held_clk) begin
     if (!reset_n || (write_strobe && ctl_addr == ADDRESS_ALIGN_LOSSES)) begin
       align_loss_count <= '0;
     end else if (align_loss_sum[16]) begin
@@ -203,7 +218,7 @@ module fip_registers
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge held_clk) begin
     if (access && !ctl_write) begin
       ctl_rdata <= read_value;
     end

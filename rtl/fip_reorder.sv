@@ -269,48 +269,85 @@ module fip_reorder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      read_point <= '0;
-      head <= '0;
-      grant_total <= '0;
-      arrived <= '0;
-      lost <= '0;
-      head_moved <= '0;
-      restart_pending <= '0;
-    end else begin
-      for (int source = 0; source < PORTS; source++) begin
-        if (restart_hit[source]) begin
-          read_point[source] <= '0;
-          head[source] <= '0;
-          grant_total[source] <= '0;
-          arrived[source] <= '0;
-          lost[source] <= '0;
-          head_moved[source] <= 1'b1;
-          restart_pending[source] <= 1'b1;
-        end else begin
-          if (read_step[source]) begin
-            read_point[source] <= read_point[source] + 1'b1;
-          end
+  // each source's context is clocked only in cycles that may change it. the
+  // terms cover every update below and come from registers or the cell
+  // header, which keeps the gates off the window check.
+  for (genvar source = 0; source < PORTS; source++) begin : g_context
 
-          if (head_step[source]) begin
-            head[source] <= head[source] + 1'b1;
-          end
+    logic [SEQ_BITS-1:0] read_point_value;
+    logic [TOTAL_BITS-1:0] head_value;
+    logic [TOTAL_BITS-1:0] grant_total_value;
+    logic [WINDOW-1:0] arrived_value;
+    logic [WINDOW-1:0] lost_value;
+    logic head_moved_value;
+    logic restart_pending_value;
+    logic touched;
+    logic context_clk;
 
-          if (grant_issue_valid && grant_issue_source == PORT_BITS'(source)) begin
-            grant_total[source] <= grant_total[source] + 1'b1;
-          end
+    assign touched = ~reset_n
+                   | restart_hit[source]
+                   | (cell_take & cell_source_hit[source])
+                   | (candidate_valid & candidate[source])
+                   | (grant_issue_valid & (grant_issue_source == PORT_BITS'(source)))
+                   | head_moved_value
+                   | |(occupied[source] & head_hit[source])
+                   | (declare_turn[source] & timer_done[source]);
 
-          arrived[source] <= (arrived[source] & ~arrived_clear[source]) | arrived_set[source];
-          lost[source] <= (lost[source] & ~lost_clear[source]) | lost_set[source];
-          head_moved[source] <= head_step[source];
+    fip_clock_gate u_gate (
+      .clk(clk),
+      .enable(touched),
+      .test_enable(test_enable),
+      .gated_clk(context_clk)
+    );
 
-          if (issue && candidate[source] && candidate_restart) begin
-            restart_pending[source] <= 1'b0;
-          end
+    always_ff @(posedge context_clk) begin
+      if (!reset_n) begin
+        read_point_value <= '0;
+        head_value <= '0;
+        grant_total_value <= '0;
+        arrived_value <= '0;
+        lost_value <= '0;
+        head_moved_value <= 1'b0;
+        restart_pending_value <= 1'b0;
+      end else if (restart_hit[source]) begin
+        read_point_value <= '0;
+        head_value <= '0;
+        grant_total_value <= '0;
+        arrived_value <= '0;
+        lost_value <= '0;
+        head_moved_value <= 1'b1;
+        restart_pending_value <= 1'b1;
+      end else begin
+        if (read_step[source]) begin
+          read_point_value <= read_point_value + 1'b1;
+        end
+
+        if (head_step[source]) begin
+          head_value <= head_value + 1'b1;
+        end
+
+        if (grant_issue_valid && grant_issue_source == PORT_BITS'(source)) begin
+          grant_total_value <= grant_total_value + 1'b1;
+        end
+
+        arrived_value <= (arrived_value & ~arrived_clear[source]) | arrived_set[source];
+        lost_value <= (lost_value & ~lost_clear[source]) | lost_set[source];
+        head_moved_value <= head_step[source];
+
+        if (issue && candidate[source] && candidate_restart) begin
+          restart_pending_value <= 1'b0;
         end
       end
     end
+
+    assign read_point[source] = read_point_value;
+    assign head[source] = head_value;
+    assign grant_total[source] = grant_total_value;
+    assign arrived[source] = arrived_value;
+    assign lost[source] = lost_value;
+    assign head_moved[source] = head_moved_value;
+    assign restart_pending[source] = restart_pending_value;
+
   end
 
   // timers count down from the timeout and are loaded again whenever the
