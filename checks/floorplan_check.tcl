@@ -345,9 +345,15 @@ foreach inst [$block getInsts] {
     incr scan_cells
   }
 }
+# the reset synchronizers' stages set or clear asynchronously, have no scan
+# twin and are the only flip-flops kept off the chains
 set plain_flops 0
+set reset_stages 0
 foreach inst [$block getInsts] {
-  if {[regexp {^DFF} [[$inst getMaster] getName]]} {
+  set master_name [[$inst getMaster] getName]
+  if {[string match DFFASRHQN* $master_name] && [string match *reset_sync* [$inst getName]]} {
+    incr reset_stages
+  } elseif {[regexp {^DFF} $master_name]} {
     incr plain_flops
   }
 }
@@ -385,7 +391,7 @@ set lengths [lsort -integer $lengths]
 result [expr {[llength $chain_errors] == 0}] scan/chains "[llength $chain_errors] faults [lrange $chain_errors 0 2]"
 result [expr {[lindex $lengths end] - [lindex $lengths 0] <= 1 && [lindex $lengths 0] > 0}] scan/balance "lengths [lindex $lengths 0] to [lindex $lengths end]"
 result [expr {[dict size $chained] == $scan_cells && $plain_flops == 0}] scan/coverage \
-  "[dict size $chained] of $scan_cells scan flip-flops on chains, $plain_flops plain flip-flops"
+  "[dict size $chained] of $scan_cells scan flip-flops on chains, $plain_flops plain flip-flops, $reset_stages reset synchronizer stages"
 
 # spare cells
 # every input of a spare is on the tie net of a spare tie cell and every

@@ -319,10 +319,12 @@ functional clocks are asynchronous to each other, and the chip need not
 relate their phases.
 
 The resets are active low. Each reaches only the three-stage synchronizers of
-the domains that it clears, and the chip can assert and release it in any
-phase. A pulse must last at least four cycles of the slowest clock
-(4 x 1.242 ns) with its clock running, because the kit has no scan flip-flop
-with an asynchronous clear and each register takes its reset synchronously.
+the domains that it clears, on their asynchronous set and clear pins, and the
+chip can assert and release it in any phase. The synchronizers assert at
+once and release on the third edge of their clock. A pulse must last at
+least four cycles of the slowest clock (4 x 1.242 ns) with its clock
+running, because every other register takes its reset synchronously at a
+clock edge.
 A FIFO between two domains is cleared when either side is reset, and while a
 domain is in reset its ports accept nothing. The four-state check of run s3
 asserts all six resets together from power-up for one such pulse with all

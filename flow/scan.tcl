@@ -116,6 +116,11 @@ proc replace_scan_flops {} {
     set master_name [[$inst getMaster] getName]
     set twin [scan_twin $master_name]
     if {$twin eq ""} {
+      # the reset synchronizers' stages, which set or clear asynchronously,
+      # have no scan twin and stay off the chains
+      if {[string match DFFASRHQN* $master_name]} {
+        continue
+      }
       if {[regexp {^(DFF|DHL|DLL)} $master_name]} {
         lappend left "[$inst getName] ($master_name)"
       }
