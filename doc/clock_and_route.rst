@@ -106,7 +106,7 @@ Each tree starts at its clock pin, whose place the pin order fixes.
 The ``core_clk`` registers fill the die, and the pin sits at the middle of its
 long edge, so the longest branch runs about 170 um north and 170 um east or
 west. The tree builder places the trunk from the pin and balances the branches
-behind the design's 231 clock gates against the rest, which the skew figures
+behind the design's 261 clock gates against the rest, which the skew figures
 below confirm. The receive lanes' input registers and elastic buffers sit within
 about 30 um of their pins, and the transmit side of the four transmit FIFOs
 with the framers and output registers sits around ``tx_clk``. Those trees

@@ -34,9 +34,11 @@ set route_hold_margin 5
 set sram_hold_uncertainty 35
 
 # the ECO round reads its own extraction, which sign-off read up to 2 ps
-# worse on hold at the fast corner
+# worse on hold at the fast corner. since the hold repairs pad only the ends
+# under their margin, the worst ends sit at the margin itself: run m4 read
+# +3.1 ps here and +1.1 ps in sign-off, so the round keeps 5 ps.
 set eco_setup_margin 0
-set eco_hold_margin 3
+set eco_hold_margin 5
 
 # both modes, for repairs behind the tree
 # in shift all six clock ports carry the test clock, so hold is also checked
