@@ -35,9 +35,10 @@ set_timing_derate -early -cell_delay 0.90 $srams
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram7_*" *] -filter "name == clk"]
 set_clock_uncertainty -hold 30 $sram_clock_pins
 
-# an uncertainty on a pin replaces its clock's for both checks, so the setup
-# figure of the clock is given again at the same pins
-set_clock_uncertainty -setup 30 $sram_clock_pins
+# an uncertainty on a pin replaces its clock's for both checks, so a setup
+# figure is given again at the same pins. it is the lane clocks' 35 ps, the
+# largest of any clock, because a pin's figure is read as serving every clock.
+set_clock_uncertainty -setup 35 $sram_clock_pins
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -30,7 +30,7 @@ set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakera
 set_clock_uncertainty -hold 30 $sram_clock_pins
 
 # an uncertainty on a pin replaces its clock's for both checks, so the setup
-# figure of the clock is given again at the same pins
+# figure of the test clock is given again at the same pins
 set_clock_uncertainty -setup 35 $sram_clock_pins
 
 # drivers and loads
