@@ -351,7 +351,7 @@ set plain_flops 0
 set reset_stages 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[string match DFFASRHQN* $master_name] && [string match *_sync.g_stage* [$inst getName]]} {
+  if {[string match DFFASRHQN* $master_name] && [string match *_reset_sync.g_async.g_stage* [$inst getName]]} {
     incr reset_stages
   } elseif {[regexp {^DFF} $master_name]} {
     incr plain_flops

@@ -233,3 +233,45 @@ Those cases showed no fault. The table keeps the faults that were shown.
      - minor
      - Both are corrected.
      - document review
+   * - G7
+     - From an unknown power-up state the synchronous reset synchronizers
+       leave every register free for up to three edges. In a gate-level run
+       from a random start ``ctl_ack`` rose during the core reset (run m4,
+       synthesized netlist, start 3), and 44 of 100 random starts of release
+       1.0's netlist showed it.
+     - serious
+     - ``ctl_ack`` takes its reset from a synchronizer of its own that
+       asserts asynchronously (the kit's set and clear flip-flop, three
+       stages off the scan chains) and releases on the third edge.
+     - gate-level runs from three random starts and all ones, on both
+       netlists
+   * - G8
+     - Making every synchronizer assert asynchronously, the first fix tried,
+       turned each synchronized reset into an asynchronous signal inside its
+       own domain. A transmit reset that lands within 34 to 120 ps of a core
+       edge clears a lane's input register but not its credit, and the lane
+       stays closed until a core reset. ``ing_pkt_ready`` became an
+       asynchronous output, and a core reset could send one malformed block.
+       Sign-off's timer does not trace set and clear arcs, so none of this
+       shows there.
+     - serious
+     - Only the acknowledge, an asynchronous output, takes the asynchronous
+       reset. Every other register keeps the synchronous synchronizers of
+       release 1.0.
+     - the review's timing of the set and clear arcs on the layout of run
+       a1, and a unit run of the transmit lane with the measured skew
+   * - G9
+     - The floorplan check counted the stages of the synchronizers whose
+       names lack ``reset_sync`` as plain flip-flops and failed.
+     - serious
+     - The stages are found by their generate block, and any other
+       flip-flop without a scan twin fails the check.
+     - floorplan check in CI
+   * - G10
+     - A reset glitch shorter than a clock period now reaches the
+       acknowledge's synchronizer, and three flip-flops leave the scan
+       chains.
+     - minor
+     - The integration notes require glitch-free reset drivers and list the
+       three flip-flops off the chains.
+     - integration notes

@@ -217,7 +217,9 @@ Scan chains
 -----------
 
 Every flip-flop is replaced by an SDFH scan flip-flop of the same drive and
-threshold flavour once the floorplan and grid are built. SDFH has only an
+threshold flavour once the floorplan and grid are built, except the three
+stages of the acknowledge's reset synchronizer, whose asynchronous set and
+clear have no scan twin. SDFH has only an
 inverted output, like the DFFHQN that synthesis maps to, so each chain
 inverts from one cell to the next. After the first global placement eight
 chains are stitched by location from ``scan_in[n]`` to ``scan_out[n]``, and
@@ -232,6 +234,13 @@ differ by at most one. Where a chain passes from one clock tree to another, a
 DLLx1 lockup latch clocked by the launching tree is inserted, which holds the
 data for half a cycle. Because the latch launches on the falling edge, the
 crossing bounds of the functional constraints must cover that edge too.
+
+Once the clock trees are built, each segment of a chain (the flip-flops of
+one tree between a port or lockup latch and the next) is put in the order of
+a walk of its clock tree, leaf net by leaf net, with the same flip-flops and
+ends. Consecutive flip-flops then share a leaf buffer, so a shift path no
+longer carries the skew and derates of two clock branches, which had taken
+most of release 1.0's hold cells (``runs/scan_order_hold.rst``).
 
 A flip-flop whose D input comes straight from another clock tree or from an
 asynchronous input is a synchronizer's first stage. If a chain would end on

@@ -319,12 +319,14 @@ functional clocks are asynchronous to each other, and the chip need not
 relate their phases.
 
 The resets are active low. Each reaches only the three-stage synchronizers of
-the domains that it clears, on their asynchronous set and clear pins, and the
-chip can assert and release it in any phase. The synchronizers assert at
-once and release on the third edge of their clock. A pulse must last at
-least four cycles of the slowest clock (4 x 1.242 ns) with its clock
-running, because every other register takes its reset synchronously at a
-clock edge.
+the domains that it clears, and the chip can assert and release it in any
+phase. A pulse must last at least four cycles of the slowest clock
+(4 x 1.242 ns) with its clock running, because the kit has no scan flip-flop
+with an asynchronous clear and each register takes its reset synchronously.
+``core_rst_n`` also reaches the asynchronous set and clear pins of the
+synchronizer that clears ``ctl_ack``, which therefore falls at the first
+``core_clk`` edge of a core reset, also at power-up. That synchronizer acts
+on a pulse of any width, so the reset drivers must be free of glitches.
 A FIFO between two domains is cleared when either side is reset, and while a
 domain is in reset its ports accept nothing. The four-state check of run s3
 asserts all six resets together from power-up for one such pulse with all
@@ -343,7 +345,8 @@ service.
 Scan
 ----
 
-Every flip-flop but the spares is a scan flip-flop on one of eight chains,
+Every flip-flop but the spares and the three stages of the acknowledge's
+reset synchronizer is a scan flip-flop on one of eight chains,
 from ``scan_in[n]`` to ``scan_out[n]``. The chip shifts them at 100 MHz with
 its test clock on all six clock ports, ``scan_en`` high and the resets
 inactive.
@@ -362,7 +365,8 @@ inactive.
      - 3,011 flip-flops
      - s3
    * - flip-flops on the chains
-     - 24,088, all flip-flops of the design
+     - 24,088, all flip-flops of the design but the spares and three
+       reset synchronizer stages
      - s3
    * - scan shift simulation
      - 25,624 bits through the 8 chains, each pattern 192 bits longer than

@@ -45,15 +45,15 @@ without clock latency and has no hold check. No clock groups are used. In the
 ``shift`` mode the chip drives its 100 MHz test clock on all six clock ports,
 so every register is on ``scan_clk``.
 
-Each domain has an active-low reset input and its own reset synchronizer,
-which asserts its output at once and releases it on the third clock edge
-after the input rises. Its three stages are the kit's flip-flop with
-asynchronous set and clear, which has no scan twin, so they stay off the scan
-chains. The kit has no scan flip-flop with an asynchronous clear, so every
-other register takes the synchronized reset synchronously and a reset needs
-its clock running. Because the assertion does not wait for the clock, every
-register of a domain is in reset from the first clock edge after its reset
-input falls, also from an unknown power-up state. A FIFO
+Each domain has an active-low reset input and its own reset synchronizer.
+The kit has no scan flip-flop with an asynchronous clear, so every register
+uses a synchronized reset synchronously and a reset needs its clock running.
+The one exception is the control port's acknowledge, an asynchronous output
+that must stay low from the start of a core reset, also from an unknown
+power-up state. It takes its reset from a synchronizer of its own whose
+three stages are the kit's flip-flop with asynchronous set and clear, so that
+its output asserts at once and releases on the third edge. Those three
+flip-flops have no scan twin and stay off the scan chains. A FIFO
 between two domains is cleared when either side is reset. Each side
 synchronizes both resets and holds its pointer at zero while either is
 active. The raw reset reaches the far side's synchronizer before the zeroed

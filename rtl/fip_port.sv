@@ -100,6 +100,18 @@ module fip_port #(
     .reset_out_n(core_reset_n)
   );
 
+  // the control port's acknowledge is an asynchronous output, which must
+  // stay low from the first edge of a core reset, also at power-up
+  logic control_reset_n;
+
+  fip_reset_sync #(
+    .ASYNC_ASSERT(1'b1)
+  ) u_control_reset_sync (
+    .clk(core_clk),
+    .reset_in_n(core_rst_n),
+    .reset_out_n(control_reset_n)
+  );
+
   fip_reset_sync u_tx_reset_sync (
     .clk(tx_clk),
     .reset_in_n(tx_rst_n),
@@ -158,6 +170,7 @@ module fip_port #(
     .clk(core_clk),
     .reset_n(core_reset_n),
     .test_enable(scan_en),
+    .ack_reset_n(control_reset_n),
     .ctl_req(ctl_req),
     .ctl_write(ctl_write),
     .ctl_addr(ctl_addr),

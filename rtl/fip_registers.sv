@@ -4,6 +4,7 @@ module fip_registers
   input  logic                 clk,
   input  logic                 reset_n,
   input  logic                 test_enable,
+  input  logic                 ack_reset_n,
   input  logic                 ctl_req,
   input  logic                 ctl_write,
   input  logic [7:0]           ctl_addr,
@@ -63,13 +64,19 @@ module fip_registers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       access_done <= 1'b0;
+    end else if (access) begin
+      access_done <= 1'b1;
+    end else if (!request) begin
+      access_done <= 1'b0;
+    end
+  end
+
+  // the acknowledge takes the reset that asserts without waiting for the
+  // clock, so it stays low from the first edge of a core reset
+  always_ff @(posedge clk) begin
+    if (!ack_reset_n) begin
       ctl_ack <= 1'b0;
     end else begin
-      if (access) begin
-        access_done <= 1'b1;
-      end else if (!request) begin
-        access_done <= 1'b0;
-      end
       ctl_ack <= access_done && request;
     end
   end

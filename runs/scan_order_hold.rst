@@ -58,9 +58,8 @@ the five lockup latches between trees have 26.7 ps or more at their inputs.
 At SS no shift path is below 5 ps. Of the SI ends with hold cells in the
 final layout, 2,718 were below 5 ps on ``cts_tree.odb``, 4,214 between 5 and
 10 ps and 2,033 between 10 and 15 ps: the repairs also pad ends that meet
-their margin narrowly (``help repair_timing``: ``-hold_margin``,
-``-hold_missed_only``), and each later stage repairs again to its margin on
-its own parasitics.
+their margin narrowly (see ``tools/README.rst``, Hold repair hook), and each
+later stage repairs again to its margin on its own parasitics.
 
 The transmit lanes were the worst, 1,382 of the 2,733 ends below 5 ps. Each
 lane has about 2,264 scan flip-flops (9,052 together, 38% of all), nearly
@@ -148,3 +147,8 @@ margin as in s3 (408 data and 419 SRAM inputs, against 410 and 377), but the
 repairs padded more ends that met it: of the 2,120 ends of the 2,534 cells
 that the repair on global routes added, 9 were below 5 ps just before it and
 1,881 between 5 and 20 ps.
+
+The hold repairs were then held to the ends below their margin (the hook in
+``tools/``). With the SRAM clock gates of release 1.1 in the netlist, run m2
+(chains restitched, repairs as before) held 5,779 hold cells and run m3 (the
+same with the hook) 1,720, of which 24 end at scan inputs.
