@@ -7,16 +7,16 @@ fip_port,bench_ingress_cycles_per_cell,3.614
 fip_port,bench_overtaken_total_steps,15
 fip_port,bench_single_destination_cycles_per_cell,3.509
 fip_port,bench_single_source_cycles_per_cell,4.601
-fip_port,cell_area_um2,14561.4
-fip_port,core_area_um2,57519.5
-fip_port,die_area_um2,59736.1
-fip_port,excepted_endpoints,2438
+fip_port,cell_area_um2,13933.4
+fip_port,core_area_um2,57601.9
+fip_port,die_area_um2,59819.5
+fip_port,excepted_endpoints,2450
 fip_port,exceptions,27
-fip_port,hold_slack_ns,0.008594
+fip_port,hold_slack_ns,0.003655
 fip_port,max_delays_ns,12.742
 fip_port,period_ns,1
-fip_port,power_mw,99.7822
-fip_port,setup_slack_ns,0.057673
-fip_port,synth_cells,64730
-fip_port,timed_endpoints,125140
-fip_port,wire_length_um,715434
+fip_port,power_mw,81.8693
+fip_port,setup_slack_ns,0.046172
+fip_port,synth_cells,65216
+fip_port,timed_endpoints,125273
+fip_port,wire_length_um,707792
