@@ -201,6 +201,12 @@ SRAM inputs and costs setup on the SRAM write paths, which keep more than
    * - c1, FF
      - 132.2 to 154.1
      - 147.0 to 171.3
+   * - s4, SS, SRAM clocks gated
+     - 206.1 to 247.0
+     - 233.3 to 264.1
+   * - s4, FF, SRAM clocks gated
+     - 133.9 to 160.3
+     - 149.2 to 171.5
 
 Hold at the SRAM inputs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -227,7 +233,10 @@ and on global routes therefore give the SRAM clock pins 5 ps more hold
 uncertainty than the constraints (35 ps, ``add_sram_hold_margin`` in
 ``flow/timing.tcl``). The ECO round and the reports use the constraints as
 they are. In run c1 the worst SRAM input has 9.4 ps of hold beyond the 30 ps
-guard at the fast corner and 86.3 ps at the slow corner (sign-off).
+guard at the fast corner and 86.3 ps at the slow corner (sign-off). Since
+the hold repairs pad only the ends below their margin, the ECO round repairs
+to 5 ps on its own extraction, and in run s4 the worst SRAM input has 3.7 ps
+beyond the guard at the fast corner and 64.2 ps at the slow corner.
 
 Repair and routing
 ------------------
@@ -429,71 +438,72 @@ tests, with logs in ``build/fip_port/checks``.
 Measured
 --------
 
-The figures below are those of run s3, the layout that ``make signoff``
-builds from a fresh clone at ``ELASTIC_DEPTH`` 6, taken from the two reports
-and from the full sign-off, beside those of run b7, the layout before the
-RVT XOR2 and XNOR2 were barred and the SRAM hold guard was added. Figures of
-paths that touch an SRAM rest on its typical view under the derates of the
-constraints, so they are estimates.
+The figures below are those of run s4, release 1.1, the layout that
+``make signoff`` builds from a fresh clone at ``ELASTIC_DEPTH`` 6, taken
+from the two reports and from the full sign-off, beside those of run s3,
+release 1.0, whose SRAM clocks were not gated and whose scan chains were not
+put in the order of the trees. Figures of paths that touch an SRAM rest on
+its typical view under the derates of the constraints, so they are
+estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
+     - s4, SS
+     - s4, FF
      - s3, SS
      - s3, FF
-     - b7, SS
-     - b7, FF
      - limit
    * - skew, ``core_clk`` with 8 SRAM clock pins (ps)
+     - 58.0
+     - 37.6
      - 62.5
      - 39.1
-     - 27.2
-     - 26.0
      - 80
    * - skew, lane clocks (ps)
+     - 2.2 to 5.3
+     - 3.7 to 7.0
      - 3.7 to 4.7
      - 2.9 to 4.8
-     - 3.2 to 4.8
-     - 4.1 to 9.1
      - 80
    * - insertion delay, largest of all clocks (ps)
+     - 269.3
+     - 174.8
      - 273.0
      - 173.1
-     - 266.8
-     - 169.9
      - 350
    * - Gray bus, launch to first stage, largest (ps)
+     - 177.5
+     - 82.9
      - 230.1
      - 106.4
-     - 182.3
-     - 83.6
      - 500
    * - Gray bus, spread, largest (ps)
+     - 41.1
+     - 20.2
      - 60.1
      - 28.0
-     - 43.6
-     - 20.6
      - 100
    * - setup slack, functional mode (ps)
+     - +46.2
+     - +312.6
      - +57.7
      - +307.5
-     - +51.6
-     - +302.5
      - 0
    * - hold slack, functional mode (ps)
+     - +23.9
+     - +3.7
      - +15.8
      - +8.6
-     - +21.0
-     - +4.6
      - 0
    * - hold slack, shift mode (ps)
+     - +17.6
+     - +3.7
      - +15.8
      - +8.6
-     - +21.0
-     - +4.3
      - 0
 
-In s3 every check of sign-off passed in both modes at the slow, typical and
+In s4 every check of sign-off passed in both modes at the slow, typical and
 fast corner, DRC, LVS, power and IR drop included. The router ends with no
-marker, and the routed layout fills 56% of the core.
+marker, and the routed layout fills 55% of the core.

@@ -160,11 +160,14 @@ The runs are those of the top-level testbench.
 Release 1.1
 -----------
 
-Release 1.1 gates the clock of each SRAM with the macro's chip enable. The
-change was reviewed in the same way against the specification, with the
-cases of an access in the cycle that the gate opens, a write after reset,
-scan shift through the gated clocks and the hold guard at the SRAM inputs.
-Those cases showed no fault. The table keeps the faults that were shown.
+Release 1.1 gates the clock of each SRAM with the macro's chip enable,
+gates the quiet registers of the reorder, grant and control units, and gives
+the control port's acknowledge a reset that asserts without the clock. Each
+change was reviewed in the same way against the specification before it
+landed, with the cases of an access in the cycle that a gate opens, a write
+after reset, scan shift and capture through the gated clocks, the hold guard
+at the SRAM inputs, every update behind a new enable, and each reset alone
+in mid-traffic and at power-up. The table keeps the faults that were shown.
 
 .. list-table::
    :header-rows: 1

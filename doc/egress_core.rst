@@ -259,7 +259,8 @@ Reorder buffer
 
 ``fip_reorder_buffer`` holds 256 slots of 512 bits in two ``fip_sram_256x256``
 macros, the upper half of each slot in ``u_high`` and the lower half in
-``u_low``. Both macros see every access. The slot address is
+``u_low``. Both macros see every access, and are clocked only in the cycles
+of an access, through the clock gates of their wrappers. The slot address is
 ``{source, sequence[3:0]}``. Read data appears at the macro outputs one cycle
 after the read and changes with the next access of any kind, so the reorder
 captures it in that cycle.

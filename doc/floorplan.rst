@@ -293,9 +293,9 @@ run c1.
      - egress pins 275 to 329
      - 312, 68
 
-In run c1 the 16 Gray pointer buses reach their first synchronizer stage
-within 230.1 ps of launch, with at most 60.1 ps between the bits of one bus
-(own Gray bus report, SS and FF). The control registers sit among the units whose status they read,
+In run s4 the 16 Gray pointer buses reach their first synchronizer stage
+within 177.5 ps of launch, with at most 41.1 ps between the bits of one bus
+(own Gray bus report, SS and FF; 230.1 and 60.1 ps in run c1). The control registers sit among the units whose status they read,
 about 150 um from their west pins, which the asynchronous control port
 allows.
 
@@ -323,14 +323,17 @@ Utilization
 
 Global placement runs at a target density of 0.60, and the growth comes from
 the buffers of timing-driven placement, the scan enable tree and the lockup
-latches.
+latches. In run s4 (release 1.1, with the spare cells and far fewer hold
+cells) global placement used 30,802 um2 (53.5%) and the routed layout
+31,564 um2 (54.8%) of a core of 57,602 um2.
 
 Spare cells
 -----------
 
 The layout holds 854 spare cells for changes that are made in metal alone.
-The routed layout of run e1 has 85,576 standard cells, so the spares are 1.0%
-of them. They stand in 64 groups of thirteen cells, a tie cell and twelve
+The routed layout of run s4 (release 1.1) has 73,950 standard cells, so the
+spares are 1.2% of them (1.0% of the 85,576 cells of run e1, which still
+held release 1.0's hold cells). They stand in 64 groups of thirteen cells, a tie cell and twelve
 others, and every third group also holds a clock gate. All are RVT cells.
 
 .. list-table::

@@ -109,7 +109,8 @@ The queue manager keeps 16 queues as linked lists over the 512 cells of the
 cell buffer. Head, tail and length of each queue are flip-flops. The next
 pointer of every cell is a word of one of two ``fip_sram_256x32`` macros,
 the one that matches cell address bit 8. Bits 8:0 hold the pointer and the
-other 23 bits are written as zero.
+other 23 bits are written as zero. Each macro is clocked only in the cycles
+that access it, through the clock gate of its wrapper.
 
 Free cells are kept in two free lists, one per half of the cell addresses,
 linked through the same words. Each list is a LIFO with its top entry, its
@@ -211,7 +212,9 @@ other, and cell address bit 8 selects the bank. A write goes to the selected
 bank in the cycle of ``write_enable``. A read is registered in a 512-bit
 output register behind a clock gate, so the data is valid two cycles after
 ``read_enable`` and is held until the next read. The queue manager never reads
-and writes one bank in the same cycle.
+and writes one bank in the same cycle. Each macro is clocked only in the
+cycles in which its bank is written or read, through the clock gate of its
+wrapper.
 
 The output register feeds the input registers of the four transmit lanes. The
 clock gate takes ``scan_en`` as its test enable, which is why the unit has a

@@ -4,14 +4,15 @@ Integration notes
 The port is delivered as a hardened block for the chip top. The chip holds four
 copies, one for each 100 Gb/s of line traffic. This page gives what the chip
 top must provide and what it can rely on. The measured figures come from run
-s3, in which ``make signoff`` rebuilt the design from a fresh clone and ran
-the full sign-off and the project's own checks.
+s4 (release 1.1), in which ``make signoff`` rebuilt the design from a fresh
+clone and ran the full sign-off and the project's own checks, unless another
+run is named.
 
 Placement and pins
 ------------------
 
-In run s3 the die measures 343.548 by 173.880 um and the core 339.228 by
-169.560 um. Every lane and packet bus leaves on the south edge in the order
+In run s4 the die measures 343.494 by 174.150 um and the core 339.174 by
+169.830 um. Every lane and packet bus leaves on the south edge in the order
 that ``flow/pin_order.tcl`` writes: the ingress stream in the traffic
 manager's bit order, transmit lanes 0 to 3 in the PHY's lane order with
 ``tx_clk`` between lanes 1 and 2, ``core_clk`` at the centre, receive lanes 0
@@ -38,7 +39,7 @@ straps on M7 follow in the same file with ``core`` as their edge.
 The south edge holds 819 pins on M5, each 0.024 um wide and 0.084 um deep, at
 a pitch of 0.384 um. They are counted from the west.
 
-.. list-table:: South edge, layout of run c1
+.. list-table:: South edge, layout of run s4
    :header-rows: 1
    :widths: 14 46 40
 
@@ -47,91 +48,91 @@ a pitch of 0.384 um. They are counted from the west.
      - x of the pin centres (um)
    * - 1
      - ``ing_pkt_valid``
-     - 14.700
+     - 14.652
    * - 2
      - ``ing_pkt_ready``
-     - 15.084
+     - 15.036
    * - 3 to 130
      - ``ing_pkt_data[0]`` to ``ing_pkt_data[127]``
-     - 15.468 to 64.236
+     - 15.420 to 64.188
    * - 131, 132
      - ``ing_pkt_sop``, ``ing_pkt_eop``
-     - 64.620, 65.004
+     - 64.572, 64.956
    * - 133 to 136
      - ``ing_pkt_bytes[0]`` to ``ing_pkt_bytes[3]``
-     - 65.388 to 66.540
+     - 65.340 to 66.492
    * - 137 to 140
      - ``ing_pkt_dest[0]`` to ``ing_pkt_dest[3]``
-     - 66.924 to 68.076
+     - 66.876 to 68.028
    * - 141 to 206
      - ``tx_data0[0]`` to ``tx_data0[65]``
-     - 68.460 to 93.420
+     - 68.412 to 93.372
    * - 207 to 272
      - ``tx_data1[0]`` to ``tx_data1[65]``
-     - 93.804 to 118.764
+     - 93.756 to 118.716
    * - 273
      - ``tx_clk``
-     - 119.148
+     - 119.100
    * - 274 to 339
      - ``tx_data2[0]`` to ``tx_data2[65]``
-     - 119.532 to 144.492
+     - 119.484 to 144.444
    * - 340 to 405
      - ``tx_data3[0]`` to ``tx_data3[65]``
-     - 144.876 to 169.836
+     - 144.828 to 169.788
    * - 406
      - ``core_clk``
-     - 170.220
+     - 170.172
    * - 407, 408
      - ``rx_clk0``, ``rx_valid0``
-     - 170.604, 170.988
+     - 170.556, 170.940
    * - 409 to 474
      - ``rx_data0[0]`` to ``rx_data0[65]``
-     - 171.372 to 196.332
+     - 171.324 to 196.284
    * - 475, 476
      - ``rx_clk1``, ``rx_valid1``
-     - 196.716, 197.100
+     - 196.668, 197.052
    * - 477 to 542
      - ``rx_data1[0]`` to ``rx_data1[65]``
-     - 197.484 to 222.444
+     - 197.436 to 222.396
    * - 543, 544
      - ``rx_clk2``, ``rx_valid2``
-     - 222.828, 223.212
+     - 222.780, 223.164
    * - 545 to 610
      - ``rx_data2[0]`` to ``rx_data2[65]``
-     - 223.596 to 248.556
+     - 223.548 to 248.508
    * - 611, 612
      - ``rx_clk3``, ``rx_valid3``
-     - 248.940, 249.324
+     - 248.892, 249.276
    * - 613 to 678
      - ``rx_data3[0]`` to ``rx_data3[65]``
-     - 249.708 to 274.668
+     - 249.660 to 274.620
    * - 679
      - ``egr_pkt_valid``
-     - 275.052
+     - 275.004
    * - 680
      - ``egr_pkt_ready``
-     - 275.436
+     - 275.388
    * - 681 to 808
      - ``egr_pkt_data[0]`` to ``egr_pkt_data[127]``
-     - 275.820 to 324.588
+     - 275.772 to 324.540
    * - 809, 810
      - ``egr_pkt_sop``, ``egr_pkt_eop``
-     - 324.972, 325.356
+     - 324.924, 325.308
    * - 811 to 814
      - ``egr_pkt_bytes[0]`` to ``egr_pkt_bytes[3]``
-     - 325.740 to 326.892
+     - 325.692 to 326.844
    * - 815 to 818
      - ``egr_pkt_source[0]`` to ``egr_pkt_source[3]``
-     - 327.276 to 328.428
+     - 327.228 to 328.380
    * - 819
      - ``egr_pkt_error``
-     - 328.812
+     - 328.764
 
 The west edge holds 98 pins on M4, each 0.084 um deep and 0.024 um high, at a
 pitch of 0.768 um. They are counted from the north and all lie below the SRAM
 row.
 
-.. list-table:: West edge, layout of run c1
+.. list-table:: West edge, layout of run s4
    :header-rows: 1
    :widths: 14 46 40
 
@@ -140,34 +141,34 @@ row.
      - y of the pin centres (um)
    * - 1, 2
      - ``ctl_req``, ``ctl_write``
-     - 80.652, 79.884
+     - 80.940, 80.172
    * - 3 to 10
      - ``ctl_addr[0]`` to ``ctl_addr[7]``
-     - 79.116 to 73.740
+     - 79.404 to 74.028
    * - 11 to 42
      - ``ctl_wdata[0]`` to ``ctl_wdata[31]``
-     - 72.972 to 49.164
+     - 73.260 to 49.452
    * - 43 to 74
      - ``ctl_rdata[0]`` to ``ctl_rdata[31]``
-     - 48.396 to 24.588
+     - 48.684 to 24.876
    * - 75
      - ``ctl_ack``
-     - 23.820
+     - 24.108
    * - 76 to 81
      - ``core_rst_n``, ``tx_rst_n``, ``rx_rst0_n`` to ``rx_rst3_n``
-     - 23.052 to 19.212
+     - 23.340 to 19.500
    * - 82
      - ``scan_en``
-     - 18.444
+     - 18.732
    * - 83 to 90
      - ``scan_in[0]`` to ``scan_in[7]``
-     - 17.676 to 12.300
+     - 17.964 to 12.588
    * - 91 to 98
      - ``scan_out[0]`` to ``scan_out[7]``
-     - 11.532 to 6.156
+     - 11.820 to 6.444
 
 The supply straps run north to south over the whole core, from y = 2.151 to
-171.729 um, 0.544 um wide at a pitch of 10.8 um. The first VSS strap is
+171.999 um, 0.544 um wide at a pitch of 10.8 um. The first VSS strap is
 centred at x = 4.160 um and the first VDD strap at x = 4.832 um.
 
 Port timing
@@ -184,8 +185,8 @@ their trees.
 Each budget counts from the mean arrival of its clock at the block's
 registers. The chip's register at the far end of a port is taken to be
 clocked at that same moment, and the chip's clock tree must be balanced to
-it. Inside the block the insertion delay is at most 273.0 ps at the slow
-corner in run s3. The clock uncertainties of the constraints (setup 30 ps on
+it. Inside the block the insertion delay is at most 269.3 ps at the slow
+corner in run s4. The clock uncertainties of the constraints (setup 30 ps on
 ``core_clk`` and 35 ps on the lane clocks and the test clock, hold 10 ps)
 must cover the jitter of the chip's clocks.
 
@@ -318,6 +319,15 @@ raised by 290 ppm in frequency. No lane clock may run faster than that
 functional clocks are asynchronous to each other, and the chip need not
 relate their phases.
 
+Release 1.1 changed the trees inside the block but none of the ports'
+clocking. Each SRAM clock pin is now driven through the clock gate of its
+wrapper and a ``BUFx12f``, and 33 more gates sit in front of the reorder,
+grant and control registers, 261 gates in all. In run s4 the SRAM clock pins
+see 206.1 to 247.0 ps at the slow corner against 233.3 to 264.1 ps at the
+registers, and the skew of ``core_clk`` with the SRAM pins is 58.0 ps. The
+layout holds 1,464 hold cells (2% of the placed cells, 14,312 in release
+1.0), 24 of them on scan paths, because the chains follow the clock trees.
+
 The resets are active low. Each reaches only the three-stage synchronizers of
 the domains that it clears, and the chip can assert and release it in any
 phase. A pulse must last at least four cycles of the slowest clock
@@ -328,7 +338,7 @@ synchronizer that clears ``ctl_ack``, which therefore falls at the first
 ``core_clk`` edge of a core reset, also at power-up. That synchronizer acts
 on a pulse of any width, so the reset drivers must be free of glitches.
 A FIFO between two domains is cleared when either side is reset, and while a
-domain is in reset its ports accept nothing. The four-state check of run s3
+domain is in reset its ports accept nothing. The four-state check of run s4
 asserts all six resets together from power-up for one such pulse with all
 clocks running, and no control output was unknown in 18,998 samples, on the
 RTL and on the synthesized netlist. The chip should start the port in the
@@ -360,25 +370,25 @@ inactive.
      - run
    * - chains
      - 8
-     - s3
+     - s4
    * - length of each chain
      - 3,011 flip-flops
-     - s3
+     - s4
    * - flip-flops on the chains
      - 24,088, all flip-flops of the design but the spares and three
        reset synchronizer stages
-     - s3
+     - s4
    * - scan shift simulation
      - 25,624 bits through the 8 chains, each pattern 192 bits longer than
        its chain (SCAN PASS)
-     - s3
+     - s4
    * - lockup latches
      - five ``DLLx1``, one at each change of clock tree inside a chain
-     - s3
+     - s4
    * - spare flip-flops
      - 64 ``SDFHx1``, on no chain, with clock, scan enable and scan input
        tied low
-     - e1
+     - s4
 
 The scan pins are on the west edge below the resets, from north to south
 ``scan_en``, ``scan_in[0]`` to ``scan_in[7]`` and ``scan_out[0]`` to
@@ -388,7 +398,10 @@ The chains are stitched by location after the first global placement. The
 flip-flops of ``core_clk`` come first, then those of ``tx_clk`` and
 ``rx_clk0`` to ``rx_clk3`` from west to east, each tree walked in vertical
 strips 10 um wide. The walk is cut into eight chains whose lengths differ by
-at most one, and no chain ends on a synchronizer's first stage. The walk
+at most one, and no chain ends on a synchronizer's first stage. Once the
+clock trees are built, the flip-flops of each tree within a chain are put in
+the order of a walk of that tree, so that neighbours on a chain share a leaf
+buffer. The ends of each such segment stay in place. The walk
 changes tree five times, and each change that falls inside a chain gets a
 lockup latch clocked by the launching tree, which holds the data for half a
 cycle. The scan flip-flop ``SDFH`` has only an inverted output, so each
@@ -406,7 +419,7 @@ The shift constraints define one test clock on all six ports and take the
 six arrivals at the pins as equal. A path between two trees is timed for hold
 against the difference of their latencies alone, which is why the lane trees
 end with ``core_clk``. The chip must therefore feed the six ports with
-matched delays. The records of run s3 do not give the hold slack of the paths
+matched delays. The records of run s4 do not give the hold slack of the paths
 between trees on their own, so no allowance for skew between the ports is
 stated here.
 
@@ -414,9 +427,10 @@ Metal-only changes
 ------------------
 
 A change after tape-out can be made in the metal and via masks alone with the
-854 spare cells of the layout (run e1, described under Spare cells in
-:doc:`floorplan`). They stand in 64 groups over every unit, and half of the
-standard cells lie within 8.7 um of a group, all within 60.6 um. Each group
+854 spare cells of the layout (described under Spare cells in
+:doc:`floorplan`, 1.2% of the 73,950 cells of run s4). They stand in 64 groups
+over every unit, and on the layout of run e1 half of the standard cells lay
+within 8.7 um of a group and all within 60.6 um. Each group
 holds two ``NAND2x1``, two ``NOR2x1``, two ``INVx2``, a ``BUFx4``, an
 ``AOI22x1``, an ``OAI22x1``, an ``AO21x1``, an ``OA21x2`` and an ``SDFHx1``
 scan flip-flop, and every third group an ``ICGx1`` clock gate. Their inputs
@@ -433,12 +447,51 @@ and their leakage is part of the block's power.
 Power and IR drop
 -----------------
 
-Run s3 measured 99.8 mW for one copy in the functional mode at the typical
-corner (0.7 V), with the activity of the testbench's sustained workload on
-the final netlist and extracted parasitics. The figure rests on the stated
-SRAM power of 8 mW for each 256x256 and 2 mW for each 256x32, which alone
-gives 52 mW for the six 256x256 and two 256x32 macros. Four copies draw about
-399 mW, or 570 mA at 0.7 V.
+Sign-off measures the power of one copy in the functional mode at the
+typical corner (0.7 V), with the activity of the testbench's sustained
+workload on the final netlist and extracted parasitics. Run s4 (release 1.1)
+measured 81.9 mW and run s3 (release 1.0) 99.8 mW.
+
+.. list-table:: Sign-off's power groups (mW)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - group
+     - s3, release 1.0
+     - s4, release 1.1
+   * - stated SRAM power
+     - 52.0
+     - 52.0
+   * - SRAM views
+     - 22.9
+     - 7.4
+   * - sequential
+     - 11.3
+     - 10.0
+   * - combinational
+     - 7.5
+     - 7.2
+   * - clock
+     - 6.1
+     - 5.4
+   * - total (``power_mw``)
+     - 99.8
+     - 81.9
+   * - leakage, within the groups above
+     - 1.2
+     - 1.1
+
+The SRAM figure is made of two parts. Sign-off adds the stated SRAM power
+of 8 mW for each 256x256 and 2 mW for each 256x32, 52.0 mW for the eight
+macros, to each instance whatever its activity, and adds the power of each
+macro's typical-only view on top. The view charges 1.345 pJ on every edge
+of the macro's clock pin, whether or not the macro is accessed, which was
+2.7 mW a macro in release 1.0. In release 1.1 each macro's clock is gated
+by its chip enable, so the view charges only the cycles with an access
+(19.5% of the workload's cycles for the cell buffer, 30% for the next
+pointers, 42% for the reorder buffer). Both parts are estimates, and
+the logic, 24.9 mW in release 1.0 and 22.5 mW in release 1.1, is the rest.
+Four copies draw about 327 mW, or 468 mA at 0.7 V.
 
 The specification's limit of 3% per rail holds for the whole path from bump
 to cell. The drop in the chip's grid and the drop inside the block add, so
@@ -457,10 +510,10 @@ above.
      - 3% (21.0 mV)
      - specification
    * - block, M7 pins to cells
-     - 0.71% (4.9 mV) on VDD, 0.64% (4.5 mV) on VSS
-     - run s3
+     - 0.50% (3.5 mV) on VDD, 0.46% (3.2 mV) on VSS
+     - run s4
    * - chip, bump to the block's M7 pins
-     - at most 2.29% (16.0 mV)
+     - at most 2.50% (17.5 mV)
      - the limit less the block
 
 The chip's share must hold with all four copies drawing their power. The
@@ -698,9 +751,9 @@ any input that it cannot read. The logs are written to
        every routing layer that the layout uses.
      - every item ``ok``
 
-On the layout of run c1 all three checks pass. The delivered constraints
-give sign-off's worst slack within 0.9 ps in both modes at all corners (func
-setup at FF), the models give the flat slack of every compared arc within
-0.8 ps (``ing_pkt_ready`` clock to output at SS), and the abstract matches
-the layout's 917 signal pins and 64 supply straps. The run record of the
+On the layout of run s4 all three checks pass. The delivered constraints
+give sign-off's worst slack within 1.1 ps in both modes at all corners
+(shift hold at SS), the models give the flat slack of every compared arc
+within 0.6 ps (``ing_pkt_ready`` clock to output at SS), and the abstract
+matches the layout's 917 signal pins and 64 supply straps. The run record of the
 hand-off views gives the figures.

@@ -42,19 +42,23 @@ the simulator and the router that run some of them are named in
    * - ``gray_report``
      - ``build/fip_port/final.odb`` with the functional constraints
      - ``64 passed, 0 failed``
+   * - ``hold_cells``
+     - ``HOLD_DESIGN``, by default ``build/fip_port/final.odb``
+     - ``2 passed, 0 failed``, at most 5,000 hold cells (release 1.1's
+       target)
    * - ``view_constraints``, ``view_models``, ``view_abstract``
      - the hand-off views in ``build/fip_port/views``, sign-off's report and
        ``build/fip_port/final.def``
      - no ``FAIL`` line
    * - ``own_checks``
-     - ``xprop`` to ``gray_report`` above
+     - ``xprop`` to ``hold_cells`` above
      -
    * - ``own_checks_test``
      - ``xprop_test``, ``scan_shift_test``, ``slvt_share_test``,
        ``corner_views_test``
      -
    * - ``layout_checks_test``
-     - ``clock_report_test``, ``gray_report_test``
+     - ``clock_report_test``, ``gray_report_test``, ``hold_cells_test``
      -
    * - ``view_checks``
      - the three view checks and their tests
@@ -273,6 +277,18 @@ pin to the first synchronizer stage and the spread of the bits' arrival at
 that stage. It reads its input as the clock report does. A report that
 passes has 64 items. Its method and items are also given under Clock and
 Gray bus reports in :doc:`clock_and_route`.
+
+Hold cells
+----------
+
+``checks/hold_cells.tcl`` counts the delay cells that the hold repairs
+insert and the buffers that they name ``hold*``, and the chains that these
+form by the pin that each chain ends on (scan input, data input, SRAM input
+or other). It fails above ``HOLD_LIMIT`` cells, 5,000 by default, or on an
+input that it cannot read. ``hold_cells_test`` runs it on a copy of
+``cts.odb`` with 5,100 delay cells planted ahead of scan inputs and on a DEF
+that cannot be read, and both must fail. Run s4 counts 1,464 hold cells, 24
+of them on scan paths (release 1.0: 14,312).
 
 View checks
 -----------

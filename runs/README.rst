@@ -178,6 +178,93 @@ cause, fix and figures for the runs that changed the flow.
      - 0
      - 32,184, 56%
 
+   * - m1
+     - s3's flow, SRAM clock gates in the RTL
+     - GDS, sign-off slack, power and clocks
+     - sign-off +56.0
+     - 0
+     - sign-off +3.1
+     - not kept
+     - 0
+     - not kept
+   * - m2
+     - m1 with the chains restitched along the trees and 30 ps of setup
+       uncertainty given back at the SRAM clock pins
+     - GDS, no ECO needed
+     - +43.3
+     - 0
+     - +7.8
+     - not kept
+     - 0
+     - not kept
+   * - m3
+     - m2 with the hold repairs held to the ends below their margin
+     - GDS
+     - +42.3
+     - 0
+     - +3.1 after ECO
+     - not kept
+     - 0
+     - not kept
+   * - m4
+     - m3 with the spare cells
+     - GDS, full sign-off: fails gate-level run (start 3), sdc and record
+     - sign-off +93.5
+     - 0
+     - sign-off +1.1
+     - not kept
+     - 0
+     - 31,364, 54.8% (sign-off)
+   * - g1
+     - m4 with clock gates on the quiet registers
+     - GDS, equivalence, sign-off power
+     - +66.9
+     - 0
+     - +3.2 after ECO
+     - not kept
+     - 0
+     - not kept
+   * - a1
+     - g1 with every reset synchronizer asserting asynchronously
+     - GDS, sign-off design, bench, structure, crossings and gate-level runs
+       pass; set aside after review
+     - not kept
+     - 0
+     - not kept
+     - not kept
+     - 0
+     - not kept
+   * - f3
+     - g1 with the acknowledge's own reset, 35 ps of setup uncertainty at the
+       SRAM clock pins and 5 ps of ECO hold margin
+     - GDS, sign-off design, bench, structure, crossings, equivalence and
+       gate-level runs, own checks
+     - +36.6
+     - 0
+     - +5.2 after ECO
+     - 13 edges
+     - 0
+     - 31,564, 55%
+   * - s4
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+       74bf723, release 1.1
+     - SIGNOFF PASS, own checks and view checks pass
+     - sign-off +46.2
+     - 0
+     - sign-off +3.7
+     - 13 edges
+     - 0
+     - 31,564, 54.8%
+   * - r1.1
+     - ``signoff run --release`` on the build of s4, commit 5c2d72c
+     - SIGNOFF PASS with the release bars
+     - sign-off +46.2
+     - 0
+     - sign-off +3.7
+     - as s4
+     - 0
+     - as s4
+
 Records
 -------
 
@@ -198,6 +285,7 @@ Records
   restitched along the clock trees (s3 to h1).
 * :doc:`power_breakdown`: the power of s3 by group, unit, clock gate and bus,
   and the fixes ranked by expected saving.
+* :doc:`power_recovery`: the power runs of release 1.1 (m1 to f3).
 * :doc:`signoff`: excerpts of the full sign-off run s3 and of the project's
   own checks on its layout. ``signoff.csv`` holds the figures it recorded.
 * :doc:`spare_cells`: the spare cells for metal-only changes (c1 to e1).

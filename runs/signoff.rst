@@ -1,5 +1,292 @@
-Sign-off run s3
-===============
+Sign-off of release 1.1
+=======================
+
+Run s4 closed release 1.1 from one command. A fresh clone of commit 74bf723
+with an empty build folder ran ``make signoff SIGNOFF_FLAGS=--record``, which
+synthesized the RTL, built the layout to GDS, wrote the hand-off views, ran
+the full sign-off and then every own check of the project, in 58 minutes on
+the machine's cores (four threads for the flow, eight for sign-off). The
+checks' lines::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  structure    7 of 7 items passed, 42 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 80 s
+    PASS  bench        20 of 20 items passed, 100 s
+    PASS  coverage     3 of 3 items passed, 148 s
+    PASS  crossings    9 of 9 items passed, 220 s
+    PASS  equiv        6 of 6 items passed, 351 s
+    PASS  lvs          7 of 7 items passed, 475 s
+    PASS  rtl          7 of 7 items passed, 720 s
+    PASS  placement    4 of 4 items passed, 951 s
+    PASS  grid         7 of 7 items passed, 1004 s
+    PASS  electrical   13 of 13 items passed, 1270 s
+    PASS  parasitics   3 of 3 items passed, 1271 s
+    PASS  slack        42 of 42 items passed, 1275 s
+    PASS  corners      11 of 11 items passed, 1275 s
+    PASS  power        8 of 8 items passed, 1348 s
+    PASS  gatesim      24 of 24 items passed, 1503 s
+    PASS  ir           2 of 2 items passed, 1795 s
+    PASS  macros       11 of 11 items passed, 1856 s
+    PASS  routing      6 of 6 items passed, 1993 s
+    PASS  drc          3 of 3 items passed, 2062 s
+    PASS  clocks       25 of 25 items passed, 2118 s
+    PASS  exceptions   3 of 3 items passed, 2118 s
+    PASS  constrained  19 of 19 items passed, 2119 s
+    PASS  sdc          25 of 25 items passed, 2119 s
+    PASS  mutants      2 of 2 items passed, 2148 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 356 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fip_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The five goals include the power goal of release 1.1 (at most 85.4 mW). The
+three planted faults were each caught in a copy of the project, as in s3.
+The control mutants were caught 18 of 20 times: the survivor of the
+scheduler's enable is that of release 1.0, and the new one is a term of the
+reorder's context gate that the pins cannot show (``tb/README.rst``). The
+equivalence of the final netlist with the RTL proved all but 147 of 74,411
+compare points and covered those by 20,000 random cycles.
+
+Main figures, from the run's report, beside those of s3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - s3, release 1.0
+     - s4, release 1.1
+   * - ``setup_slack_func_SS_ns``
+     - 0.05767
+     - 0.04617
+   * - ``setup_slack_shift_SS_ns``
+     - 0.6912
+     - 0.5753
+   * - ``hold_slack_func_SS_ns``
+     - 0.01579
+     - 0.02393
+   * - ``hold_slack_shift_SS_ns``
+     - 0.01579
+     - 0.01761
+   * - ``hold_slack_func_FF_ns``
+     - 0.008594
+     - 0.003655
+   * - ``hold_slack_shift_FF_ns``
+     - 0.008594
+     - 0.003655
+   * - ``clock_skew_ns``
+     - 0.05516
+     - 0.05691
+   * - ``clock_latency_ns``
+     - 0.2718
+     - 0.2664
+   * - ``port_skew_ns``
+     - 0.01812
+     - 0.01684
+   * - ``ir_drop_pct``
+     - 0.707
+     - 0.504
+   * - ``power_mw``
+     - 99.78
+     - 81.87
+   * - ``macro_power_mw``
+     - 74.88
+     - 59.35
+   * - ``sequential_power_mw``
+     - 11.32
+     - 9.965
+   * - ``combinational_power_mw``
+     - 7.506
+     - 7.192
+   * - ``clock_power_mw``
+     - 6.074
+     - 5.357
+   * - ``drc_violations``
+     - 0
+     - 0
+   * - ``router_violations``
+     - 0
+     - 0
+   * - ``utilisation_pct``
+     - 55.97
+     - 54.80
+   * - ``die_area_um2``
+     - 59736.1
+     - 59819.5
+   * - ``placed_cells``
+     - 86224
+     - 73950
+   * - ``synth_cells``
+     - 64730
+     - 65216
+   * - ``lines_percent``
+     - 99.6
+     - 99.6
+   * - ``branches_percent``
+     - 99.31
+     - 99.31
+   * - ``mutants_percent``
+     - 100
+     - 100
+   * - ``control_mutants_percent``
+     - 95
+     - 90
+
+The project's own checks on the same layout (``own_checks``, their failing
+cases, and the checks of the hand-off views), as the run printed them::
+
+    XPROP PASS: 18998 samples of the control outputs, none unknown
+    XPROP PASS: 18998 samples of the control outputs, none unknown
+    SCAN PASS: 25624 bits through 8 chains
+    slvt_share: pass: 2393 of 73950 standard cells are SLVT (3.24%), limit 32%, 847371 tap, filler and decap cells not counted, in build/fip_port/final.def
+    corner_views: PASS
+    ok    core_clk/slow/skew: 58.0 ps (limit 80) over 21725 sinks, 8 SRAM, from 206.1 at u_reorder_buffer.u_high.u_macro/clk to 264.1 at g_rx_lane[0].u_rx_cell.g_staging[1].value[31]$_DFF_P_/CLK
+    ok    rx_clk1/slow/insertion: 269.3 ps (limit 350)
+    24 passed, 0 failed
+    ok    tx_lane1/read/slow/delay: 177.5 ps (limit 500), 5 bits from tx_clk to core_clk
+    ok    tx_lane1/read/slow/spread: 41.1 ps (limit 100)
+    64 passed, 0 failed
+    ok    count: 1464 hold cells (limit 5000)
+    2 passed, 0 failed
+    ok    shift/SS/hold: +1.065 ps from sign-off (tolerance 3.0 ps)
+    12 passed, 0 failed
+    ok    SS/output max: 405 arcs, worst -0.527 ps at ing_pkt_ready (tolerance 3.0 ps)
+    12 passed, 0 failed
+    ok    pins: 917 signal pins at the layout's positions and layers (819 on M5, 98 on M4)
+    12 passed, 0 failed
+
+Every failing case of the own checks failed as expected (31 cases), and the
+run ended with exit status 0.
+
+Worst paths by group
+--------------------
+
+``make worst_paths`` timed the layout of s4 once more in sign-off's timer,
+from sign-off's own database and parasitics, one corner at a time. Every
+group's three worst slacks equal those of sign-off's reports (13 groups in
+func and 3 in shift, each at SS and FF, all ``ok``). The table gives the
+worst path of each group, with the part that takes most of its budget by
+the rules under Worst paths in the own checks document. Paths under
+``set_max_delay`` form the group ``path delay``. The SRAM rows are the worst
+paths into and out of the macros, which reach no group's top three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 12 8 44 12 15
+
+   * - mode, check
+     - group
+     - slack (ps)
+     - path
+     - dominant
+     - next step
+   * - func, SS setup
+     - core_clk
+     - +46.2
+     - ``u_scheduler.event_total[0]`` to
+       ``u_scheduler.g_dest[5].request_active_value``, 18 cells, 884 ps
+     - logic depth
+     - register the request total's difference; the grant unit's ranks 2
+       and 3 (+47.0 ps) have the same depth
+   * - func, SS setup
+     - path delay
+     - +290.2
+     - Gray read pointer of transmit lane 1 to its first synchronizer stage
+       (500 ps bound)
+     - hold delay chain
+     - none needed
+   * - func, SS setup
+     - rx_clk0 to rx_clk3
+     - +387.8 to +410.6
+     - lockup latch into the next lane's scan input, in func mode
+     - clock skew, logic depth
+     - none needed
+   * - func, SS setup
+     - tx_clk
+     - +340.4
+     - ``u_fifo.read_index[1]`` to ``cell_left[0]`` of transmit lane 2
+     - logic depth
+     - none needed
+   * - func, SS setup
+     - SRAM read, write
+     - +319.6, +103.9
+     - next-pointer read into ``head_value``, free count into the
+       next-pointer address
+     - SRAM access, logic depth
+     - none needed
+   * - func, FF hold
+     - core_clk
+     - +3.7
+     - ``u_segmenter.cell_payload[49]`` to ``wd_in[49]`` of
+       ``u_cell_buffer.g_bank[0].u_low``
+     - hold time (50 ps view plus 30 ps guard)
+     - a sharper SRAM view, or the ECO round's margin
+   * - func, FF hold
+     - rx_clk0 to rx_clk3
+     - +11.3 to +11.8
+     - scan paths between elastic buffer entries
+     - uncertainty, clock skew
+     - none needed
+   * - func, FF hold
+     - tx_clk
+     - +17.3
+     - scan path between two ``tx_data`` bits of lane 1
+     - uncertainty
+     - none needed
+   * - shift, SS setup
+     - path delay
+     - +575.3
+     - ``core_rst_n`` to the reset synchronizer of receive lane 3
+     - logic depth
+     - none needed
+   * - shift, FF hold
+     - scan_clk
+     - +3.7
+     - the SRAM write input of the functional mode
+     - hold time
+     - as func
+   * - shift, SS hold
+     - scan_clk
+     - +17.6
+     - ``scan_in[3]`` to ``input_cell[444]`` of transmit lane 0
+     - clock skew
+     - none needed
+
+The worst setup path is logic in the scheduler and the grant unit, where
+an 18 to 20 cell path computes a request total's difference and the next
+state from it in one cycle. The worst hold is the guard at the SRAM write
+inputs, which the ECO round pads to its 5 ps margin on its own extraction.
+In the functional mode the scan paths still carry hold checks, because the
+scan enable's case analysis leaves the scan input's timing arc in place, so
+several lane groups show scan paths as their worst. The lane clocks are
+timed as related to each other in the functional mode, since only their
+crossings with ``core_clk`` are cut, which leaves those paths with about
+400 ps.
+
+Release run r1.1
+----------------
+
+``signoff run signoff/fip_port.toml --release -j 8`` on the build of s4, after
+the clone was moved to commit 5c2d72c (the records of s4 added), took 42
+minutes::
+
+    PASS  slack        42 of 42 items passed, 1096 s
+    PASS  power        8 of 8 items passed, 1714 s
+    PASS  gatesim      24 of 24 items passed, 1850 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 374 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS fip_port: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every other check passed as in s4, with the same figures.
+
+Release 1.0
+-----------
+
 
 Run s3 closed the design from one command. A fresh clone of commit dc720dc
 with an empty build folder ran ``make signoff SIGNOFF_FLAGS=--record``, which
@@ -129,7 +416,7 @@ Every failing case of the own checks failed as expected (28 cases), and the
 run ended with exit status 0.
 
 Release run r1.0
-----------------
+~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/fip_port.toml --release -j 8`` on the build of s3, after
 the clone was moved to commit 6e0cf9e (the records of s3 added), took 40
