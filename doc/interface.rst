@@ -269,7 +269,8 @@ the request destination or grant target is the receiving port's own number.
        leaves its queue and counts per destination.
    * - Lane choice
      - round-robin over lanes whose plane is not marked down and whose
-       transmit domain is out of reset.
+       transmit domain is out of reset. With AUTO_DOWN set, a lane whose
+       receive side is not locked counts as marked down.
 
 .. list-table:: Receiving side, per source
    :header-rows: 1
@@ -380,8 +381,10 @@ low and the request waits.
      - PLANE_DOWN
      - read, write
      - 0
-     - Bit n marks plane n down. Nothing is sent on its lane but idle blocks
-       and markers, and nothing received on it is used.
+     - Bits 3:0, bit n marks plane n down. Nothing is sent on its lane but
+       idle blocks and markers, and nothing received on it is used. Bit 4,
+       AUTO_DOWN, treats a plane whose receive lane is not locked as down for
+       the cells that the port sends (release 1.2 and later).
    * - 0x03
      - LOSS_TIMEOUT
      - read, write
@@ -422,6 +425,57 @@ changes nothing. Other addresses read as zero and ignore writes.
 SOURCE and PLANE_DOWN should be written before traffic starts. A change of
 SOURCE while cells are in flight leaves the peers' state for both numbers
 undefined until their loss timers expire.
+
+Automatic plane down
+~~~~~~~~~~~~~~~~~~~~
+
+A plane that fails usually shows first as a receive lane that loses lock. With
+AUTO_DOWN at 0 the port keeps sending a quarter of its cells on that plane
+until software sets the plane's PLANE_DOWN bit, and every such cell is lost
+and waits out the loss timeout at its destination. With AUTO_DOWN at 1 the
+port stops by itself. AUTO_DOWN is bit 4 of PLANE_DOWN so that the manual and
+the automatic mask are written and read together, and one write moves a port
+from one to the other. Releases before 1.2 ignore the bit, and software for
+them writes it as 0.
+
+While AUTO_DOWN is 1, a plane whose receive lane is not locked (STATUS bit n
+low) is down for the lane choice exactly as if its PLANE_DOWN bit were set.
+The plane returns to the choice in the cycle after its lane locks again, and
+the lane is then chosen in its turn. The receive side is not changed, because
+a lane that is not locked delivers nothing in any case.
+
+.. list-table:: Lane n with AUTO_DOWN at 1, lock lost at core edge E
+   :header-rows: 1
+
+   * - item
+     - behaviour
+   * - last cell given to lane n
+     - taken at edge E + 1 at the latest, by a candidate chosen before E. From
+       edge E + 2 no cell is taken for lane n.
+   * - cells already given to lane n
+     - at most two besides that one (the lane's input and serializer
+       registers). They are sent on lane n as usual, and if the plane has
+       failed they are lost and their destinations recover them through the
+       loss timeout.
+   * - requests and grants
+     - unchanged. Every lane carries them in its idle blocks and cell headers,
+       the request field rotates and grants are repeated, so those lost on
+       the failed plane are carried by the others.
+   * - all four lanes out of lock
+     - no cell is sent. Cells wait in their queues and the ingress stream is
+       held off once the cell buffer is full.
+   * - lock regained
+     - cells go to lane n again from the cycle after STATUS bit n rises.
+
+The lane loses lock when two expected markers in a row are missing, about
+5.1 us after the last marker (4097 blocks), so cells sent on a failed plane
+before that time are still lost. A write of PLANE_DOWN takes effect in the
+cycle after its access, and the lock can change in the same cycle without
+any hazard, because the mask is formed anew in every cycle from both. A core
+reset clears AUTO_DOWN, so it must be written again after every core reset.
+An ``rx_rst<n>_n`` pulse clears lane n's lock, so with AUTO_DOWN set the
+plane is down until the lane locks again. ``tx_rst_n`` already keeps every
+lane out of the choice. The restart sequence is not affected.
 
 Resets
 ------
