@@ -45,7 +45,11 @@ define stamp
 endef
 
 # synthesis
+# a run with CHECKS_ONLY set runs the checks on a layout that is already
+# built, such as the one of release 1.2, and defines no rule that builds it
 synth: $(SYNTH_NETLIST)
+
+ifndef CHECKS_ONLY
 
 $(BUILD)/stamps/synth: FORCE
 	$(call stamp,design.json $(RTL) constraints/func.sdc $(TOOL_FILES),depth=$(ELASTIC_DEPTH))
@@ -74,6 +78,7 @@ $(eval $(call layout_stage,cts,$(BUILD)/place.odb,$(BUILD)/cts.odb))
 $(eval $(call layout_stage,route,$(BUILD)/cts.odb,$(BUILD)/route.odb))
 $(eval $(call layout_stage,eco,$(BUILD)/route.odb,$(BUILD)/eco.odb))
 $(eval $(call layout_stage,finish,$(BUILD)/eco.odb,$(BUILD)/final.odb))
+endif
 
 # hand-off views for the chip top
 VIEWS_DIR := $(BUILD)/views
@@ -174,6 +179,11 @@ images:
 
 # checks that sign-off does not make
 -include checks/checks.mk
+
+# release 1.2, a change on the final layout of release 1.1
+ifndef CHECKS_ONLY
+include eco/eco.mk
+endif
 
 # the protocol models, outside CI
 -include model/model.mk

@@ -382,9 +382,10 @@ low and the request waits.
      - read, write
      - 0
      - Bits 3:0, bit n marks plane n down. Nothing is sent on its lane but
-       idle blocks and markers, and nothing received on it is used. Bit 4,
+       idle blocks and markers, and nothing received on it is used. Bit 6,
        AUTO_DOWN, treats a plane whose receive lane is not locked as down for
-       the cells that the port sends (release 1.2 and later).
+       the cells that the port sends (release 1.2 and later). Bits 5:4 read
+       as zero.
    * - 0x03
      - LOSS_TIMEOUT
      - read, write
@@ -433,10 +434,14 @@ A plane that fails usually shows first as a receive lane that loses lock. With
 AUTO_DOWN at 0 the port keeps sending a quarter of its cells on that plane
 until software sets the plane's PLANE_DOWN bit, and every such cell is lost
 and waits out the loss timeout at its destination. With AUTO_DOWN at 1 the
-port stops by itself. AUTO_DOWN is bit 4 of PLANE_DOWN so that the manual and
+port stops by itself. AUTO_DOWN is a bit of PLANE_DOWN so that the manual and
 the automatic mask are written and read together, and one write moves a port
-from one to the other. Releases before 1.2 ignore the bit, and software for
-them writes it as 0.
+from one to the other. Release 1.2 is a change in the metal masks M1 to M4
+alone, and of the free bits only bit 6 of the write data reaches the
+registers on those layers, so AUTO_DOWN is bit 6 and bits 5:4 stay free.
+Releases before 1.2 ignore the bit. Software written for them must be
+checked before it runs on release 1.2, because a write of ones into the unused
+bits of PLANE_DOWN now sets AUTO_DOWN.
 
 While AUTO_DOWN is 1, a plane whose receive lane is not locked (STATUS bit n
 low) is down for the lane choice exactly as if its PLANE_DOWN bit were set.
@@ -453,29 +458,38 @@ a lane that is not locked delivers nothing in any case.
      - taken at edge E + 1 at the latest, by a candidate chosen before E. From
        edge E + 2 no cell is taken for lane n.
    * - cells already given to lane n
-     - at most two besides that one (the lane's input and serializer
-       registers). They are sent on lane n as usual, and if the plane has
-       failed they are lost and their destinations recover them through the
-       loss timeout.
+     - at most three besides that one, in the serializer register and the
+       16-block transmit FIFO, one of them partly sent. They are sent on lane
+       n as usual, and if the plane has failed they are lost and their
+       destinations recover them through the loss timeout.
    * - requests and grants
      - unchanged. Every lane carries them in its idle blocks and cell headers,
        the request field rotates and grants are repeated, so those lost on
        the failed plane are carried by the others.
    * - all four lanes out of lock
      - no cell is sent. Cells wait in their queues and the ingress stream is
-       held off once the cell buffer is full.
+       held off once the cell buffer is full. A lane needs up to 5.1 us to
+       lock again, longer than the loss timeout's reset value, so the
+       destinations may declare granted cells lost that the port still
+       holds. Those cells are dropped as late when they arrive, as they are
+       when every bit of PLANE_DOWN is set.
    * - lock regained
      - cells go to lane n again from the cycle after STATUS bit n rises.
 
 The lane loses lock when two expected markers in a row are missing, about
 5.1 us after the last marker (4097 blocks), so cells sent on a failed plane
-before that time are still lost. A write of PLANE_DOWN takes effect in the
-cycle after its access, and the lock can change in the same cycle without
-any hazard, because the mask is formed anew in every cycle from both. A core
-reset clears AUTO_DOWN, so it must be written again after every core reset.
-An ``rx_rst<n>_n`` pulse clears lane n's lock, so with AUTO_DOWN set the
-plane is down until the lane locks again. ``tx_rst_n`` already keeps every
-lane out of the choice. The restart sequence is not affected.
+before that time are still lost. The frame lock advances only on received
+blocks. A lane whose ``rx_valid<n>`` stays low or whose ``rx_clk<n>`` stops
+keeps its lock, and AUTO_DOWN never acts on it. The PHY must therefore assert
+``rx_rst<n>_n`` when it loses the signal, which clears the lock at once.
+
+A write of PLANE_DOWN takes effect in the cycle after its access, and the lock
+can change in the same cycle without any hazard, because the mask is formed
+anew in every cycle from both. A core reset clears AUTO_DOWN, so it must be
+written again after every core reset. An ``rx_rst<n>_n`` pulse clears lane
+n's lock, so with AUTO_DOWN set the plane is down until the lane locks again.
+``tx_rst_n`` already keeps every lane out of the choice. The restart sequence
+is not affected.
 
 Resets
 ------

@@ -47,7 +47,15 @@
    output logic [15:0]          loss_timeout,
    input  logic [LANES-1:0]     lane_locked,
    input  logic [LANES-1:0]     lane_aligned,
-@@ -123,6 +124,7 @@
+@@ -38,6 +39,7 @@
+ 
+   localparam logic [31:0] PORT_ID = 32'h4649_5001;
+   localparam logic [15:0] LOSS_TIMEOUT_RESET = 16'd2048;
++  localparam int AUTO_DOWN_BIT = 6;
+ 
+   // request handshake
+   logic request;
+@@ -123,6 +125,7 @@
      if (!reset_n) begin
        own_source <= '0;
        plane_down <= '0;
@@ -55,20 +63,20 @@
        loss_timeout <= LOSS_TIMEOUT_RESET;
      end else if (write_strobe) begin
        if (ctl_addr == ADDRESS_SOURCE) begin
-@@ -130,6 +132,7 @@
+@@ -130,6 +133,7 @@
        end
        if (ctl_addr == ADDRESS_PLANE_DOWN) begin
          plane_down <= ctl_wdata[LANES-1:0];
-+        auto_down <= ctl_wdata[LANES];
++        auto_down <= ctl_wdata[AUTO_DOWN_BIT];
        end
        if (ctl_addr == ADDRESS_LOSS_TIMEOUT) begin
          loss_timeout <= ctl_wdata[15:0];
-@@ -211,7 +214,7 @@
+@@ -211,7 +215,7 @@
      case (ctl_addr)
        ADDRESS_PORT_ID: read_value = PORT_ID;
        ADDRESS_SOURCE: read_value[PORT_BITS-1:0] = own_source;
 -      ADDRESS_PLANE_DOWN: read_value[LANES-1:0] = plane_down;
-+      ADDRESS_PLANE_DOWN: read_value[LANES:0] = {auto_down, plane_down};
++      ADDRESS_PLANE_DOWN: read_value[AUTO_DOWN_BIT:0] = {auto_down, 2'b00, plane_down};
        ADDRESS_LOSS_TIMEOUT: read_value[15:0] = loss_timeout;
        ADDRESS_STATUS: read_value[2*LANES:0] = {restart_active, lane_aligned, lane_locked};
        ADDRESS_LANE_ERRORS + 8'd0: read_value = {crc16_count[0], crc8_count[0]};
