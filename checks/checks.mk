@@ -11,9 +11,9 @@ SLVT_INPUT ?= $(lastword $(wildcard $(foreach stage,place cts route eco final,$(
 .PHONY: own_checks own_checks_test xprop xprop_netlist xprop_test scan_shift scan_shift_test slvt_share slvt_share_test \
   corner_views corner_views_test
 
-own_checks: xprop xprop_netlist scan_shift slvt_share corner_views clock_report gray_report hold_cells
+own_checks: xprop xprop_netlist scan_shift slvt_share corner_views clock_report gray_report hold_cells gate_enables
 
-own_checks_test: xprop_test scan_shift_test slvt_share_test corner_views_test
+own_checks_test: xprop_test scan_shift_test slvt_share_test corner_views_test gate_enables_test
 
 # these need the clock tree, so they run with the sign-off and not in CI
 layout_checks_test: clock_report_test gray_report_test hold_cells_test
@@ -241,3 +241,39 @@ worst_paths_test:
 	$(call expect_failure,$(call worst_paths_run,func,SS,tests/cases/no_such_parasitics,$(WORST_PATHS_OUT)/test/missing.txt),$(WORST_PATHS_OUT)/test/missing.log,FAIL  input: cannot read tests/cases/no_such_parasitics/SS.spef)
 	$(call expect_failure,TIMED_SDC=tests/cases/worst_paths_cut_clock.sdc $(call worst_paths_run,func,SS,$(WORST_PATHS_SPEF_DIR),$(WORST_PATHS_OUT)/test/cut_clock.txt),$(WORST_PATHS_OUT)/test/cut_clock.log,FAIL  func/SS/setup/tx_clk: no path)
 	@grep -qF 'FAIL  func/SS/hold/tx_clk: no path' $(WORST_PATHS_OUT)/test/cut_clock.log || { echo "worst_paths_test: the hold group of tx_clk was not reported"; exit 1; }
+
+.PHONY: gate_enables gate_enables_test
+
+# while a clock gate's enable is low, the registers that it clocks keep their
+# value, for any state and inputs, but for the load gates and derived
+# registers of checks/gate_enables.txt; GATE_DESIGN may name another copy of
+# the RTL, such as build/fip_port_eco1/design.json
+GATE_DESIGN ?= design.json
+GATE_ENABLES_DIR ?= $(CHECKS_DIR)/gate_enables
+GATE_PROOF := python3 tools/gate_enables.py
+
+gate_enables_run = $(GATE_PROOF) $(1) $(2) --parameter ELASTIC_DEPTH=$(ELASTIC_DEPTH) \
+  && python3 checks/gate_enables.py $(2)/gates.tsv checks/gate_enables.txt $(1)
+
+gate_enables:
+	@mkdir -p $(GATE_ENABLES_DIR)
+	@$(call gate_enables_run,$(GATE_DESIGN),$(GATE_ENABLES_DIR)) > $(GATE_ENABLES_DIR)/report.txt; status=$$?; \
+	  cat $(GATE_ENABLES_DIR)/report.txt; exit $$status
+
+# the check must fail on the RTL with the filled head slot term taken out of
+# the reorder context gates, at those 16 gates alone, and on a missing file
+GATE_TEST_DIR = $(CHECKS_DIR)/gate_enables_test
+
+gate_enables_test:
+	rm -rf $(GATE_TEST_DIR)
+	mkdir -p $(GATE_TEST_DIR)/planted
+	cp -r rtl $(GATE_TEST_DIR)/planted
+	patch -s -p1 -d $(GATE_TEST_DIR)/planted < tests/cases/reorder_head_slot.patch
+	sed 's#"rtl/#"$(GATE_TEST_DIR)/planted/rtl/#' design.json > $(GATE_TEST_DIR)/planted/design.json
+	$(call expect_failure,$(call gate_enables_run,$(GATE_TEST_DIR)/planted/design.json,$(GATE_TEST_DIR)/planted),$(GATE_TEST_DIR)/planted.log,FAIL  u_reorder.g_context[5].u_gate)
+	@grep '^FAIL' $(GATE_TEST_DIR)/planted.log | grep -v '^FAIL  u_reorder\.g_context\[[0-9]*\]\.u_gate .* head_value\[' \
+	  && { echo "gate_enables_test: a failure other than the head of a reorder context"; exit 1; } || true
+	@test $$(grep -c '^FAIL  u_reorder\.g_context' $(GATE_TEST_DIR)/planted.log) -eq 16 \
+	  || { echo "gate_enables_test: not all 16 reorder context gates failed"; exit 1; }
+	sed 's#"rtl/fip_grant.sv"#"$(GATE_TEST_DIR)/missing/fip_grant.sv"#' design.json > $(GATE_TEST_DIR)/missing.json
+	$(call expect_failure,$(call gate_enables_run,$(GATE_TEST_DIR)/missing.json,$(GATE_TEST_DIR)/missing),$(GATE_TEST_DIR)/missing.log,FAIL  input: cannot read $(GATE_TEST_DIR)/missing/fip_grant.sv)

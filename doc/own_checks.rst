@@ -1,8 +1,8 @@
 Own checks
 ==========
 
-``fip_port`` has six clock domains that are reset one by one, full scan in
-eight chains that are stitched only after placement, a limit on the share of
+``fip_port`` has six clock domains that are reset one by one, 261 clock
+gates, full scan in eight chains that are stitched only after placement, a limit on the share of
 SLVT cells, clock trees and 16 Gray pointer buses with limits of their own,
 and hand-off views that the chip top will time and route against. The
 sign-off command judges none of these. Scripts of the project cover them,
@@ -23,6 +23,10 @@ the simulator and the router that run some of them are named in
    * - ``xprop_netlist``
      - the synthesized netlist, ``build/fip_port/synth/fip_port.v``
      - ``XPROP PASS``
+   * - ``gate_enables``
+     - the RTL of ``GATE_DESIGN`` (``design.json`` unless given) at
+       ``ELASTIC_DEPTH``, and ``checks/gate_enables.txt``
+     - ``261 passed, 0 failed``
    * - ``scan_shift``
      - ``SCAN_NETLIST``, by default the netlist in ``build/fip_port`` of the
        latest stage that wrote one (``final.v``, ``eco.v``, ``route.v``,
@@ -55,7 +59,7 @@ the simulator and the router that run some of them are named in
      -
    * - ``own_checks_test``
      - ``xprop_test``, ``scan_shift_test``, ``slvt_share_test``,
-       ``corner_views_test``
+       ``corner_views_test``, ``gate_enables_test``
      -
    * - ``layout_checks_test``
      - ``clock_report_test``, ``gray_report_test``, ``hold_cells_test``
@@ -162,6 +166,123 @@ The check does not judge the data outputs (``egr_pkt_data``, ``egr_pkt_bytes``,
 are right, traffic, or the scan mode. The netlist run covers the netlist that
 synthesis writes, before the scan swap, with zero delays. A reset that is
 asserted while its clock is stopped is not tried.
+
+Clock gate enables
+------------------
+
+Every clock gate of the RTL is an instance of ``fip_clock_gate``. A
+register behind a gate takes a new value only in a cycle in which the gate's
+enable is high, so an enable that lacks a term makes the register miss an
+update. The testbench does not see every such miss (Limits in the
+Testbench document). ``make gate_enables`` proves for each gate that, in a
+cycle in which its enable and ``scan_en`` are low, every register that the
+gate clocks keeps its value. The proof takes one clock edge from any state
+with any inputs, so it does not rest on which states the reset leads to.
+
+Synthesis reads the RTL into generic gates before any optimisation, with the
+registers kept as ``make synth`` keeps them, and two copies of that netlist
+are written. In the first every gate passes its clock, so each register
+takes its data input on every edge. In the second each gate is an enable, and
+the register keeps its output while the enable is low. The equivalence
+checker compares the two copies register by register with all register
+outputs free. A register differs exactly where its data input differs from
+its output while the enable is low. Registers that differ are made alike in
+both copies and the proof is run again until it passes, so every register
+that is not named is proved to hold. The tools and the method are given under
+Clock gate enables in Tools.
+
+A gate that clocks an SRAM has no registers behind it. For such a gate the
+proof shows that the macro's chip enable (``ce_in``) is never high while the
+gate's enable is low, so no access of the SRAM loses its clock edge.
+
+Most gates of the port load their registers on every edge of the gated
+clock: the entries of the elastic buffers, transmit FIFOs and deskew buffers,
+the cell and staging registers and the output stages. Their enable is the
+load condition and cannot be checked against the data inputs. They are listed
+as ``load`` in ``checks/gate_enables.txt``. Two flags of each scheduler
+destination (``credit_active_value`` and ``request_active_value``) are
+listed as ``derived``, because each equals a test of other registers of the
+same gate only in the states that follow the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - verdict
+     - meaning
+   * - ``pass``
+     - every register of the gate holds while the enable is low, except
+       those listed as derived
+   * - ``load``
+     - the gate is listed as a load gate, and its registers change while
+       the enable is low
+   * - ``macro``
+     - the gate clocks an SRAM, and every access opens it
+   * - ``FAIL``
+     - a register that is not listed changes while the enable is low, or an
+       SRAM is accessed then, or a listed gate or register holds after all
+
+The check also fails when an input cannot be read (``cannot read``), when a
+gated clock reaches something other than flip-flops and SRAM clock pins or
+reaches nothing, when a test enable is not ``scan_en``, when an instance of
+``fip_clock_gate`` in the RTL has no gate in the netlist, when an entry of the
+list matches nothing, and when a comparison is left undecided or the last
+proof is not register by register. Each gate gets one line with its verdict,
+its number of registers and the registers that change, and the run ends with
+``N passed, M failed``.
+
+The RTL of release 1.1 at ``ELASTIC_DEPTH`` 6 passes. Its 261 gates, from 27
+instances in the text, clock 21,259 of the 24,088 flip-flops. The proof took
+six runs of the equivalence checker, and the whole check 42 to 53 s on
+four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - verdict
+     - gates
+     - registers
+   * - ``pass``
+     - 65
+     - 2,056, 32 of them derived
+   * - ``load``
+     - 188
+     - 19,203
+   * - ``macro``
+     - 8
+     - none
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates that pass
+     - gates
+     - registers each
+   * - ``u_reorder.g_context[n].u_gate``
+     - 16
+     - 50
+   * - ``u_grant.g_source[n].u_gate``
+     - 16
+     - 14
+   * - ``u_queue_manager.g_queue[n].u_gate``
+     - 16
+     - 18
+   * - ``u_scheduler.g_dest[n].u_gate``
+     - 16
+     - 32, 2 of them derived
+   * - ``u_registers.u_held_gate``
+     - 1
+     - 232
+
+With ``GATE_DESIGN=build/fip_port_eco1/design.json`` the check reads the RTL
+of release 1.2, where ``u_held_gate`` clocks 233 registers, and passes as
+well. A second ``GATE_ENABLES_DIR`` keeps the results of the two runs apart.
+
+The check covers the registers that synthesis keeps: a register that is
+constant or unread from reset is gone before the proof, and values that the
+RTL leaves open, such as a read past the end of an array, take the value that
+synthesis gives them. The scan mode is not covered. Load gates are only
+listed, so a missing term in their enables is not found, and the glitch-free
+timing of the gates is left to sign-off.
 
 Scan shift
 ----------
@@ -486,6 +607,16 @@ in :doc:`clock_and_route`.
      - ``FAIL: chain 5 broken``
    * -
      - a netlist that does not exist
+     - ``cannot read``
+   * - ``gate_enables_test``
+     - a copy of the RTL with ``reorder_head_slot.patch``, which takes the
+       term for a filled head slot out of the gate enable of every reorder
+       source context
+     - ``FAIL  u_reorder.g_context[5].u_gate``, and a failure that names
+       ``head_value`` at each of the 16 context gates and nowhere else
+   * -
+     - ``design.json`` with ``rtl/fip_grant.sv`` replaced by a file that does
+       not exist
      - ``cannot read``
    * - ``slvt_share_test``
      - ``slvt_within_limit.v``, one SLVT cell in four
