@@ -27,7 +27,7 @@ FLOW_FILES = $(sort $(filter-out $(FLOW_DIR)/views.tcl,$(wildcard $(FLOW_DIR)/*.
 FLOORPLAN_CHECK := checks/floorplan_check.tcl
 
 # steps of make test
-TEST_STEPS := bench place equivalence early floorplan_check floorplan_check_broken own_checks_test scan_shift slvt_share corner_views
+TEST_STEPS := bench eco_bench place equivalence early floorplan_check floorplan_check_broken own_checks_test scan_shift slvt_share corner_views
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route eco finish views equivalence early test signoff images clean FORCE \
@@ -130,6 +130,10 @@ test:
 test_bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
 
+# the testbench of release 1.2 on its patched copy of the RTL
+test_eco_bench: eco_source
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
+
 test_place: place
 
 test_equivalence: equivalence
@@ -154,13 +158,16 @@ test_slvt_share: slvt_share
 test_corner_views: corner_views
 
 # every level from a clean checkout to GDS and the hand-off views, then
-# sign-off and the own checks, which run whatever sign-off's verdict
+# sign-off and the own checks, which run whatever sign-off's verdict. release
+# 1.1 comes first, then the change of release 1.2 on its final layout.
 SIGNOFF_FLAGS ?=
 
-signoff: finish views
+signoff: finish views eco_synth eco_layout eco_views
 	@rm -f $(BUILD)/signoff_failed
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff_failed
 	$(MAKE) --no-print-directory own_checks own_checks_test layout_checks_test view_checks
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff_failed
+	$(MAKE) --no-print-directory eco_checks
 	@test ! -f $(BUILD)/signoff_failed || { echo "sign-off did not pass"; exit 1; }
 
 # pictures of the layout

@@ -70,7 +70,7 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/stamps/layout
 # the hand-off views and the own checks of the change, run by this Makefile
 # on the change's build folder
 ECO_CHECKS_MAKE = $(MAKE) --no-print-directory CHECKS_ONLY=1 BUILD=$(ECO_BUILD) CONFIG=$(ECO_CONFIG) \
-  SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) SIGNOFF_REPORT=build/signoff/$(ECO)/report.json \
+  SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) SIGNOFF_REPORT=build/signoff/$(ECO)/report.json GATE_DESIGN=$(ECO_DESIGN) \
   RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')"
 
 eco_views: $(ECO_BUILD)/final.odb
