@@ -159,41 +159,59 @@ if {[dict size $groups] != $spare_groups} {
   error "eco: [dict size $groups] spare groups, expected $spare_groups"
 }
 
-proc nearest_group {point} {
-  global groups
+# the group nearest a point that still has a spare of the given master, and
+# is not excluded
+set used {}
+proc nearest_group {point pattern {exclude {}}} {
+  global groups used
   set best {}
   dict for {tie members} $groups {
+    if {[lsearch -exact $exclude $tie] >= 0} {
+      continue
+    }
+    set free 0
+    foreach inst $members {
+      if {[string match $pattern [[$inst getMaster] getName]] && [lsearch -exact $used $inst] < 0} {
+        set free 1
+      }
+    }
+    if {!$free} {
+      continue
+    }
     lassign [centre $members] x y
     set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
     if {$best eq "" || $distance < [lindex $best 1]} {
       set best [list $tie $distance]
     }
   }
+  if {$best eq ""} {
+    error "eco: no spare group with a free $pattern"
+  }
   set tie [lindex $best 0]
-  set members [dict get $groups $tie]
-  dict unset groups $tie
-  return [list $tie $members]
+  return [list $tie [dict get $groups $tie]]
 }
 
 # the register and lanes 1 and 3 take the group nearest the lanes' closed
 # flags, the read data, lane 0 and lane 2 the one nearest the read term
-lassign [nearest_group [centre $closed]] register_tie register_group
-lassign [nearest_group [centre [list $terms]]] read_tie read_group
+lassign [nearest_group [centre $closed] SDFH*] register_tie register_group
+lassign [nearest_group [centre [list $terms]] OA21* [list $register_tie]] read_tie read_group
 puts "eco: groups $register_tie and $read_tie"
 
-# the tie nets are held by dont_touch against the repairs, which do not run
-# here, and the spares that the change uses are released one by one
-foreach tie [list $register_tie $read_tie] {
-  [$block findNet $tie] setDoNotTouch 0
-}
-
-set used {}
+# a spare is taken out of its group's tie net, whose dont_touch holds off the
+# repairs, which do not run here. the tie nets get it back at the end.
+set released {}
 proc take {group pattern} {
-  global used
+  global used released
   foreach inst $group {
     if {[string match $pattern [[$inst getMaster] getName]] && [lsearch -exact $used $inst] < 0} {
       lappend used $inst
       $inst setDoNotTouch 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+          [$iterm getNet] setDoNotTouch 0
+          lappend released [$iterm getNet]
+        }
+      }
       return $inst
     }
   }
@@ -254,6 +272,20 @@ foreach net $leaves {
 set clock_leaf [lindex $best 0]
 puts "eco: [$flop getName] clocked from [$clock_leaf getName], [format %.1f [expr {[lindex $best 1] / 1000.0}]] um from its nearest sink"
 
+# lock of each lane
+# the lock flip-flop drives a spare buffer beside it, which drives the long
+# wire to the lane's gate, so that the lock's own paths keep their load
+set unlocked {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  set lock_flop [instance "g_rx_lane\[$lane\].u_rx_lane.locked\$_SDFF_PP0_"]
+  lassign [nearest_group [centre [list $lock_flop]] BUFx4*] tie members
+  set buffer [take $members BUFx4*]
+  set net [new_net auto_down_unlocked_$lane]
+  hook $buffer A [lindex $locked_n $lane]
+  hook $buffer Y $net
+  lappend unlocked $net
+}
+
 # AUTO_DOWN
 # next = R & ((W & data) | (H & A)), with H & A = ~(W | ~A). the scan inputs
 # stay tied, so the flip-flop is off the chains.
@@ -313,7 +345,7 @@ hook $terms B $read_product
 set gate [take $read_group AO21*]
 set mask [new_net auto_down_closed_0]
 hook $gate A1 $auto_down
-hook $gate A2 [lindex $locked_n 0]
+hook $gate A2 [lindex $unlocked 0]
 hook $gate B [lindex $lane_up_n 0]
 hook $gate Y $mask
 hook [lindex $closed 0] C $mask
@@ -323,7 +355,7 @@ foreach lane {1 2} group [list $register_group $read_group] {
   set mask [new_net auto_down_closed_$lane]
   set gate [take $group NAND2*]
   hook $gate A $auto_down
-  hook $gate B [lindex $locked_n $lane]
+  hook $gate B [lindex $unlocked $lane]
   hook $gate Y $open
   set gate [take $group NAND2*]
   hook $gate A [lindex $plane_down_n $lane]
@@ -336,7 +368,7 @@ foreach lane {1 2} group [list $register_group $read_group] {
 set locked [new_net auto_down_locked_3]
 set mask [new_net auto_down_closed_3]
 set gate [take $register_group INV*]
-hook $gate A [lindex $locked_n 3]
+hook $gate A [lindex $unlocked 3]
 hook $gate Y $locked
 set gate [take $register_group OAI22*]
 hook $gate A1 $auto_down_n
@@ -345,8 +377,8 @@ hook $gate B1 [lindex $plane_down_n 3]
 hook $gate Y $mask
 hook [lindex $closed 3] A $mask
 
-foreach tie [list $register_tie $read_tie] {
-  [$block findNet $tie] setDoNotTouch 1
+foreach net [lsort -unique $released] {
+  $net setDoNotTouch 1
 }
 
 # spares used
