@@ -278,3 +278,79 @@ in mid-traffic and at power-up. The table keeps the faults that were shown.
      - The integration notes require glitch-free reset drivers and list the
        three flip-flops off the chains.
      - integration notes
+
+Release 1.2
+-----------
+
+Release 1.2 adds AUTO_DOWN, made as a change in the metal and via masks on
+release 1.1's layout. The specification change, the RTL patch in ``eco/``
+and the plan of the change on the spares were reviewed before the layout was
+changed, against the cases of a lock status that moves in mid-traffic while
+PLANE_DOWN was meant to be static, a lock that falls and returns within a
+cell, all four planes down, each reset alone with AUTO_DOWN set, the restart
+sequence, a write in the cycle that a lock changes, scan shift and capture
+through the new flip-flop, and the timing of the new gates beside the lane
+choice. The equations of the change on the spares were worked through
+against the patched RTL, and no fault was found there. Paths from the new
+mask stay in ``core_clk``, and no exception or crossing scheme covers them.
+The table keeps the faults that were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The frame lock advances only on received blocks. A plane whose PHY
+       holds ``rx_valid<n>`` low or stops ``rx_clk<n>`` keeps its lane
+       locked for ever (still locked 20 us later in a simulation of the
+       lane alone), so AUTO_DOWN never acts and a quarter of the cells are
+       still lost.
+     - serious
+     - A timeout on core cycles without a received word would need new
+       logic in every lane, beyond the spares. The specification states the
+       limit and requires the PHY to assert ``rx_rst<n>_n`` on loss of
+       signal, which clears the lock at once. The integration notes repeat
+       it.
+     - specification (Automatic plane down), integration notes
+   * - H2
+     - The plan left the new flip-flop off the scan chains with its scan
+       enable tied low. On the gated clock of the registers, which runs in
+       shift, it would then take its functional input in every shift cycle
+       from chain flip-flops, start unknown and feed the lane choice and the
+       read data in capture, and the scan check would count a scan
+       flip-flop that no chain reaches.
+     - serious
+     - The change stitches the flip-flop into the chain ahead of
+       ``plane_down[2]``, which shares its gated clock, with its scan enable
+       on that flip-flop's branch of the ``scan_en`` tree. Chain 3 is 3,012
+       long.
+     - scan shift simulation of the final netlist, sign-off shift timing
+   * - H3
+     - The specification gave at most two cells besides the last one still
+       leaving on the lane after the lock falls. The 16-block transmit FIFO
+       holds two more, and at line rate up to three earlier cells were
+       still in the lane when a new one was taken.
+     - minor
+     - The specification gives at most three besides the last one.
+     - specification, testbench AUTO_DOWN run
+   * - H4
+     - With all four lanes out of lock, no cell is sent until one locks
+       again, which takes up to 5.1 us, longer than the loss timeout's
+       reset value. The destinations then declare granted cells lost that
+       the port still holds, and drop them when they come.
+     - minor
+     - The specification states it. It is the same with every PLANE_DOWN
+       bit set.
+     - specification
+   * - H5
+     - Release 1.1 did not reserve the upper bits of PLANE_DOWN, and
+       software that writes ones there would set AUTO_DOWN on release 1.2.
+     - minor
+     - The specification tells software for release 1.1 to be checked
+       before it runs on release 1.2.
+     - specification

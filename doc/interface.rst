@@ -474,7 +474,8 @@ a lane that is not locked delivers nothing in any case.
        holds. Those cells are dropped as late when they arrive, as they are
        when every bit of PLANE_DOWN is set.
    * - lock regained
-     - cells go to lane n again from the cycle after STATUS bit n rises.
+     - lane n is chosen again in the cycle after STATUS bit n rises, and its
+       first cell is taken at the edge after that.
 
 The lane loses lock when two expected markers in a row are missing, about
 5.1 us after the last marker (4097 blocks), so cells sent on a failed plane

@@ -193,10 +193,12 @@ for the write pointer synchronizer. The total is 4.2 to 6.5 ns, which leaves
 Latency
 ~~~~~~~
 
-An idle lane sends the header of a cell 11 core cycles after the edge that
-takes it, plus two ``tx_clk`` cycles of synchronizer and one of choice. That
-is 14.7 to 16.0 ns at 1.242 ns per block. The first cycle is the input
-register and the second the transfer. Eight write cycles follow, then the
+An idle lane sends the header of a cell 11 core cycles after the edge at
+which ``lane_cell_valid`` rises, 10 after the edge at which the input
+register takes it, plus two ``tx_clk`` cycles of synchronizer and one of
+choice. That is 14.7 to 16.0 ns from the rise of ``lane_cell_valid`` at
+1.242 ns per block. The first cycle is the input register and the second the
+transfer. Eight write cycles follow, then the
 write stage and the storage edge. A cell that becomes ready after slot 2040,
 or behind a marker or queued idle blocks, waits for the next slot that fits.
 
