@@ -17,7 +17,7 @@ gds = "build/fip_port_eco1/final.gds"
 start = "build/fip_port/final.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M5", "V5", "M6", "V6", "M7", "V4"]
-except = ["spare_sdfh_*"]
+except = ["spare_sdfh_63"]
 reason = "release 1.2 changes only M1 to M4 and V1 to V3, and clocks one spare flip-flop"
 
 [[mode]]
