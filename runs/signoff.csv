@@ -20,3 +20,24 @@ fip_port,setup_slack_ns,0.046172
 fip_port,synth_cells,65216
 fip_port,timed_endpoints,125273
 fip_port,wire_length_um,707792
+fip_port_eco1,bench_cell_latency_cycles,13.64
+fip_port_eco1,bench_control_access_cycles,3.5
+fip_port_eco1,bench_egress_cycles_per_cell,3.541
+fip_port_eco1,bench_grant_to_cell_cycles,501.5
+fip_port_eco1,bench_ingress_cycles_per_cell,3.614
+fip_port_eco1,bench_overtaken_total_steps,15
+fip_port_eco1,bench_single_destination_cycles_per_cell,3.509
+fip_port_eco1,bench_single_source_cycles_per_cell,4.601
+fip_port_eco1,cell_area_um2,13933.4
+fip_port_eco1,core_area_um2,57601.9
+fip_port_eco1,die_area_um2,59819.5
+fip_port_eco1,excepted_endpoints,2454
+fip_port_eco1,exceptions,27
+fip_port_eco1,hold_slack_ns,0.003159
+fip_port_eco1,max_delays_ns,12.742
+fip_port_eco1,period_ns,1
+fip_port_eco1,power_mw,81.8702
+fip_port_eco1,setup_slack_ns,0.046172
+fip_port_eco1,synth_cells,65137
+fip_port_eco1,timed_endpoints,125278
+fip_port_eco1,wire_length_um,708571
