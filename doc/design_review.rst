@@ -221,8 +221,11 @@ in mid-traffic and at power-up. The table keeps the faults that were shown.
        value whenever its enable is low), and a random run of old against
        new RTL showed no difference. The locked testbench cannot gain a
        test, so the surviving mutant of that term is listed in the
-       testbench notes.
-     - mutant run (survivor listed), every testbench run on both RTLs
+       testbench notes. From release 1.2 the proof is the project's own
+       check, run by make on every gate, and it fails at the 16 context
+       gates with that term removed.
+     - mutant run (survivor listed), every testbench run on both RTLs,
+       ``make gate_enables`` and ``make gate_enables_test``
    * - G5
      - A lint waiver on the grant unit's unused test enable stayed after
        the unit began to use it.

@@ -296,7 +296,10 @@ Dequeue and lane choice
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A lane is open when ``lane_up`` is high, its bit of ``plane_down`` is low and
-the scheduler holds its credit. The scheduler holds one credit per lane, set
+the scheduler holds its credit. From release 1.2 the scheduler's
+``plane_down`` input also carries, while AUTO_DOWN is set, the lanes whose
+receive side is not locked (``spray_down`` in ``fip_port``, from the patch in
+``eco/``). The scheduler holds one credit per lane, set
 by reset, spent by a dequeue to that lane and restored by a ``lane_credit``
 pulse.
 

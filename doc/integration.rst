@@ -6,7 +6,55 @@ copies, one for each 100 Gb/s of line traffic. This page gives what the chip
 top must provide and what it can rely on. The measured figures come from run
 s4 (release 1.1), in which ``make signoff`` rebuilt the design from a fresh
 clone and ran the full sign-off and the project's own checks, unless another
-run is named.
+run is named. Release 1.2 changes only what the next section lists.
+
+Release 1.2
+-----------
+
+Release 1.2 adds AUTO_DOWN, bit 6 of PLANE_DOWN, which keeps new cells off a
+lane whose receive side has lost lock (Automatic plane down in
+:doc:`interface`). It is made on release 1.1's layout in M1 to M4 and V1 to V3
+alone, so the outline, pins, placement, cells, power grid and every wire on
+M5 to M7 are those of release 1.1. The hand-off views of release 1.2 are
+written from the changed layout into ``build/fip_port_eco1/views`` by ``make
+eco_views`` and checked as release 1.1's are, with the figures of run s5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - change
+   * - registers
+     - PLANE_DOWN bit 6 is AUTO_DOWN, reset 0. Bits 5:4 read as zero.
+       Software that writes ones into the upper bits of PLANE_DOWN must be
+       changed.
+   * - receive PHY
+     - must assert ``rx_rst<n>_n`` on loss of signal. The frame lock falls
+       only while blocks arrive, so a lane whose ``rx_valid<n>`` stays low or
+       whose ``rx_clk<n>`` stops keeps its lock, and AUTO_DOWN does not act
+       on it.
+   * - spare cells
+     - 17 used: one ``SDFHx1``, four ``BUFx4``, two ``INVx2``, one
+       ``NOR2x1``, four ``NAND2x1``, two ``AO21x1``, two ``OA21x2`` and one
+       ``OAI22x1``, from groups 63, 31, 32, 44, 45 and 46. 837 are left: 63
+       ``SDFHx1``, 60 ``BUFx4``, 126 ``INVx2``, 127 ``NOR2x1``, 124
+       ``NAND2x1``, 62 ``AO21x1``, 62 ``OA21x2``, 63 ``OAI22x1``, 64
+       ``AOI22x1`` and 22 ``ICGx1``, with 64 tie cells.
+   * - scan
+     - the AUTO_DOWN flip-flop is on chain 3 ahead of ``plane_down[2]``.
+       Chain 3 holds 3,012 flip-flops and the others 3,011, 24,089 in all,
+       and chain 3 passes its data on without inversion.
+   * - clock tree
+     - one new sink on a leaf of the control registers' gated clock.
+   * - timing models
+     - written again from the changed layout. In run s5 they agreed with the
+       block within 0.53 ps on every arc at each corner, and the written
+       constraints with sign-off within 1.9 ps.
+   * - timing
+     - the worst slack of each mode and corner is within 0.6 ps of release
+       1.1's, and the worst hold at FF in shift is +3.2 ps at the input
+       ``rx_data0[25]``. Power (81.9 mW) and IR drop (0.50%) are unchanged.
 
 Placement and pins
 ------------------
@@ -442,7 +490,8 @@ leaf net of its clock tree or from a spare clock gate, and keeps its scan
 enable and scan input tied low unless the change also rewires a chain. Each
 such flip-flop adds a sink to its tree, so skew and hold are timed again.
 The spares are named ``spare_<kind>_<n>`` (for example ``spare_oai22_12``),
-and their leakage is part of the block's power.
+and their leakage is part of the block's power. Release 1.2 used 17 of them,
+listed under Release 1.2 above.
 
 Power and IR drop
 -----------------

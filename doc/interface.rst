@@ -477,6 +477,10 @@ a lane that is not locked delivers nothing in any case.
      - lane n is chosen again in the cycle after STATUS bit n rises, and its
        first cell is taken at the edge after that.
 
+The first three rows hold as well for a PLANE_DOWN bit that is written in
+mid-traffic, with E the edge at which the write takes effect. The receive
+side then stops using the lane at that edge.
+
 The lane loses lock when two expected markers in a row are missing, about
 5.1 us after the last marker (4097 blocks), so cells sent on a failed plane
 before that time are still lost. The frame lock advances only on received

@@ -264,6 +264,72 @@ cause, fix and figures for the runs that changed the flow.
      - as s4
      - 0
      - as s4
+   * - n1
+     - release 1.1's ``final.odb`` with the AUTO_DOWN change on spares, both
+       routers limited to M2 to M4
+     - stopped in detailed routing
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 168,185 after the first pass
+     - as s4
+   * - n2
+     - as n1, detailed router at the flow's layers
+     - detailed routing
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0, but 17 nets with new wires on M5 or V4
+     - as s4
+   * - n3
+     - as n1, every other net held as special wires, wires spliced
+     - GDS
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0, no change on M5 to M7
+     - as s4
+   * - n4
+     - n3's layout, AUTO_DOWN on bit 6, full sign-off
+     - every check passes but the record (no row yet)
+     - sign-off +18.9
+     - 0
+     - sign-off +3.7
+     - none
+     - 0
+     - as s4
+   * - n5
+     - as n4, a spare buffer on each lane's lock
+     - sign-off frozen, routing, slack, electrical and clocks pass
+     - sign-off +46.2
+     - 0
+     - sign-off +3.2
+     - none
+     - 0
+     - as s4
+   * - s5
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+       9859f31, release 1.1 and the change of release 1.2
+     - SIGNOFF PASS for both, own checks and view checks pass on both
+     - sign-off +46.2
+     - 0
+     - sign-off +3.2
+     - as s4
+     - 0
+     - as s4
+   * - r1.2
+     - ``signoff run signoff/fip_port_eco1.toml --release`` on the build of
+       s5, commit 824c716
+     - SIGNOFF PASS with the release bars
+     - sign-off +46.2
+     - 0
+     - sign-off +3.2
+     - as s4
+     - 0
+     - as s4
 
 Records
 -------
@@ -286,6 +352,8 @@ Records
 * :doc:`power_breakdown`: the power of s3 by group, unit, clock gate and bus,
   and the fixes ranked by expected saving.
 * :doc:`power_recovery`: the power runs of release 1.1 (m1 to f3).
-* :doc:`signoff`: excerpts of the full sign-off run s3 and of the project's
-  own checks on its layout. ``signoff.csv`` holds the figures it recorded.
+* :doc:`signoff`: excerpts of the full sign-off runs s5, s4 and s3 and of the
+  project's own checks on their layouts. ``signoff.csv`` holds the figures it recorded.
 * :doc:`spare_cells`: the spare cells for metal-only changes (c1 to e1).
+* :doc:`auto_down_eco`: release 1.2's AUTO_DOWN as a metal-only change on
+  release 1.1's layout (n1 to n5).

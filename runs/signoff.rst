@@ -1,5 +1,112 @@
-Sign-off of release 1.1
+Sign-off of release 1.2
 =======================
+
+Run s5 closed release 1.2 from one command. A fresh clone of commit 9859f31
+with an empty build folder ran ``make signoff SIGNOFF_FLAGS=--record`` in 119
+minutes. It rebuilt release 1.1 from its unchanged RTL and flow, with the same
+final DEF and netlist as run s4 and a GDS whose records differ only in their
+dates, and ran release 1.1's sign-off (SIGNOFF PASS, 29 passed) and own
+checks. It then made the change of release 1.2 on that layout and ran the
+change's sign-off, ``signoff/fip_port_eco1.toml``, whose lines were::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 41 s
+    PASS  structure    7 of 7 items passed, 63 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        20 of 20 items passed, 127 s
+    PASS  design       14 of 14 items passed, 167 s
+    PASS  coverage     3 of 3 items passed, 189 s
+    PASS  frozen       14 of 14 items passed, 399 s
+    PASS  crossings    9 of 9 items passed, 457 s
+    PASS  equiv        6 of 6 items passed, 594 s
+    PASS  placement    4 of 4 items passed, 594 s
+    PASS  lvs          7 of 7 items passed, 612 s
+    PASS  grid         7 of 7 items passed, 735 s
+    PASS  rtl          7 of 7 items passed, 863 s
+    PASS  parasitics   3 of 3 items passed, 940 s
+    PASS  electrical   13 of 13 items passed, 940 s
+    PASS  slack        42 of 42 items passed, 944 s
+    PASS  corners      11 of 11 items passed, 944 s
+    PASS  macros       11 of 11 items passed, 1376 s
+    PASS  power        8 of 8 items passed, 1397 s
+    PASS  gatesim      24 of 24 items passed, 1716 s
+    PASS  ir           2 of 2 items passed, 1896 s
+    PASS  exceptions   3 of 3 items passed, 2042 s
+    PASS  clocks       25 of 25 items passed, 2043 s
+    PASS  constrained  19 of 19 items passed, 2044 s
+    PASS  sdc          25 of 25 items passed, 2044 s
+    PASS  routing      6 of 6 items passed, 2240 s
+    PASS  drc          3 of 3 items passed, 2268 s
+    PASS  mutants      2 of 2 items passed, 2348 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 186 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fip_port_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The frozen check found 0 changes of ports, placement, base layers, pins, pin
+order, outline and clock tree (the AUTO_DOWN flip-flop excepted), and 0 on
+each of M5, V5, M6, V6, M7 and V4, with 0 cells added, removed, resized or
+moved and 42 nets rerouted. The equivalence with the patched synthesis
+proved every output, register, clock, reset and macro input. The equivalence
+with the patched RTL proved all but 147 of 74,414 compare points and covered
+those by random cycles, as for release 1.1. The gate-level runs passed on
+both netlists from three random starts and from all ones. The mutants were
+caught 30 of 30 and 18 of 20 (the survivors of release 1.1), and the one
+drawn in the new logic was caught by the patched ``planes`` run. Both bench
+faults were caught on the patched copy.
+
+.. list-table:: Sign-off slack in ps, release 1.1 (s4) and release 1.2 (s5)
+   :header-rows: 1
+
+   * - check
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - +46.2, +46.2
+     - +266.2, +265.7
+     - +312.6, +312.3
+   * - setup, shift
+     - +575.3, +575.3
+     - +718.3, +718.3
+     - +794.4, +794.4
+   * - hold, func
+     - +23.9, +23.9
+     - +14.2, +14.2
+     - +3.7, +3.7
+   * - hold, shift
+     - +17.6, +17.4
+     - +11.8, +11.2
+     - +3.7, +3.2
+
+Power is 81.87 mW on the workload at TT, as in s4, and the IR drop 0.50% on
+VDD and 0.46% on VSS. The project's own checks passed on the changed layout:
+clock report 24 of 24 (core_clk skew 58.0 ps at SS over 21,726 sinks, one
+more than release 1.1), Gray bus report 64 of 64, four-state runs on the
+patched RTL and its netlist, clock gate enables 261 of 261 on the patched
+RTL (``u_held_gate`` now clocks one register more), scan shift of 25,632
+bits through the eight chains, SLVT 3.24%, corner views, 1,464 hold cells,
+and the checks of the hand-off views (constraints within 1.9 ps of sign-off,
+models within 0.53 ps of the block, abstract 12 of 12).
+
+Release run r1.2
+----------------
+
+Run r1.2 was ``signoff run signoff/fip_port_eco1.toml --release -j 8`` on the
+build of s5, at commit 824c716, which adds s5's figures for the change to
+``runs/signoff.csv``. With the release bars every check passed as in s5, and
+the record check compared the run's figures with those that s5 wrote::
+
+    PASS  faults       2 of 2 items passed, 200 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS fip_port_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+It took 39 minutes.
+
+Sign-off of release 1.1
+-----------------------
 
 Run s4 closed release 1.1 from one command. A fresh clone of commit 74bf723
 with an empty build folder ran ``make signoff SIGNOFF_FLAGS=--record``, which
