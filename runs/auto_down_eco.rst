@@ -178,7 +178,7 @@ Run s5 rebuilt release 1.1 from a fresh clone with the same final DEF as
 s4, made the change with the same final DEF as n5, and passed both sign-offs
 and every own check (``runs/signoff.rst``).
 
-The project's own equivalence job (``tools/eqcheck_job.py``), run by hand on
+The job of ``make equivalence``, run by hand on
 the change's final netlist against the patched RTL, ended inconclusive: it
 found no relation between the registers, with the hints of either synthesis.
 The same job proves release 1.1's final netlist equal to its RTL. make runs it
