@@ -4,8 +4,10 @@ DESIGN := fip_port
 CONFIG := signoff/$(DESIGN).toml
 ELASTIC_DEPTH ?= 6
 BUILD := build/$(DESIGN)
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC := constraints/func.sdc constraints/shift.sdc
+# the design description: release 1.1's, or a grade's, written by an earlier
+# step of the same make run
+DESIGN_FILE := design.json
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 THREADS := 4
 
 # sign-off runs alone, so it may take more cores
@@ -18,6 +20,7 @@ export RESULTS_DIR := $(BUILD)
 export SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 export SDC_FILE := constraints/func.sdc
 export SHIFT_SDC_FILE := constraints/shift.sdc
+SDC := $(SDC_FILE) $(SHIFT_SDC_FILE)
 export ELASTIC_DEPTH
 
 # layout stages, each a script flow/STAGE.tcl run from the top of the checkout
@@ -26,12 +29,15 @@ FLOW_DIR ?= flow
 FLOW_FILES = $(sort $(filter-out $(FLOW_DIR)/views.tcl,$(wildcard $(FLOW_DIR)/*.tcl $(FLOW_DIR)/*.py)))
 FLOORPLAN_CHECK := checks/floorplan_check.tcl
 
-# steps of make test
+# steps of make test, in two sequences that run side by side: release 1.1
+# and 1.2 first, the 1100 MHz grade second
 TEST_STEPS := bench eco_bench place equivalence early floorplan_check floorplan_check_broken own_checks_test scan_shift slvt_share corner_views
+GRADE_TEST_STEPS := grade_sdc_check grade_bench grade_mutants grade_place grade_equivalence grade_early
+TEST_SIGNOFF_JOBS := 6
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco finish views equivalence early test signoff images clean FORCE \
-  $(addprefix test_,$(TEST_STEPS))
+.PHONY: all synth floorplan place cts route eco finish views equivalence equivalence_final early test signoff images clean FORCE \
+  $(addprefix test_,$(TEST_STEPS) $(GRADE_TEST_STEPS)) test_sequence
 FORCE:
 
 all: place
@@ -40,8 +46,8 @@ all: place
 # hash changes, so a stage reruns on new content and never on a new date.
 define stamp
 	@mkdir -p $(@D)
-	@{ printf '%s\n' '$(2)'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@{ printf '%s\n' '$(2)'; sha256sum $(1); } > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # synthesis
@@ -52,12 +58,12 @@ synth: $(SYNTH_NETLIST)
 ifndef CHECKS_ONLY
 
 $(BUILD)/stamps/synth: FORCE
-	$(call stamp,design.json $(RTL) constraints/func.sdc $(TOOL_FILES),depth=$(ELASTIC_DEPTH))
+	$(call stamp,$(DESIGN_FILE) $(RTL) $(SDC_FILE) $(TOOL_FILES),depth=$(ELASTIC_DEPTH))
 
 $(SYNTH_NETLIST): $(BUILD)/stamps/synth
 	rm -rf $(BUILD)/synth
 	mkdir -p $(BUILD)/synth
-	$(SYNTH) $(SYNTH_SCRIPT) $(BUILD)/synth $(ELASTIC_DEPTH) constraints/func.sdc $(RTL) > $(BUILD)/synth/synth.log 2>&1 \
+	$(SYNTH) $(SYNTH_SCRIPT) $(BUILD)/synth $(ELASTIC_DEPTH) $(SDC_FILE) $(RTL) > $(BUILD)/synth/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	cat $(BUILD)/synth/figures.txt
 
@@ -66,7 +72,7 @@ define layout_stage
 $(1): $(3)
 
 $(BUILD)/stamps/$(1): $(2) FORCE
-	$$(call stamp,$(2) $$(FLOW_FILES) $$(SDC) tools/tools.mk $$(HOLD_REPAIR_HOOK),depth=$$(ELASTIC_DEPTH))
+	$$(call stamp,$(2) $$(FLOW_FILES) $$(SDC) tools/tools.mk $$(HOLD_REPAIR_HOOK),depth=$$(ELASTIC_DEPTH)$$(if $$(CORE_ROWS), core=$$(CORE_ROWS)x$$(CORE_SITES)))
 
 $(3): $(BUILD)/stamps/$(1)
 	$$(PNR) $$(FLOW_DIR)/$(1).tcl > $(BUILD)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1).log; exit 1; }
@@ -98,33 +104,51 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(BUILD)/stamps/views
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).lef
 	VIEW_CORNER=$* $(PNR) $(FLOW_DIR)/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
 
-# equivalence of the placed netlist with the RTL
-equivalence: $(BUILD)/equivalence/passed
+# equivalence of a netlist with the RTL: the placed netlist in every build,
+# and the final one where make signoff asks for it
+define equivalence_job
+$(1): $(BUILD)/$(1)/passed
 
-$(BUILD)/stamps/equivalence: $(BUILD)/place.odb FORCE
-	$(call stamp,$(BUILD)/place.v $(BUILD)/synth/stages/ladder.txt design.json $(RTL) $(TOOL_FILES),depth=$(ELASTIC_DEPTH))
+$(BUILD)/stamps/$(1): $(BUILD)/$(2).odb FORCE
+	$$(call stamp,$(BUILD)/$(2).v $(BUILD)/synth/stages/ladder.txt $$(DESIGN_FILE) $$(RTL) $$(TOOL_FILES),depth=$$(ELASTIC_DEPTH))
 
-$(BUILD)/equivalence/passed: $(BUILD)/stamps/equivalence
-	rm -rf $(BUILD)/equivalence
-	mkdir -p $(BUILD)/equivalence
-	$(EQUIV_JOB) $(BUILD)/place.v $(BUILD)/synth/stages $(BUILD)/equivalence --parameter ELASTIC_DEPTH=$(ELASTIC_DEPTH) \
-	  > $(BUILD)/equivalence/job.log 2>&1 || { tail -20 $(BUILD)/equivalence/job.log; exit 1; }
-	cd $$(realpath $(BUILD)/equivalence) && $(EQUIV) job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
-	tail -1 $(BUILD)/equivalence/run.log
-	touch $@
+$(BUILD)/$(1)/passed: $(BUILD)/stamps/$(1)
+	rm -rf $(BUILD)/$(1)
+	mkdir -p $(BUILD)/$(1)
+	$$(EQUIV_JOB) $(BUILD)/$(2).v $(BUILD)/synth/stages $(BUILD)/$(1) --design $$(DESIGN_FILE) --parameter ELASTIC_DEPTH=$$(ELASTIC_DEPTH) \
+	  > $(BUILD)/$(1)/job.log 2>&1 || { tail -20 $(BUILD)/$(1)/job.log; exit 1; }
+	cd $$$$(realpath $(BUILD)/$(1)) && $$(EQUIV) job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	tail -1 $(BUILD)/$(1)/run.log
+	touch $$@
+endef
+
+$(eval $(call equivalence_job,equivalence,place))
+$(eval $(call equivalence_job,equivalence_final,final))
 
 # constraints and taps on the placed design
 early: $(BUILD)/place.odb
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/place.def
 
-# what CI runs on every landing: each step runs even after another has failed
-test:
+# what CI runs on every landing: each step runs even after another has
+# failed, and each sequence's output is shown when both have ended. the
+# patched copies are written first, since both sequences read them.
+test: grade_source
+	@mkdir -p build
+	@$(MAKE) --no-print-directory test_sequence STEPS="$(TEST_STEPS)" SIGNOFF_JOBS=$(TEST_SIGNOFF_JOBS) > build/test_first.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory test_sequence STEPS="$(GRADE_TEST_STEPS)" SIGNOFF_JOBS=$(TEST_SIGNOFF_JOBS) > build/test_second.log 2>&1 & second=$$!; \
+	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
+	cat build/test_first.log build/test_second.log; \
+	grep -h '^steps: ' build/test_first.log build/test_second.log; \
+	test $$first_status -eq 0 && test $$second_status -eq 0
+
+test_sequence:
 	@passed=0; failed=0; \
-	for step in $(TEST_STEPS); do \
+	for step in $(STEPS); do \
+	  echo "test step: $$step"; \
 	  if $(MAKE) --no-print-directory test_$$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "test step failed: $$step"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "steps: $$passed passed, $$failed failed ($(STEPS))"; \
 	test $$failed -eq 0
 
 test_bench:
@@ -158,16 +182,25 @@ test_slvt_share: slvt_share
 test_corner_views: corner_views
 
 # every level from a clean checkout to GDS and the hand-off views, then
-# sign-off and the own checks, which run whatever sign-off's verdict. release
-# 1.1 comes first, then the change of release 1.2 on its final layout.
+# sign-off and the own checks, which run whatever sign-off's verdict. the
+# layouts are built side by side: release 1.1, then the change of release 1.2
+# on its final layout, and the 1100 MHz grade.
 SIGNOFF_FLAGS ?=
+SIGNOFF_BUILDS := finish views eco_synth eco_layout eco_views grade_build
 
-signoff: finish views eco_synth eco_layout eco_views
+.PHONY: signoff_builds
+
+signoff_builds: $(SIGNOFF_BUILDS)
+
+signoff:
+	$(MAKE) --no-print-directory -j 3 signoff_builds
 	@rm -f $(BUILD)/signoff_failed
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff_failed
 	$(MAKE) --no-print-directory own_checks own_checks_test layout_checks_test view_checks
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff_failed
 	$(MAKE) --no-print-directory eco_checks
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff_failed
+	$(MAKE) --no-print-directory grade_checks grade_mutants
 	@test ! -f $(BUILD)/signoff_failed || { echo "sign-off did not pass"; exit 1; }
 
 # pictures of the layout
@@ -190,6 +223,7 @@ images:
 # release 1.2, a change on the final layout of release 1.1
 ifndef CHECKS_ONLY
 include eco/eco.mk
+include grade/grade.mk
 endif
 
 # the protocol models, outside CI
