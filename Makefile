@@ -72,7 +72,7 @@ define layout_stage
 $(1): $(3)
 
 $(BUILD)/stamps/$(1): $(2) FORCE
-	$$(call stamp,$(2) $$(FLOW_FILES) $$(SDC) tools/tools.mk $$(HOLD_REPAIR_HOOK),depth=$$(ELASTIC_DEPTH)$$(if $$(CORE_ROWS), core=$$(CORE_ROWS)x$$(CORE_SITES)))
+	$$(call stamp,$(2) $$(FLOW_FILES) $$(SDC) tools/tools.mk $$(HOLD_REPAIR_HOOK),depth=$$(ELASTIC_DEPTH)$$(if $$(CORE_ROWS), core=$$(CORE_ROWS)x$$(CORE_SITES))$$(if $$(ECO_HOLD_MARGIN), eco_hold=$$(ECO_HOLD_MARGIN)))
 
 $(3): $(BUILD)/stamps/$(1)
 	$$(PNR) $$(FLOW_DIR)/$(1).tcl > $(BUILD)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1).log; exit 1; }
@@ -184,24 +184,35 @@ test_corner_views: corner_views
 # every level from a clean checkout to GDS and the hand-off views, then
 # sign-off and the own checks, which run whatever sign-off's verdict. the
 # layouts are built side by side: release 1.1, then the change of release 1.2
-# on its final layout, and the 1100 MHz grade.
+# on its final layout, and the 1100 MHz grade. the sign-off of the grade runs
+# beside those of releases 1.1 and 1.2, which run one after the other, so
+# that no two runs write the record at once.
 SIGNOFF_FLAGS ?=
 SIGNOFF_BUILDS := finish views eco_synth eco_layout eco_views grade_build
+SIDE_BY_SIDE_JOBS := 7
+SIGNOFF_FAILED := build/signoff_failed
 
-.PHONY: signoff_builds
+.PHONY: signoff_builds signoff_runs signoff_releases signoff_grade
 
 signoff_builds: $(SIGNOFF_BUILDS)
 
+signoff_runs: signoff_releases signoff_grade
+
+signoff_releases:
+	signoff run $(CONFIG) -j $(SIDE_BY_SIDE_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
+	signoff run $(ECO_CONFIG) -j $(SIDE_BY_SIDE_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
+
+signoff_grade:
+	signoff run $(GRADE_CONFIG) -j $(SIDE_BY_SIDE_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
+
 signoff:
 	$(MAKE) --no-print-directory -j 3 signoff_builds
-	@rm -f $(BUILD)/signoff_failed
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff_failed
+	@rm -f $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -j 2 -O signoff_runs
 	$(MAKE) --no-print-directory own_checks own_checks_test layout_checks_test view_checks
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff_failed
 	$(MAKE) --no-print-directory eco_checks
-	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff_failed
 	$(MAKE) --no-print-directory grade_checks grade_mutants
-	@test ! -f $(BUILD)/signoff_failed || { echo "sign-off did not pass"; exit 1; }
+	@test ! -f $(SIGNOFF_FAILED) || { echo "sign-off did not pass"; exit 1; }
 
 # pictures of the layout
 IMAGE_DEF = $(lastword $(wildcard $(BUILD)/place.def $(BUILD)/final.def))

@@ -40,6 +40,12 @@ set sram_hold_uncertainty 35
 set eco_setup_margin 0
 set eco_hold_margin 5
 
+# a speed grade can keep more, where sign-off reads some ends further from
+# this round's extraction than that
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set eco_hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
 # both modes, for repairs behind the tree
 # in shift all six clock ports carry the test clock, so hold is also checked
 # between the six trees. the functional mode keeps the corners' scenes.

@@ -10,7 +10,7 @@ GRADE_BUILD := build/$(GRADE)
 GRADE_DESIGN := $(GRADE_BUILD)/design.json
 GRADE_SDC := constraints/func_1100.sdc
 
-.PHONY: grade_sdc grade_sdc_check grade_source grade_synth grade_place grade_finish grade_views \
+.PHONY: grade_sdc grade_sdc_check grade_sdc_check_test grade_source grade_synth grade_place grade_finish grade_views \
   grade_equivalence grade_equivalence_final grade_build grade_mutants grade_early grade_checks grade_layout_checks_test
 
 # the grade's functional constraints, written from those of 1.0 GHz
@@ -21,6 +21,23 @@ grade_sdc_check:
 	@mkdir -p $(GRADE_BUILD)
 	python3 grade/sdc.py $(GRADE_PERIOD_PS) $(SDC_FILE) $(GRADE_BUILD)/func.sdc
 	@cmp $(GRADE_BUILD)/func.sdc $(GRADE_SDC) || { echo "$(GRADE_SDC) is not written from $(SDC_FILE): run make grade_sdc"; exit 1; }
+
+# the check must fail on a source whose one-period bounds changed, and on a
+# committed file that differs from what the source gives
+GRADE_SDC_TEST := $(GRADE_BUILD)/sdc_test
+
+grade_sdc_check_test:
+	@mkdir -p $(GRADE_SDC_TEST)
+	sed 's/^set_max_delay 1000 \(-ignore_clock_latency -from $$reset_inputs\)/set_max_delay 1200 \1/' $(SDC_FILE) \
+	  > $(GRADE_SDC_TEST)/bound_changed.sdc
+	! python3 grade/sdc.py $(GRADE_PERIOD_PS) $(GRADE_SDC_TEST)/bound_changed.sdc $(GRADE_SDC_TEST)/out.sdc \
+	  2> $(GRADE_SDC_TEST)/bound_changed.log
+	grep -q "found {'clock': 1, 'bound': 3}" $(GRADE_SDC_TEST)/bound_changed.log
+	sed 's/^set_clock_uncertainty -setup 30 /set_clock_uncertainty -setup 25 /' $(SDC_FILE) > $(GRADE_SDC_TEST)/uncertainty_changed.sdc
+	! $(MAKE) --no-print-directory grade_sdc_check SDC_FILE=$(GRADE_SDC_TEST)/uncertainty_changed.sdc \
+	  > $(GRADE_SDC_TEST)/uncertainty_changed.log 2>&1
+	grep -q "is not written from" $(GRADE_SDC_TEST)/uncertainty_changed.log
+	@echo "grade_sdc_check_test: both cases fail as expected"
 
 # the design description: release 1.2's, with the grade's clock
 grade_source: $(GRADE_DESIGN)
@@ -45,10 +62,12 @@ grade_mutants: grade_source
 
 # release 1.1's core, 629 rows of 6281 sites, as its floorplan derived it from
 # its own netlist. the grade's netlist is larger by 0.3% and would give 6290.
-GRADE_CORE := CORE_ROWS=629 CORE_SITES=6281
+# the ECO round keeps 10 ps of hold, not 5, because sign-off read an input of
+# the packet stream 5.4 ps worse than the round did, at -0.01 ps (run t2).
+GRADE_FLOW := CORE_ROWS=629 CORE_SITES=6281 ECO_HOLD_MARGIN=10
 
 # the stages and checks of this Makefile on the grade's build folder
-GRADE_MAKE = $(GRADE_CORE) $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) CONFIG=$(GRADE_CONFIG) DESIGN_FILE=$(GRADE_DESIGN) \
+GRADE_MAKE = $(GRADE_FLOW) $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) CONFIG=$(GRADE_CONFIG) DESIGN_FILE=$(GRADE_DESIGN) \
   SDC_FILE=$(GRADE_SDC) SIGNOFF_REPORT=build/signoff/$(GRADE)/report.json GATE_DESIGN=$(GRADE_DESIGN)
 
 grade_synth: grade_source
@@ -84,7 +103,7 @@ grade_layout_checks_test: grade_source
 	$(GRADE_MAKE) layout_checks_test
 
 # steps of make test
-test_grade_sdc_check: grade_sdc_check
+test_grade_sdc_check: grade_sdc_check grade_sdc_check_test
 
 test_grade_bench: grade_source
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench
