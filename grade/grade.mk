@@ -57,8 +57,7 @@ GRADE_ELEVEN := eleven_runs
 
 grade_mutants: grade_source
 	python3 grade/design.py $(ECO_DESIGN) $(GRADE_PERIOD_NS) $(GRADE_SDC) $(GRADE_BUILD)/$(GRADE_ELEVEN).json $(GRADE_LEFT_OUT)
-	signoff run $(GRADE_CONFIG) -D description=$(GRADE_ELEVEN) -j $(SIGNOFF_JOBS) --only mutants,coverage \
-	  --out $(GRADE_BUILD)/mutants
+	signoff run signoff/$(GRADE)_eleven.toml -j $(SIGNOFF_JOBS) --only mutants,coverage --out $(GRADE_BUILD)/mutants
 
 # release 1.1's core, 629 rows of 6281 sites, as its floorplan derived it from
 # its own netlist. the grade's netlist is larger by 0.3% and would give 6290.

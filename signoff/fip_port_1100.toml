@@ -3,13 +3,8 @@
 # writes) with the core clock at 0.909 ns, in release 1.1's outline, pin order
 # and floorplan. make grade_source writes the design description.
 include = "signoff/fip_port_1100.limits.toml"
-design = "build/fip_port_1100/$description.json"
+design = "build/fip_port_1100/design.json"
 patience = 2
-
-# the description of every bench run. make grade_mutants sets another, which
-# leaves out the run that fails at the grade's clock.
-[vars]
-description = "design"
 
 [files]
 synth = "build/fip_port_1100/synth/fip_port.v"
