@@ -221,7 +221,7 @@ TIMER := openroad -no_init -no_splash -threads 1 -exit
 corner_role = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
 
 # one run: mode, corner, folder of the SPEF files, table
-worst_paths_run = SIGNOFF_MODE=$(1) SIGNOFF_CORNER=$(2) SIGNOFF_ROLE=$(call corner_role,$(2)) \
+worst_paths_run = MODE_SDC=$(if $(filter func,$(1)),$(SDC_FILE),$(SHIFT_SDC_FILE)) SIGNOFF_MODE=$(1) SIGNOFF_CORNER=$(2) SIGNOFF_ROLE=$(call corner_role,$(2)) \
   SIGNOFF_DIR=$(WORST_PATHS_DIR) TIMED_DESIGN=$(WORST_PATHS_LAYOUT) TIMED_SPEF=$(3)/$(2).spef \
   PATHS_TABLE=$(4) $(TIMER) checks/worst_paths.tcl
 

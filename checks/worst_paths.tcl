@@ -45,7 +45,7 @@ proc setting {name default} {
 }
 set design [setting TIMED_DESIGN $signoff_dir/layout/final.odb]
 set spef [setting TIMED_SPEF $signoff_dir/parasitics/$corner.spef]
-set sdc [setting TIMED_SDC constraints/$mode.sdc]
+set sdc [setting TIMED_SDC [setting MODE_SDC constraints/$mode.sdc]]
 set reference [setting SIGNOFF_TIMING $signoff_dir/timing/$mode/$corner]
 set paths_per_group [setting PATHS_PER_GROUP 3]
 set helper /opt/signoff/sdc.tcl
