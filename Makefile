@@ -184,31 +184,22 @@ test_corner_views: corner_views
 # every level from a clean checkout to GDS and the hand-off views, then
 # sign-off and the own checks, which run whatever sign-off's verdict. the
 # layouts are built side by side: release 1.1, then the change of release 1.2
-# on its final layout, and the 1100 MHz grade. the sign-off of the grade runs
-# beside those of releases 1.1 and 1.2, which run one after the other, so
-# that no two runs write the record at once.
+# on its final layout, and the 1100 MHz grade. the sign-off runs go one after
+# the other, since two side by side took more than the machine's 47 GB.
 SIGNOFF_FLAGS ?=
 SIGNOFF_BUILDS := finish views eco_synth eco_layout eco_views grade_build
-SIDE_BY_SIDE_JOBS := 7
 SIGNOFF_FAILED := build/signoff_failed
 
-.PHONY: signoff_builds signoff_runs signoff_releases signoff_grade
+.PHONY: signoff_builds
 
 signoff_builds: $(SIGNOFF_BUILDS)
-
-signoff_runs: signoff_releases signoff_grade
-
-signoff_releases:
-	signoff run $(CONFIG) -j $(SIDE_BY_SIDE_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
-	signoff run $(ECO_CONFIG) -j $(SIDE_BY_SIDE_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
-
-signoff_grade:
-	signoff run $(GRADE_CONFIG) -j $(SIDE_BY_SIDE_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 
 signoff:
 	$(MAKE) --no-print-directory -j 3 signoff_builds
 	@rm -f $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory -j 2 -O signoff_runs
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory own_checks own_checks_test layout_checks_test view_checks
 	$(MAKE) --no-print-directory eco_checks
 	$(MAKE) --no-print-directory grade_checks grade_mutants
