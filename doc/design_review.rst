@@ -357,3 +357,120 @@ The table keeps the faults that were shown.
      - The specification tells software for release 1.1 to be checked
        before it runs on release 1.2.
      - specification
+
+1100 MHz grade
+--------------
+
+The plan of the 1100 MHz grade (:doc:`speed_grade`) was reviewed before its
+closure against the ratio of core to lane clocks (transmit FIFO fill and
+credits, elastic buffer reads, the deskew window, and the restart and loss
+timers counted in core cycles against fabric and lane times in ns),
+synchronizer settling, the port budgets against the shorter period, the SRAM
+access on the views' derated figures, the one-cycle reorder update, power and
+IR drop, and the period-dependent checks of the testbench. The transmit
+FIFO (refill in 4.0 to 6.1 ns of the 8.69 ns available), the elastic buffer
+(a freed entry seen after 5.0 receive cycles against a depth of 6), the
+deskew store, the synchronizers (about 750 ps of settling at SS, some 100
+time constants of the kit's flip-flop), the port budgets (429 and 379 ps
+cover the logic behind the stream ports), the SRAM read and write paths
+(estimates on the typical-only views), the power target and the static IR
+drop (about 0.55%) were found sound. The table keeps the faults that were
+shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - LOSS_TIMEOUT at its reset value of 2048 core cycles is 1862 ns at
+       the grade. In the testbench's round-trip case (planes at 466 to
+       475 ns) a port's cells to its own number cross the fabric four times
+       between grant and arrival, 2158 to 2381 core cycles. The cell is
+       declared lost, counted in LOST_CELLS, and dropped when it arrives, so
+       the ``core_tx_resets`` run fails at 0.909 ns. At 1.0 GHz the same
+       cells used up to 1994 of the 2048 cycles.
+     - serious
+     - None in the RTL. The grade keeps release 1.2's function, and the
+       testbench's ``control`` run checks the reset value. The case is
+       outside the grade's conditions: its round trip of 950 ns is 1045
+       core cycles against the limit of 1024 (J3). The grade's
+       specification gives every fabric condition in ns at both clocks and
+       tells software to set LOSS_TIMEOUT above the longest grant to
+       arrival in core cycles of the faster clock. ``core_tx_resets`` stays a
+       listed miss.
+     - ``core_tx_resets`` at 0.909 ns (fails, listed), which passes down to
+       0.9715 ns
+   * - J2
+     - A core reset clears the receive frame lock, and relock takes two
+       markers, up to 5.09 us after the release. The restart sequence ends
+       after 3584 core cycles, 3.26 us at the grade against 3.58 us at
+       1.0 GHz, and the port then requests and grants before every lane is
+       locked. A peer's grant that the port cannot hear times out at the
+       peer (restart and timeout end 5.12 us after the release at the
+       grade, 5.63 us at 1.0 GHz), and cells that peers send on a plane that
+       is not yet locked are lost. Seen with seed 3 of ``core_tx_resets`` at
+       0.909 ns, also with LOSS_TIMEOUT at 2400; the same seed passes at
+       1.0 ns.
+     - serious
+     - None in this release, since holding requests and grants until the
+       lanes that are not marked down are locked is new logic in the
+       restart unit, which would apply to both grades. The integration notes
+       give the restart's length and the relock time at each clock, and the
+       grade's open points list it.
+     - ``core_tx_resets`` with seed 3 at 0.909 ns, run by hand (fails)
+   * - J3
+     - The quiet period of 1024 core cycles is 931 ns at the grade. A peer's
+       request sent just before the last restart flag reaches it arrives
+       about 46 ns after the quiet period with planes at 475 ns, where it
+       arrived 46 ns before it at 1.0 GHz, so the port grants cells that the
+       peer no longer counts. The fabric round trip that the restart covers
+       falls from about 1000 ns to about 906 ns.
+     - serious
+     - The grade's specification states the fabric round trip limit in ns
+       at each clock. The testbench's round-trip case lies outside it at
+       the grade, which is part of the listed miss of J1.
+     - none isolates it, since J1 fails first
+   * - J4
+     - The one-cycle reorder update starts and ends in the same 16 context
+       registers, so useful skew cannot help it, and at the grade's
+       placement it had +1.05 ps with ideal clocks over 22 stages. The plan
+       named only the scheduler and the SRAM writes, and its last resort, an
+       RTL patch, cannot apply, since the update is fixed at one cycle.
+     - serious
+     - The plan names the reorder update as a critical group. A group that
+       three implementation attempts miss stays in a pending row with its
+       figure, and the RTL is not changed for it.
+     - sign-off setup at SS, worst paths of the ``core_clk`` group
+   * - J5
+     - The testbench's half period of 0.4545 ns rounds to 0.455 ns at its
+       1 ps precision, so it simulates 0.910 ns, and its figures divided by
+       0.909 ns are 0.11% high.
+     - minor
+     - Stated in the run record. The error makes the throughput and latency
+       figures slightly pessimistic and the timers slightly longer.
+     - every bench log (``SIGNOFF clock core_clk 0.910000``)
+   * - J6
+     - Some testbench bounds assume 1.0 ns: the ``single`` run's guard of
+       475 ns stands for the 1024-cycle quiet period (931 ns round trip at
+       the grade), 16 ns of reset pulse and of reset grace stand for 16
+       cycles, and every peer runs at the port's clock, so a mix of 1.0 GHz
+       and 1100 MHz ports is not simulated. The ``grant_to_cell_cycles``
+       figure leaves out a port's cells to itself, which are the slowest.
+     - minor
+     - None changes a result at the grade. Listed in the testbench notes.
+     - testbench notes
+   * - J7
+     - Three derivations of the specification do not hold at the grade: the
+       restart flags last 2327 ns, less than one frame of 2544 ns, the two
+       receive cycles of the latency table are 2.73 core cycles, not 2.5,
+       and the round trip of about 64 core cycles spent in the ports is
+       58 ns.
+     - minor
+     - :doc:`speed_grade` gives each figure at the grade. The latency budget
+       becomes 15.7 cycles against 18.
+     - ``latency`` run at 0.909 ns (13.63 cycles)

@@ -16,4 +16,5 @@ Frombork-FIP port
    clock_and_route
    own_checks
    design_review
+   speed_grade
    integration

@@ -1,0 +1,156 @@
+1100 MHz grade
+==============
+
+The 1100 MHz grade is a second layout of the port for line cards that run the
+fabric interface faster. Its function is that of release 1.2 (release 1.1's
+RTL with the automatic plane down of :doc:`interface`), its core clock runs
+at 1100 MHz, and it keeps release 1.1's outline, pin order, floorplan, power
+grid, scan structure and scheme of spare cells. The lane clocks, the test clock, the
+port budgets in picoseconds and every other limit of the specification are
+those of the 1.0 GHz grade. The two grades are built side by side from one
+checkout, and the 1.0 GHz layouts of releases 1.1 and 1.2 stay as they are.
+
+Clocks and budgets
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - 1.0 GHz
+     - 1100 MHz
+   * - ``core_clk`` SDC period
+     - 1.000 ns
+     - 0.909 ns
+   * - lane clocks, test clock
+     - 1.242 ns, 10 ns
+     - unchanged
+   * - core cycles per lane block
+     - 1.242
+     - 1.366
+   * - packet stream input, left inside the block after 450 ps and 30 ps of uncertainty
+     - 520 ps
+     - 429 ps
+   * - packet stream output, left inside the block after 500 ps and 30 ps of uncertainty
+     - 470 ps
+     - 379 ps
+   * - bound on control, reset and receive-word paths into the core (one core period)
+     - 1000 ps
+     - 909 ps
+   * - bound on transmit words (one transmit period), Gray pointers
+     - 1242 ps, 500 ps
+     - unchanged
+   * - restart flags, 2560 core cycles
+     - 2560 ns
+     - 2327 ns
+   * - restart quiet period, 1024 core cycles
+     - 1024 ns
+     - 931 ns
+   * - loss timeout at reset, 2048 core cycles
+     - 2048 ns
+     - 1862 ns
+   * - lane capacity, four lanes
+     - one cell per 2.49 core cycles
+     - one cell per 2.74 core cycles
+   * - lane capacity, one plane down
+     - one cell per 3.33 core cycles
+     - one cell per 3.66 core cycles
+   * - required rate, one cell per 4.5 core cycles
+     - 99.6 Gb/s
+     - 109.5 Gb/s
+
+Every figure that the RTL counts in core cycles is shorter in time by the
+ratio of the periods. The functional constraints of the grade
+(``constraints/func_1100.sdc``) are written from those of 1.0 GHz by
+``make grade_sdc``, with the core period and the four bounds of one core
+period at 909 ps.
+
+Fabric conditions at the grade
+------------------------------
+
+The conditions that the integration notes set on the fabric and the software
+are given in core cycles, so they tighten in ns at the grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - 1.0 GHz
+     - 1100 MHz
+   * - fabric round trip below the quiet period of 1024 core cycles
+     - 1024 ns
+     - 931 ns
+   * - plane delay difference below the 64 core cycles that the loop spends
+       in the two ports, plus two fabric traversals
+     - 64 ns
+     - 58 ns
+   * - restart sequence of 3584 core cycles after a core reset
+     - 3.58 us
+     - 3.26 us
+   * - relock of the receive lanes after a core reset (two markers)
+     - up to 5.09 us
+     - up to 5.09 us
+   * - restart flags against one frame of 2544 ns
+     - 2560 ns
+     - 2327 ns
+   * - two receive clock cycles of the latency budget
+     - 2.5 core cycles
+     - 2.73 core cycles (budget 15.7 against 18)
+
+LOSS_TIMEOUT must be longer than the longest time from a grant to the arrival
+of its cell, counted in core cycles of the port's own clock. A port's cells
+to its own number cross the fabric four times in that time, so near the
+round trip limit the reset value of 2048 cycles is too short at the grade,
+and software must set a larger value for its fabric. The restart sequence
+ends before the slowest relock at both clocks, with less margin at the grade
+(design review J2).
+Targets
+-------
+
+The grade meets every target of the specification in both modes at SS, TT
+and FF, with the limits of the 1.0 GHz grade except the core period. Its own
+targets are power at TT on the workload of at most 90 mW (52.0 mW of stated
+SRAM power, release 1.1's own 29.9 mW scaled to 32.9 mW by the clock, and
+5 mW for faster cells), at most 5,000 hold cells, and spare cells at about 1%
+of the cells as release 1.1 places them.
+
+Closure
+-------
+
+Synthesis runs at the grade's period with the 1.0 GHz script, and the layout
+flow is that of release 1.1 with the grade's constraints. At 1.0 GHz the
+worst setup paths were the scheduler's request totals and the grant unit's
+ranks (18 to 20 cells, +46 ps at SS, about -45 ps at the grade's period) and
+the SRAM write paths (+104 ps, about +13 ps). The one-cycle reorder update,
+22 stages from the 16 context registers back to themselves, had +1 ps at
+the grade's first placement with ideal clocks. The worst paths
+are read at SS after placement, with scan flip-flops, clock gates, OCV and
+uncertainty in, before anything changes. Fixes act at the cause, in this
+order: threshold flavours on the critical cones (the SLVT share stays at
+most 32% of cells), sizing, placement, the clock trees with useful skew
+inside the 80 ps skew and 350 ps insertion limits, and buffering on the SRAM
+side. Useful skew cannot help the reorder update, whose path starts and ends
+in the same registers. A path group that three different implementation
+attempts miss stays in a pending row with its best figure, and the RTL of
+the grade is not changed for it.
+
+Verification
+------------
+
+The testbench of release 1.2 runs all twelve runs with the core clock at
+0.909 ns, on the RTL and on the grade's netlists, and mutants and coverage run
+on the grade's copy at that clock. The testbench and the RTL are not changed
+for the grade. A check of the testbench that is wrong at the faster clock is
+listed as a miss with its reason.
+
+Results
+-------
+
+The flow closed the grade without a setting beyond release 1.1's outline
+and a hold margin of 10 ps in the ECO round (``runs/speed_grade_1100.rst``).
+In run s6 the worst setup slack at SS is +60.7 ps, on the scheduler's
+request totals and the grant unit's ranks, the worst hold +4.1 ps at FF, at
+a packet stream input, and power 83.4 mW. Eleven of the twelve runs of the
+testbench pass at 0.909 ns. ``core_tx_resets`` fails, because its
+round-trip case holds the planes at delays in ns that exceed the grade's
+round-trip limit, and it is a listed miss (design review J1).
