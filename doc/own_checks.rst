@@ -571,6 +571,19 @@ lines and judged only for a missing path or classification.
 ``worst_paths_test`` needs sign-off's folder, as ``worst_paths`` does, so it
 runs by hand and not in CI.
 
+The 1100 MHz grade
+~~~~~~~~~~~~~~~~~~
+
+``make grade_checks`` runs ``own_checks`` and ``view_checks`` on the grade's
+build folder, ``build/fip_port_1100``, with the grade's design description
+and functional constraints, and ``make signoff`` runs it after the grade's
+sign-off. ``make grade_sdc_check`` writes the grade's constraints again from
+``constraints/func.sdc`` and fails if ``constraints/func_1100.sdc`` differs.
+``make grade_sdc_check_test`` shows it failing on a source whose reset bound
+is not one core period (the writer finds three bounds of 1000 ps, not four)
+and on a source whose setup uncertainty changed (the committed file then
+differs). CI runs both.
+
 Tests of the checks
 -------------------
 
