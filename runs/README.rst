@@ -330,6 +330,55 @@ cause, fix and figures for the runs that changed the flow.
      - as s4
      - 0
      - as s4
+   * - t1
+     - the 1100 MHz grade, release 1.2's RTL at 0.909 ns, its own outline
+     - SIGNOFF FAIL on ``core_tx_resets`` and ``record`` alone
+     - -12.0 placed, sign-off +59.1
+     - -29 placed, 0
+     - sign-off +3.9
+     - 0 at placement (global route with extra iterations)
+     - 0
+     - 13,983, 54.8%, die 343.98 um wide
+   * - t2
+     - t1 in release 1.1's core of 629 rows of 6281 sites
+     - sign-off slack failed, stopped
+     - -71.7 placed, +43.2 global route, +50.4 after ECO
+     - -1,236 placed, 0
+     - sign-off -0.01 (a packet stream input)
+     - not kept
+     - 0
+     - not kept
+   * - t3
+     - t2 with 10 ps of hold margin in the ECO round
+     - 26 checks pass, open on ``core_tx_resets``, ``record`` without a row
+     - sign-off +60.7
+     - 0
+     - sign-off +4.1
+     - not kept
+     - 0
+     - 14,038, 55.0%
+   * - s6
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+       44b8de0, all three levels
+     - grade SIGNOFF OPEN (25 passed, open on ``core_tx_resets``),
+       releases 1.1 and 1.2 SIGNOFF PASS, own checks pass on all three
+     - sign-off +60.7 (grade), +46.2 (releases 1.1 and 1.2)
+     - 0
+     - sign-off +4.1 (grade)
+     - not kept
+     - 0
+     - as t3
+   * - r1.3
+     - ``signoff run signoff/fip_port_1100.toml --release`` on the build of
+       s6, commit 0b35377
+     - SIGNOFF FAIL with the release bars, 27 passed, the four checks of
+       ``core_tx_resets`` failed
+     - sign-off +60.7
+     - 0
+     - sign-off +4.1
+     - as s6
+     - 0
+     - as s6
 
 Records
 -------
@@ -352,8 +401,10 @@ Records
 * :doc:`power_breakdown`: the power of s3 by group, unit, clock gate and bus,
   and the fixes ranked by expected saving.
 * :doc:`power_recovery`: the power runs of release 1.1 (m1 to f3).
-* :doc:`signoff`: excerpts of the full sign-off runs s5, s4 and s3 and of the
+* :doc:`signoff`: excerpts of the full sign-off runs s6, s5, s4 and s3 and of the
   project's own checks on their layouts. ``signoff.csv`` holds the figures it recorded.
 * :doc:`spare_cells`: the spare cells for metal-only changes (c1 to e1).
 * :doc:`auto_down_eco`: release 1.2's AUTO_DOWN as a metal-only change on
   release 1.1's layout (n1 to n5).
+* :doc:`speed_grade_1100`: the 1100 MHz grade of release 1.3, its synthesis,
+  placement, hold margin and testbench miss (t1 to t3).

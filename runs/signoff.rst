@@ -1,5 +1,240 @@
+Sign-off of release 1.3
+=======================
+
+Run s6 built all three levels from one command. A fresh clone of commit
+44b8de0 with an empty build folder ran ``make signoff SIGNOFF_FLAGS=--record``
+in 152 minutes. It built release 1.1's layout, release 1.2's change on it and
+the 1100 MHz grade side by side. Release 1.1's final DEF and netlist and
+release 1.2's final DEF are the same as run s5's (same sha256), and the
+grade's final DEF and netlist are those of run t3. The grade's sign-off,
+``signoff/fip_port_1100.toml``, came first::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  size         2 of 2 items passed, 51 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 73 s
+    PASS  design       14 of 14 items passed, 104 s
+    OPEN  coverage     1 of 2 items passed, 198 s
+    OPEN  bench        19 of 20 items passed, 225 s
+    OPEN  mutants      0 of 1 items passed, 247 s
+    PASS  frozen       4 of 4 items passed, 313 s
+    PASS  equiv        6 of 6 items passed, 415 s
+    PASS  lvs          7 of 7 items passed, 495 s
+    PASS  crossings    9 of 9 items passed, 644 s
+    PASS  grid         7 of 7 items passed, 768 s
+    PASS  rtl          7 of 7 items passed, 800 s
+    PASS  placement    4 of 4 items passed, 882 s
+    PASS  electrical   13 of 13 items passed, 1058 s
+    PASS  parasitics   3 of 3 items passed, 1060 s
+    PASS  slack        42 of 42 items passed, 1067 s
+    PASS  corners      11 of 11 items passed, 1067 s
+    PASS  macros       11 of 11 items passed, 1401 s
+    PASS  power        8 of 8 items passed, 1716 s
+    OPEN  gatesim      22 of 24 items passed, 1950 s
+    PASS  exceptions   3 of 3 items passed, 2086 s
+    PASS  clocks       25 of 25 items passed, 2087 s
+    PASS  constrained  19 of 19 items passed, 2087 s
+    PASS  sdc          25 of 25 items passed, 2088 s
+    PASS  routing      6 of 6 items passed, 2207 s
+    PASS  ir           2 of 2 items passed, 2236 s
+    PASS  drc          3 of 3 items passed, 2246 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 192 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN fip_port_1100 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, antenna, rebuilt, levels, record
+
+Every check of the grade's layout passed. The frozen check found the
+outline, pins, pin order and ports equal to release 1.1's final layout. The
+equivalence with the grade's synthesis proved every point, and the
+equivalence with its RTL all but 146 of 74,414 compare points, which random
+cycles covered as for release 1.1. The open checks are the pending rows of
+``core_tx_resets`` (``runs/speed_grade_1100.rst``): that run fails on the RTL
+and on both netlists, so coverage and mutants are not measured, and the
+other 22 gate-level runs pass from three random starts and from all ones.
+Both bench faults were caught on the grade's copy at 0.909 ns. The lock
+check had nothing to compare in the clone, since the locked files are
+compared in the project's own checkout, where ``signoff lock`` passes.
+
+.. list-table:: Sign-off slack in ps, the 1100 MHz grade (s6)
+   :header-rows: 1
+
+   * - check
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - +60.7
+     - +194.3
+     - +234.4
+   * - setup, shift
+     - +750.6
+     - +831.2
+     - +872.9
+   * - hold, func
+     - +27.7
+     - +13.4
+     - +4.1
+   * - hold, shift
+     - +28.3
+     - +12.8
+     - +4.2
+
+Power is 83.40 mW on the workload at TT (goal 90), of which 59.65 mW is
+the SRAMs' (52.0 stated, 7.65 from their views), and the IR drop 0.43%
+(2.98 mV). Sign-off's clock skew is 55.3 ps and insertion 265.1 ps. The
+die is release 1.1's, 343.494 by 174.150 um, at 55.0% utilization.
+
+The grade's own checks, on its layout (``make grade_checks``): clock report 24
+of 24 (core_clk skew 52.1 ps at SS, worst insertion 268.8 ps on rx_clk1),
+Gray bus report 64 of 64 (worst delay 183.5 ps, worst spread 69.4 ps, both on
+transmit lane 1's read pointer at SS), four-state runs on the grade's RTL
+and netlist, clock gate enables 261 of 261, scan shift of 25,632 bits
+through the eight chains, SLVT 5.58% (4,275 of 76,565), corner views, 2,457
+hold cells, and the checks of the hand-off views (constraints within 1.6 ps
+of sign-off, models within 0.47 ps of the block, abstract 12 of 12). Its
+equivalence job proved the placed and the final netlist equal to the
+grade's RTL. ``make grade_mutants`` caught 30 of 30 mutants and 17 of 20
+control mutants on the eleven passing runs, with 99.6% of lines and 99.3% of
+branches covered.
+
+Releases 1.1 and 1.2 came next in the same run. Release 1.1's sign-off
+(``signoff/fip_port.toml``) ended in SIGNOFF PASS with 28 checks passed, and
+release 1.2's (``signoff/fip_port_eco1.toml``) in SIGNOFF PASS with 29. The
+figures that they recorded are those of s5, so ``runs/signoff.csv`` kept
+their rows unchanged. Each has one pass fewer than in s5 because the clone
+lay outside the folder that holds the locked files, and the lock check had
+nothing to compare there. Their own checks passed on both layouts as in
+s5.
+
+Worst paths of the grade
+------------------------
+
+``make worst_paths`` on sign-off's layout and parasitics of the grade gives
+the three worst paths of every group at SS setup and FF hold in both modes,
+with ``core_clk`` at 0.909 ns. Each table's worst path equals sign-off's.
+
+.. list-table:: Worst path of each group, 1100 MHz grade
+   :header-rows: 1
+
+   * - run
+     - group
+     - slack (ps)
+     - endpoint
+     - cells
+   * - func SS setup
+     - core_clk
+     - +60.7
+     - ``u_scheduler.g_dest[0].queued_value[8]$_SDFF_PP0_/D``
+     - 21
+   * - func SS setup
+     - path delay
+     - +256.2
+     - ``u_registers.ctl_rdata[6]$_DFFE_PP_/D``
+     - 13
+   * - func SS setup
+     - rx_clk0
+     - +397.5
+     - ``g_rx_lane[0].u_rx_lane.input_data[2]$_DFF_P_/SI``
+     - 1
+   * - func SS setup
+     - rx_clk1
+     - +418.0
+     - ``g_rx_lane[1].u_rx_lane.input_data[1]$_DFF_P_/SI``
+     - 1
+   * - func SS setup
+     - rx_clk2
+     - +409.3
+     - ``g_rx_lane[2].u_rx_lane.u_elastic_buffer.u_write_pointer.gray[2]$_DFF_P_/D``
+     - 12
+   * - func SS setup
+     - rx_clk3
+     - +403.4
+     - ``g_rx_reset[3].u_rx_reset_sync.g_sync.stage[0]$_DFF_P_/SI``
+     - 1
+   * - func SS setup
+     - tx_clk
+     - +405.1
+     - ``g_tx_lane[1].u_tx_lane.cell_left[0]$_DFFE_PP_/D``
+     - 16
+   * - shift SS setup
+     - path delay
+     - +750.6
+     - ``g_rx_reset[0].u_core_reset_rx_sync.g_sync.stage[0]$_DFF_P_/D``
+     - 4
+   * - shift SS setup
+     - scan_clk
+     - +4505.5
+     - ``g_tx_lane[0].u_tx_lane.tx_data[3]$_DFF_P_/SI``
+     - 5
+   * - func FF hold
+     - core_clk
+     - +4.1
+     - ``u_segmenter.fifo_first[32]$_DFF_P_/D``
+     - 2
+   * - func FF hold
+     - rx_clk0
+     - +12.1
+     - ``g_rx_lane[0].u_rx_lane.u_elastic_buffer.g_entry[2].value[65]$_DFF_P_/SI``
+     - 1
+   * - func FF hold
+     - rx_clk1
+     - +13.4
+     - ``g_rx_lane[1].u_rx_lane.u_elastic_buffer.g_entry[5].value[23]$_DFF_P_/SI``
+     - 1
+   * - func FF hold
+     - rx_clk2
+     - +10.9
+     - ``g_rx_lane[2].u_rx_lane.u_elastic_buffer.g_entry[3].value[34]$_DFF_P_/SI``
+     - 1
+   * - func FF hold
+     - rx_clk3
+     - +11.7
+     - ``g_rx_lane[3].u_rx_lane.u_elastic_buffer.g_entry[3].value[15]$_DFF_P_/SI``
+     - 1
+   * - func FF hold
+     - tx_clk
+     - +16.7
+     - ``g_tx_lane[3].u_tx_lane.tx_data[24]$_DFF_P_/SI``
+     - 1
+   * - shift FF hold
+     - scan_clk
+     - +4.2
+     - ``u_segmenter.fifo_first[32]$_DFF_P_/D``
+     - 2
+
+The tables are ``build/fip_port_1100/checks/worst_paths/*.txt``, made on the
+sign-off database of run t3, whose layout run s6 rebuilt bit for bit and
+whose figures s6 repeated.
+
+Release run r1.3
+----------------
+
+Run r1.3 was ``signoff run signoff/fip_port_1100.toml --release -j 8`` on the
+build of s6, from the project's checkout at commit 0b35377, which adds s6's
+figures to ``runs/signoff.csv``. With the release bars the pending rows do
+not count, so the checks that s6 left open failed::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    ERROR coverage     1 of 2 items passed, 135 s
+    FAIL  bench        19 of 20 items passed, 196 s
+    ERROR mutants      0 of 1 items passed, 235 s
+    FAIL  gatesim      22 of 24 items passed, 1581 s
+    PASS  faults       2 of 2 items passed, 220 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF FAIL fip_port_1100 (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels
+
+Every other check passed as in s6, with the same figures. It took 38
+minutes.
+
 Sign-off of release 1.2
 =======================
+
+.. image:: ../doc/images/fip_port.png
+   :width: 640
+
+The picture is the routed layout of release 1.2 from run s5, at 1.0 GHz.
 
 Run s5 closed release 1.2 from one command. A fresh clone of commit 9859f31
 with an empty build folder ran ``make signoff SIGNOFF_FLAGS=--record`` in 119
