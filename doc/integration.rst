@@ -6,7 +6,66 @@ copies, one for each 100 Gb/s of line traffic. This page gives what the chip
 top must provide and what it can rely on. The measured figures come from run
 s4 (release 1.1), in which ``make signoff`` rebuilt the design from a fresh
 clone and ran the full sign-off and the project's own checks, unless another
-run is named. Release 1.2 changes only what the next section lists.
+run is named. Release 1.2 changes only what its section lists, and the
+1100 MHz grade of release 1.3 what the next section lists.
+
+The 1100 MHz grade
+------------------
+
+Release 1.3 adds a second grade of the port, with release 1.2's function and
+the core clock at 1100 MHz (:doc:`speed_grade`). It is a new layout in
+release 1.1's outline, with the same pins in the same order, the same
+floorplan, power grid, scan structure and spare cell scheme, so the pin
+tables, placement and power sections of this page hold for it. Release 1.2's
+section holds for its registers and receive PHY. The hand-off views of the
+grade are written by ``make grade_views`` into ``build/fip_port_1100/views``,
+with the figures of run s6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - 1100 MHz grade
+   * - core clock
+     - ``core_clk`` at 1100 MHz, SDC period 0.909 ns, with 30 ps of setup
+       and 10 ps of hold uncertainty. The functional constraints are
+       ``constraints/func_1100.sdc``. The lane clocks, the test clock and
+       the shift constraints are those of 1.0 GHz.
+   * - port budgets
+     - as at 1.0 GHz in ps: the packet streams leave 429 ps inside the
+       block for inputs and 379 ps for outputs
+   * - fabric and software
+     - the fabric round trip must stay below 931 ns (1024 core cycles), the
+       difference in delay between planes below 58 ns plus two fabric
+       traversals, and LOSS_TIMEOUT must be set above the longest time from
+       a grant to its cell in core cycles of the 1100 MHz clock, which for a
+       fabric near the round-trip limit exceeds the reset value of 2048.
+       After a core reset the restart sequence takes 3.26 us and the receive
+       lanes relock within 5.09 us (design review J2).
+   * - power
+     - 83.4 mW in the functional mode at TT on the workload: 52.0 mW of
+       stated SRAM power, 7.7 mW from the SRAM views and 23.8 mW of logic.
+       Static IR drop 0.43% (3.0 mV). The SRAM figures are estimates.
+   * - threshold flavours
+     - of 76,565 standard cells, 86.5% RVT, 7.9% LVT and 5.6% SLVT (1.0 GHz:
+       91.1%, 5.6% and 3.2% of 73,950), as synthesis at 0.909 ns and the
+       layout repairs chose them
+   * - cells
+     - 65,800 synthesized, 76,565 placed, with 2,457 hold cells and 854
+       spare cells in 64 groups
+   * - scan
+     - eight chains, 24,089 flip-flops with the AUTO_DOWN register in the
+       RTL: chain 0 holds 3,012 and passes its data on without inversion,
+       the others hold 3,011
+   * - clock tree
+     - insertion 265.1 ps at SS by sign-off, skew 52.1 ps on ``core_clk``
+       at SS by the own clock report
+   * - timing models
+     - in run s6 the models agreed with the block within 0.47 ps on every
+       arc at each corner, and the written constraints with sign-off within
+       1.6 ps. Worst setup +60.7 ps at SS, worst hold +4.1 ps at FF, at a
+       packet stream input.
 
 Release 1.2
 -----------

@@ -5,9 +5,9 @@ The 1100 MHz grade is a second layout of the port for line cards that run the
 fabric interface faster. Its function is that of release 1.2 (release 1.1's
 RTL with the automatic plane down of :doc:`interface`), its core clock runs
 at 1100 MHz, and it keeps release 1.1's outline, pin order, floorplan, power
-grid, scan structure and scheme of spare cells. The lane clocks, the test clock, the
-port budgets in picoseconds and every other limit of the specification are
-those of the 1.0 GHz grade. The two grades are built side by side from one
+grid, scan structure and scheme of spare cells. The lane clocks, the test
+clock, the port budgets in picoseconds and every other limit of the
+specification are those of the 1.0 GHz grade. The two grades are built side by side from one
 checkout, and the 1.0 GHz layouts of releases 1.1 and 1.2 stay as they are.
 
 Clocks and budgets
