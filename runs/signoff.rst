@@ -10,7 +10,6 @@ grade's final DEF and netlist are those of run t3. The grade's sign-off,
 ``signoff/fip_port_1100.toml``, came first::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  size         2 of 2 items passed, 51 s
     N/A   antenna      the kit has no antenna rules
     PASS  structure    7 of 7 items passed, 73 s
