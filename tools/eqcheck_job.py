@@ -34,6 +34,31 @@ def without_ports(text, ports):
     return header + ");" + body
 
 
+def map_registers(ladder, netlist, registers):
+    # a spare flip-flop that took over an RTL register keeps its own name, so
+    # the caller names it and it replaces the synthesized instance in the hints
+    with open(ladder) as handle:
+        rows = [line.rstrip("\n").split("\t") for line in handle]
+    registered = [row for row in rows if len(row) == 6 and not row[0].startswith("#")]
+    for mapping in registers:
+        instance, _, source = mapping.partition("=")
+        if not instance or not source:
+            sys.exit("--register takes INSTANCE=REGISTER, not " + mapping)
+        found = [row for row in registered if row[0] == source and row[1] == "kept"]
+        if len(found) != 1:
+            sys.exit("register " + source + " is not kept in " + ladder)
+        row = found[0]
+        if any(other[2] == instance for other in registered if other is not row):
+            sys.exit("instance " + instance + " already stands for another register in " + ladder)
+        cell = re.search(r"^\s*\S+\s+\\?" + re.escape(instance) + r"\s*\(([^;]*)\);", netlist, re.M)
+        if not cell or not re.search(r"\." + row[3] + r"\s*\(\s*[^\s)]", cell.group(1)):
+            sys.exit("instance " + instance + " has no connected pin " + row[3] + " in the netlist")
+        print("register " + source + " on " + instance + " (" + row[2] + " in the hints)")
+        row[2] = instance
+    with open(ladder, "w") as handle:
+        handle.writelines("\t".join(row) + "\n" for row in rows)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -42,6 +67,7 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--parameter", action="append", default=[])
     parser.add_argument("--wall", type=int, default=3600)
+    parser.add_argument("--register", action="append", default=[], metavar="INSTANCE=REGISTER")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -77,6 +103,8 @@ def main():
     with open(os.path.join(inputs, "net.v"), "w") as handle:
         handle.write(without_ports(netlist, SCAN_OUTPUTS))
     shutil.copytree(args.stages, os.path.join(inputs, "stages"))
+    if args.register:
+        map_registers(os.path.join(inputs, "stages", "ladder.txt"), netlist, args.register)
 
     quoted = lambda names: "[" + ", ".join("'" + name + "'" for name in names) + "]"
     job = [
