@@ -31,7 +31,7 @@ FLOORPLAN_CHECK := checks/floorplan_check.tcl
 
 # steps of make test, in two sequences that run side by side: release 1.1
 # and 1.2 first, the 1100 MHz grade second
-TEST_STEPS := bench eco_bench place equivalence early floorplan_check floorplan_check_broken own_checks_test scan_shift slvt_share corner_views
+TEST_STEPS := bench eco_bench eco2_bench place equivalence early floorplan_check floorplan_check_broken own_checks_test scan_shift slvt_share corner_views
 GRADE_TEST_STEPS := grade_sdc_check grade_bench grade_mutants grade_place grade_equivalence grade_early
 TEST_SIGNOFF_JOBS := 6
 
@@ -154,9 +154,12 @@ test_sequence:
 test_bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
 
-# the testbench of release 1.2 on its patched copy of the RTL
+# the testbenches of releases 1.2 and 1.4 on their patched copies of the RTL
 test_eco_bench: eco_source
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
+
+test_eco2_bench: fip_port_eco2_source
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
 
 test_place: place
 
@@ -183,27 +186,43 @@ test_corner_views: corner_views
 
 # every level from a clean checkout to GDS and the hand-off views, then
 # sign-off and the own checks, which run whatever sign-off's verdict. the
-# layouts are built side by side: release 1.1, then the change of release 1.2
-# on its final layout, and the 1100 MHz grade. the sign-off runs go one after
-# the other, since two side by side took more than the machine's 47 GB.
+# layouts are built side by side: release 1.1, the change of release 1.2 on
+# its final layout and the change of release 1.4 on that one, and the
+# 1100 MHz grade. the sign-off runs go one after the other, since two side by
+# side took more than the machine's 47 GB, and the own checks run beside them.
+# the view checks compare with each sign-off's report, so each follows its run.
 SIGNOFF_FLAGS ?=
-SIGNOFF_BUILDS := finish views eco_synth eco_layout eco_views grade_build
+SIGNOFF_BUILDS := finish views eco_synth eco_layout eco_views fip_port_eco2_synth fip_port_eco2_layout fip_port_eco2_views \
+  eco2_equivalence grade_build
 SIGNOFF_FAILED := build/signoff_failed
 
-.PHONY: signoff_builds
+.PHONY: signoff_builds signoff_runs signoff_checks
 
 signoff_builds: $(SIGNOFF_BUILDS)
 
 signoff:
 	$(MAKE) --no-print-directory -j 3 signoff_builds
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || touch $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory own_checks own_checks_test layout_checks_test view_checks
-	$(MAKE) --no-print-directory eco_checks
-	$(MAKE) --no-print-directory grade_checks grade_mutants
-	@test ! -f $(SIGNOFF_FAILED) || { echo "sign-off did not pass"; exit 1; }
+	$(MAKE) --no-print-directory -j 2 signoff_runs signoff_checks
+	@test ! -f $(SIGNOFF_FAILED) || { cat $(SIGNOFF_FAILED); exit 1; }
+
+define signoff_level
+	signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "sign-off did not pass: $(1)" >> $(SIGNOFF_FAILED)
+	$(2) view_checks || echo "view checks failed: $(1)" >> $(SIGNOFF_FAILED)
+endef
+
+signoff_runs:
+	$(call signoff_level,$(ECO2_CONFIG),$(ECO2_CHECKS_MAKE))
+	$(call signoff_level,$(GRADE_CONFIG),$(GRADE_MAKE))
+	$(call signoff_level,$(CONFIG),$(MAKE) --no-print-directory)
+	$(call signoff_level,$(ECO_CONFIG),$(ECO_CHECKS_MAKE))
+
+signoff_checks:
+	$(MAKE) --no-print-directory own_checks own_checks_test layout_checks_test || echo "own checks failed: $(CONFIG)" >> $(SIGNOFF_FAILED)
+	$(ECO_CHECKS_MAKE) own_checks || echo "own checks failed: $(ECO_CONFIG)" >> $(SIGNOFF_FAILED)
+	$(ECO2_CHECKS_MAKE) own_checks || echo "own checks failed: $(ECO2_CONFIG)" >> $(SIGNOFF_FAILED)
+	$(GRADE_MAKE) own_checks || echo "own checks failed: $(GRADE_CONFIG)" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory grade_mutants || echo "eleven-run mutants failed: $(GRADE_CONFIG)" >> $(SIGNOFF_FAILED)
 
 # pictures of the layout
 IMAGE_DEF = $(lastword $(wildcard $(BUILD)/place.def $(BUILD)/final.def))
@@ -222,7 +241,7 @@ images:
 # checks that sign-off does not make
 -include checks/checks.mk
 
-# release 1.2, a change on the final layout of release 1.1
+# releases 1.2 and 1.4, changes on a final layout, and the 1100 MHz grade
 ifndef CHECKS_ONLY
 include eco/eco.mk
 include grade/grade.mk

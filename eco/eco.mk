@@ -1,80 +1,128 @@
-# release 1.2: a metal-only change on release 1.1's final layout. the RTL and
-# testbench changes are patches applied to a copy, and the copy is
-# synthesized as the reference netlist of the change.
-ECO := fip_port_eco1
-ECO_CONFIG := signoff/$(ECO).toml
-ECO_BUILD := build/$(ECO)
-ECO_COPY := $(ECO_BUILD)/copy
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_DESIGN := $(ECO_BUILD)/design.json
-ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+# changes on a released layout, made in the metal and via masks alone. the
+# RTL and testbench changes are patches applied to a copy of the checkout,
+# and the copy is synthesized as the reference netlist of the change.
+#   release 1.2 (eco_*): AUTO_DOWN, on release 1.1's final layout
+#   release 1.4 (eco2_*): the restart's wait for lock, on release 1.2's
 ECO_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+ECO_LAYOUT_SCRIPTS := eco/route.tcl eco/splice.py eco/finish.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/stream.py tools/tools.mk
 
-.PHONY: eco_source
+# $(1) prefix of the targets and variables, $(2) name of the change,
+# $(3) patches in the order applied, $(4) layout it starts from,
+# $(5) script that edits that layout, $(6) spare flip-flops that hold RTL
+# registers, as INSTANCE=REGISTER
+define eco_change
+$(1)_NAME := $(2)
+$(1)_CONFIG := signoff/$(2).toml
+$(1)_BUILD := build/$(2)
+$(1)_COPY := build/$(2)/copy
+$(1)_DESIGN := build/$(2)/design.json
+$(1)_SYNTH_NETLIST := build/$(2)/synth/$$(DESIGN).v
+$(1)_START := $(4)
 
-eco_source: $(ECO_DESIGN)
+.PHONY: $(2)_source $(2)_synth $(2)_layout $(2)_views $(2)_checks $(2)_equivalence
 
-$(ECO_BUILD)/stamps/source: FORCE
-	$(call stamp,design.json $(RTL) $(ECO_BENCH_FILES) $(ECO_PATCHES) eco/source.py,)
+$$($(1)_BUILD)/stamps/source: FORCE
+	$$(call stamp,design.json $$(RTL) $$(ECO_BENCH_FILES) $(3) eco/source.py,)
 
-$(ECO_DESIGN): $(ECO_BUILD)/stamps/source
-	rm -rf $(ECO_COPY)
-	mkdir -p $(ECO_COPY)
-	cp -r rtl tb design.json $(ECO_COPY)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_COPY) < $$patch || exit 1; done
-	python3 eco/source.py $(ECO_COPY) $@
+$$($(1)_DESIGN): $$($(1)_BUILD)/stamps/source
+	rm -rf $$($(1)_COPY)
+	mkdir -p $$($(1)_COPY)
+	cp -r rtl tb design.json $$($(1)_COPY)/
+	for patch in $(3); do patch -s -p1 -d $$($(1)_COPY) < $$$$patch || exit 1; done
+	python3 eco/source.py $$($(1)_COPY) $$@
 
 # the patched copy's RTL files, read when the recipe runs, since the copy is
 # written by an earlier step of the same make run
-eco_rtl = $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+$(1)_RTL = $$$$(python3 -c 'import json; print(" ".join(json.load(open("$$($(1)_DESIGN)"))["files"]))')
 
-# synthesis of the patched copy, the reference netlist of the change
-ECO_SYNTH_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
+$$($(1)_BUILD)/stamps/synth: $$($(1)_DESIGN) FORCE
+	$$(call stamp,$$($(1)_DESIGN) $$($(1)_RTL) constraints/func.sdc $$(TOOL_FILES),depth=$$(ELASTIC_DEPTH))
 
-.PHONY: eco_synth
+$$($(1)_SYNTH_NETLIST): $$($(1)_BUILD)/stamps/synth
+	rm -rf $$($(1)_BUILD)/synth
+	mkdir -p $$($(1)_BUILD)/synth
+	$$(SYNTH) $$(SYNTH_SCRIPT) $$($(1)_BUILD)/synth $$(ELASTIC_DEPTH) constraints/func.sdc $$($(1)_RTL) \
+	  > $$($(1)_BUILD)/synth/synth.log 2>&1 || { tail -20 $$($(1)_BUILD)/synth/synth.log; exit 1; }
+	cat $$($(1)_BUILD)/synth/figures.txt
 
-eco_synth: $(ECO_SYNTH_NETLIST)
+# the edit, then a routing session for the changed nets with every other
+# wire held, then the new wires spliced into the edited layout, then the GDS
+$$($(1)_BUILD)/stamps/layout: $(4) FORCE
+	$$(call stamp,$(4) $(5) $$(ECO_LAYOUT_SCRIPTS),)
 
-$(ECO_BUILD)/stamps/synth: $(ECO_DESIGN) FORCE
-	$(call stamp,$(ECO_DESIGN) $(eco_rtl) constraints/func.sdc $(TOOL_FILES),depth=$(ELASTIC_DEPTH))
+$$($(1)_BUILD)/final.odb: $$($(1)_BUILD)/stamps/layout
+	rm -rf $$($(1)_BUILD)/reports $$($(1)_BUILD)/views $$($(1)_BUILD)/checks $$($(1)_BUILD)/final.* $$($(1)_BUILD)/eco_*
+	mkdir -p $$($(1)_BUILD)/reports
+	ECO_START=$(4) ECO_RESULTS=$$($(1)_BUILD) $$(PNR) $(5) > $$($(1)_BUILD)/eco_edit.log 2>&1 \
+	  || { tail -20 $$($(1)_BUILD)/eco_edit.log; exit 1; }
+	ECO_RESULTS=$$($(1)_BUILD) $$(PNR) eco/route.tcl > $$($(1)_BUILD)/eco_route.log 2>&1 \
+	  || { tail -20 $$($(1)_BUILD)/eco_route.log; exit 1; }
+	python3 eco/splice.py $$($(1)_BUILD)/eco_edit.def $$($(1)_BUILD)/eco_routed.def $$($(1)_BUILD)/reports/eco_nets.rpt \
+	  $$($(1)_BUILD)/final.def
+	ECO_RESULTS=$$($(1)_BUILD) $$(PNR) eco/finish.tcl > $$($(1)_BUILD)/eco_finish.log 2>&1 \
+	  || { tail -20 $$($(1)_BUILD)/eco_finish.log; exit 1; }
+	@grep -h '^eco:' $$($(1)_BUILD)/eco_edit.log $$($(1)_BUILD)/eco_route.log
 
-$(ECO_SYNTH_NETLIST): $(ECO_BUILD)/stamps/synth
-	rm -rf $(ECO_BUILD)/synth
-	mkdir -p $(ECO_BUILD)/synth
-	$(SYNTH) $(SYNTH_SCRIPT) $(ECO_BUILD)/synth $(ELASTIC_DEPTH) constraints/func.sdc $(eco_rtl) > $(ECO_BUILD)/synth/synth.log 2>&1 \
-	  || { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
-	cat $(ECO_BUILD)/synth/figures.txt
+# the hand-off views and the own checks, run by this Makefile on the
+# change's build folder
+$(1)_CHECKS_MAKE = $$(MAKE) --no-print-directory CHECKS_ONLY=1 BUILD=$$($(1)_BUILD) CONFIG=$$($(1)_CONFIG) \
+  SYNTH_NETLIST=$$($(1)_SYNTH_NETLIST) SIGNOFF_REPORT=build/signoff/$(2)/report.json GATE_DESIGN=$$($(1)_DESIGN) \
+  RTL="$$($(1)_RTL)"
 
-# the change on release 1.1's final layout: connections onto the spares, then
-# a routing session for the changed nets with every other wire held, then the
-# new wires spliced into the edited layout, then the GDS
-ECO_LAYOUT_FILES := eco/auto_down.tcl eco/route.tcl eco/splice.py eco/finish.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/stream.py tools/tools.mk
-ECO_ENV := ECO_START=$(BUILD)/final.odb ECO_RESULTS=$(ECO_BUILD)
+# equivalence of the final netlist with the patched RTL. a spare flip-flop
+# keeps its own name, so the job is told which RTL register each one holds
+$$($(1)_BUILD)/stamps/equivalence_final: $$($(1)_BUILD)/final.odb $$($(1)_SYNTH_NETLIST) FORCE
+	$$(call stamp,$$($(1)_BUILD)/final.v $$($(1)_BUILD)/synth/stages/ladder.txt $$($(1)_DESIGN) $$($(1)_RTL) $$(TOOL_FILES),registers=$(6))
 
-.PHONY: eco_layout eco_views eco_checks
+$$($(1)_BUILD)/equivalence_final/passed: $$($(1)_BUILD)/stamps/equivalence_final
+	rm -rf $$($(1)_BUILD)/equivalence_final
+	mkdir -p $$($(1)_BUILD)/equivalence_final
+	$$(EQUIV_JOB) $$($(1)_BUILD)/final.v $$($(1)_BUILD)/synth/stages $$($(1)_BUILD)/equivalence_final --design $$($(1)_DESIGN) \
+	  --parameter ELASTIC_DEPTH=$$(ELASTIC_DEPTH) $(foreach register,$(6),--register $(register)) \
+	  > $$($(1)_BUILD)/equivalence_final/job.log 2>&1 || { tail -20 $$($(1)_BUILD)/equivalence_final/job.log; exit 1; }
+	cd $$$$(realpath $$($(1)_BUILD)/equivalence_final) && $$(EQUIV) job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	tail -1 $$($(1)_BUILD)/equivalence_final/run.log
+	touch $$@
 
-eco_layout: $(ECO_BUILD)/final.odb
+$(2)_equivalence: $$($(1)_BUILD)/equivalence_final/passed
 
-$(ECO_BUILD)/stamps/layout: $(BUILD)/final.odb FORCE
-	$(call stamp,$(BUILD)/final.odb $(ECO_LAYOUT_FILES),)
+$(2)_source: $$($(1)_DESIGN)
 
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/stamps/layout
-	rm -rf $(ECO_BUILD)/reports $(ECO_BUILD)/views $(ECO_BUILD)/checks $(ECO_BUILD)/final.* $(ECO_BUILD)/eco_*
-	mkdir -p $(ECO_BUILD)/reports
-	$(ECO_ENV) $(PNR) eco/auto_down.tcl > $(ECO_BUILD)/eco_edit.log 2>&1 || { tail -20 $(ECO_BUILD)/eco_edit.log; exit 1; }
-	$(ECO_ENV) $(PNR) eco/route.tcl > $(ECO_BUILD)/eco_route.log 2>&1 || { tail -20 $(ECO_BUILD)/eco_route.log; exit 1; }
-	python3 eco/splice.py $(ECO_BUILD)/eco_edit.def $(ECO_BUILD)/eco_routed.def $(ECO_BUILD)/reports/eco_nets.rpt $(ECO_BUILD)/final.def
-	$(ECO_ENV) $(PNR) eco/finish.tcl > $(ECO_BUILD)/eco_finish.log 2>&1 || { tail -20 $(ECO_BUILD)/eco_finish.log; exit 1; }
-	@grep -h '^eco:' $(ECO_BUILD)/eco_edit.log $(ECO_BUILD)/eco_route.log
+$(2)_synth: $$($(1)_SYNTH_NETLIST)
 
-# the hand-off views and the own checks of the change, run by this Makefile
-# on the change's build folder
-ECO_CHECKS_MAKE = $(MAKE) --no-print-directory CHECKS_ONLY=1 BUILD=$(ECO_BUILD) CONFIG=$(ECO_CONFIG) \
-  SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) SIGNOFF_REPORT=build/signoff/$(ECO)/report.json GATE_DESIGN=$(ECO_DESIGN) \
-  RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')"
+$(2)_layout: $$($(1)_BUILD)/final.odb
 
-eco_views: $(ECO_BUILD)/final.odb
-	$(ECO_CHECKS_MAKE) views
+$(2)_views: $$($(1)_BUILD)/final.odb
+	$$($(1)_CHECKS_MAKE) views
 
-eco_checks: $(ECO_BUILD)/final.odb $(ECO_SYNTH_NETLIST)
-	$(ECO_CHECKS_MAKE) own_checks view_checks
+$(2)_checks: $$($(1)_BUILD)/final.odb $$($(1)_SYNTH_NETLIST)
+	$$($(1)_CHECKS_MAKE) own_checks view_checks
+endef
+
+ECO1_PATCHES := eco/auto_down_rtl.patch eco/auto_down_tb.patch
+ECO2_PATCHES := $(ECO1_PATCHES) eco/restart_lock_rtl.patch eco/restart_lock_tb.patch
+
+# the spares that the edit scripts take for the new registers, as their logs
+# report them. the job refuses a name that holds no such register.
+ECO1_REGISTERS := spare_sdfh_63=u_registers.auto_down
+ECO2_REGISTERS := $(ECO1_REGISTERS) spare_sdfh_33=u_restart.steps_done
+
+$(eval $(call eco_change,ECO,fip_port_eco1,$(ECO1_PATCHES),$(BUILD)/final.odb,eco/auto_down.tcl,$(ECO1_REGISTERS)))
+$(eval $(call eco_change,ECO2,fip_port_eco2,$(ECO2_PATCHES),$(ECO_BUILD)/final.odb,eco/restart_lock.tcl,$(ECO2_REGISTERS)))
+
+# the targets of release 1.2 keep their names
+.PHONY: eco_source eco_synth eco_layout eco_views eco_checks eco_equivalence eco2_equivalence
+
+eco_source: fip_port_eco1_source
+
+eco_synth: fip_port_eco1_synth
+
+eco_layout: fip_port_eco1_layout
+
+eco_views: fip_port_eco1_views
+
+eco_checks: fip_port_eco1_checks
+
+eco_equivalence: fip_port_eco1_equivalence
+
+eco2_equivalence: fip_port_eco2_equivalence

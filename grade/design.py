@@ -2,11 +2,11 @@
 
 Usage: design.py SOURCE PERIOD_NS SDC OUT [RUN]
 
-SOURCE is the description of the patched copy that make eco_source writes
-(release 1.2's function). The grade takes it with the core clock's period and
-target at PERIOD_NS and its own functional constraints SDC. sign-off adds the
-first clock's period to every bench run as +period_ns, so the bench runs at
-the grade's clock. A RUN given last (its plusargs) is left out of the bench
+SOURCE is the description of the grade's patched copy (release 1.4's
+function with the grade's restart steps). The grade takes it with the core
+clock's period and target at PERIOD_NS and its own functional constraints
+SDC. sign-off adds the first clock's period to every bench run as
++period_ns, so the bench runs at the grade's clock. A RUN given last (its plusargs) is left out of the bench
 runs, for the mutants and coverage of the other runs.
 """
 import json

@@ -1,7 +1,9 @@
-# release 1.3: the 1100 MHz grade, a full layout of release 1.2's function
-# (the patched copy that make eco_source writes) with the core clock at
-# 0.909 ns, in release 1.1's outline, pin order and floorplan. this Makefile
-# runs its every stage and check on the grade's own build folder.
+# the 1100 MHz grade: a full layout of release 1.4's function (the patched
+# copy that make fip_port_eco2_source writes) with the restart's steps in
+# grade/restart_steps.patch and the core clock at 0.909 ns, in release 1.1's
+# outline, pin order and floorplan. this Makefile runs its every stage and
+# check on the grade's own build folder. release 1.3's grade, which had
+# release 1.2's function, is built from its own commit.
 GRADE := fip_port_1100
 GRADE_PERIOD_PS := 909
 GRADE_PERIOD_NS := 0.909
@@ -39,14 +41,24 @@ grade_sdc_check_test:
 	grep -q "is not written from" $(GRADE_SDC_TEST)/uncertainty_changed.log
 	@echo "grade_sdc_check_test: both cases fail as expected"
 
-# the design description: release 1.2's, with the grade's clock
+# the grade's copy: release 1.4's patched copy with the grade's restart
+# steps, and its design description with the grade's clock
+GRADE_COPY := $(GRADE_BUILD)/copy
+GRADE_PATCHES := grade/restart_steps.patch
+GRADE_SOURCE := $(GRADE_BUILD)/source.json
+
 grade_source: $(GRADE_DESIGN)
 
-$(GRADE_BUILD)/stamps/source: $(ECO_DESIGN) FORCE
-	$(call stamp,$(ECO_DESIGN) grade/design.py,period=$(GRADE_PERIOD_NS) sdc=$(GRADE_SDC))
+$(GRADE_BUILD)/stamps/source: $(ECO2_DESIGN) FORCE
+	$(call stamp,$(ECO2_DESIGN) $(ECO2_PATCHES) $(GRADE_PATCHES) eco/source.py grade/design.py,period=$(GRADE_PERIOD_NS) sdc=$(GRADE_SDC))
 
 $(GRADE_DESIGN): $(GRADE_BUILD)/stamps/source
-	python3 grade/design.py $(ECO_DESIGN) $(GRADE_PERIOD_NS) $(GRADE_SDC) $@
+	rm -rf $(GRADE_COPY)
+	mkdir -p $(GRADE_COPY)
+	cp -r $(ECO2_COPY)/. $(GRADE_COPY)/
+	for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_COPY) < $$patch || exit 1; done
+	python3 eco/source.py $(GRADE_COPY) $(GRADE_SOURCE)
+	python3 grade/design.py $(GRADE_SOURCE) $(GRADE_PERIOD_NS) $(GRADE_SDC) $@
 
 # mutants and coverage of the eleven bench runs that pass at the grade's
 # clock. core_tx_resets fails there because its round-trip case lies outside
@@ -56,7 +68,7 @@ GRADE_LEFT_OUT := +test=core_tx_resets
 GRADE_ELEVEN := eleven_runs
 
 grade_mutants: grade_source
-	python3 grade/design.py $(ECO_DESIGN) $(GRADE_PERIOD_NS) $(GRADE_SDC) $(GRADE_BUILD)/$(GRADE_ELEVEN).json $(GRADE_LEFT_OUT)
+	python3 grade/design.py $(GRADE_SOURCE) $(GRADE_PERIOD_NS) $(GRADE_SDC) $(GRADE_BUILD)/$(GRADE_ELEVEN).json $(GRADE_LEFT_OUT)
 	signoff run signoff/$(GRADE)_eleven.toml -j $(SIGNOFF_JOBS) --only mutants,coverage --out $(GRADE_BUILD)/mutants
 
 # release 1.1's core, 629 rows of 6281 sites, as its floorplan derived it from
