@@ -474,3 +474,121 @@ shown.
      - :doc:`speed_grade` gives each figure at the grade. The latency budget
        becomes 15.7 cycles against 18.
      - ``latency`` run at 0.909 ns (13.63 cycles)
+
+Release 1.4
+-----------
+
+Release 1.4 makes the restart sequence wait for the receive lanes' lock
+(J2), on release 1.2's layout in the metal and via masks and on the
+1100 MHz grade in a new layout. The specification change, the RTL patch in
+``eco/``, the grade's step lengths and the plan of the change on the spares
+were reviewed before the layout was changed, against the cases of both ports
+of a pair restarting at once, a lane that locks and loses lock again during
+the wait, PLANE_DOWN and AUTO_DOWN written around the wait, lane, transmit
+and core resets during the wait, the peers' request, grant and loss timers
+while the port waits longer than before, restart flags acted on more than
+once, and scan shift through the new flip-flop. The equations of the change
+on the spares were worked through against the patched RTL and found equal.
+Both ports of a pair restarting at once end their waits independently, no
+peer timer runs for a port during its wait, and repeated restart flags and
+the grade's flag step (2559.7 ns against the longest frame of 2545.9 ns)
+were found sound. K3 and K4 were found in the same review and lie in the
+restart sequence as it has been since release 1.0. The table keeps the
+faults that were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - With the wait unbounded, a plane that fails with its PHY holding
+       ``rx_rst<n>_n`` low keeps a port in its restart sequence after a core
+       reset until software marks the plane down. Software written for
+       earlier releases never does, so the port never sends again, its
+       ingress stream stops once the cell buffer is full, and peers that
+       send mostly to it fill their own buffers.
+     - serious
+     - The wait ends at the latest 6656 cycles after the release (6.66 us,
+       6.28 us at the grade), when the restart count, which runs on through
+       the wait, reaches the end of the flag step again. The lane then
+       behaves as in earlier releases. Two spares more (NOR2, INV), and an
+       AOI22 in place of a NAND2.
+     - ``control`` run: a dead plane and no PLANE_DOWN write, the wait ends
+       at the limit. ``planes``: marking both dead planes down ends it
+       earlier
+   * - K2
+     - A first plan counted every lane out of lock as down while AUTO_DOWN
+       was set. Every lane is out of lock after a core reset, so software
+       that writes AUTO_DOWN in its first accesses ended the wait at once,
+       and cells that peers sent on a plane whose lane locked after 3.58 us
+       were lost as in J2.
+     - serious
+     - AUTO_DOWN does not act on the wait, and the limit of K1 ends it for a
+       dead plane. The AO21 of the ready term keeps its OR input on the tie
+       net.
+     - ``control`` run: AUTO_DOWN set, cleared and set again during the
+       wait, which runs on to the limit
+   * - K3
+     - SOURCE resets to 0 and the restart flag is set from the release, so
+       the first idle blocks after a core reset carry the flag with source
+       0 until software's SOURCE write takes effect, some cycles later.
+       Every port that hears them clears its state for port 0, whose own
+       cells and grants are then dropped or misread until loss timers
+       expire. The testbench's fabric passes on only the flags whose source
+       equals the port's SOURCE, so it cannot show this.
+     - serious
+     - None in this release. Holding the flags until SOURCE is written is
+       new logic in the restart count's next state, which 1.4 leaves as it
+       is, and changes when the sequence starts. The integration notes
+       state the effect on port 0, and the open points list it.
+     - none, listed
+   * - K4
+     - When ``tx_rst_n`` is released after the flag step has ended, or
+       within a frame of its end if the far end must relock, no restart flag
+       reaches the peers, which keep their state for the port while it
+       restarts its sequence numbers and totals.
+     - serious
+     - None in the RTL. The specification and the integration notes require
+       ``tx_rst_n`` to be released no later than ``core_rst_n`` whenever
+       both are asserted.
+     - none, listed
+   * - K5
+     - The grade's quiet step of 1127 cycles (1024.4 ns) covers a fabric
+       round trip of 1024 ns only with no latency in the two ports. About
+       28 ns of port latency leave about 996 ns of fabric round trip, at
+       both clocks.
+     - minor
+     - The specification states the round-trip limit with the ports' own
+       latency included.
+     - specification
+   * - K6
+     - The lock bit follows ``rx_rst<n>_n`` by three to four cycles, so a
+       lane reset in the last cycles of step 2 can end the sequence with the
+       lane in reset. The relock bound holds only for a lane released with
+       the core and with no marker missed, and the counts 2560, 1024 and
+       3584 hold only at 1.0 GHz.
+     - minor
+     - The specification states what counts (the lock bit), the bound's
+       conditions, the frame that each missed marker adds, and each grade's
+       counts.
+     - specification
+   * - K7
+     - The egress page, the grade's page, the sizes table and the
+       integration notes still gave release 1.2's restart sequence.
+     - minor
+     - Updated with the release.
+     - documents
+   * - K8
+     - The new flip-flop must take the chain's scan enable, not the tie net,
+       or every flip-flop behind it shifts the next-state gate's value (as
+       H2). The chain that takes it grows by one and changes its inversion.
+     - minor
+     - The edit script takes the scan enable and the clock leaf of the
+       register that it precedes on the chain. The integration notes give
+       the chains' new lengths and inversions.
+     - scan shift simulation of the change's final netlist

@@ -405,6 +405,12 @@ Restart sequence
 ----------------
 
 ``fip_restart`` holds ``restart_flag`` and ``restart_quiet`` high from the
-core reset. ``restart_flag`` falls after 2560 cycles out of reset and
-``restart_quiet`` after 3584, so the quiet period is the last 1024 cycles.
-The count then stops until the next core reset.
+core reset. ``restart_flag`` falls after 2560 cycles out of reset, and
+``steps_done`` is set at cycle 3584, the end of the quiet step. From release
+1.4 ``restart_quiet`` falls in the cycle after the first one from cycle 3583
+on in which ``restart_lanes_ready`` is high (every lane locked or marked down
+by PLANE_DOWN), and at the latest at cycle 6656. The count runs on while
+``restart_quiet`` is high and wraps at 4096, and the limit is the cycle after
+it reaches 2559 again with ``steps_done`` set. It stops once
+``restart_quiet`` has fallen, until the next core reset. At the 1100 MHz
+grade the flag step is 2816 cycles, the quiet step 1127 and the limit 6912.

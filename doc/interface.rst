@@ -310,9 +310,14 @@ planes below that round trip (about 64 core cycles, see the specification).
 The loss timeout must be longer than the longest time that a granted cell can
 take to arrive, queueing at the source included. At full load, timeouts below
 about 700 core cycles declared healthy cells lost in simulation, and with the
-fabric round trip at its limit of 1024 core cycles a cell arrived 1077 cycles
-after its grant. LOSS_TIMEOUT must therefore be at least 2048, its reset
-value.
+fabric round trip at its limit of 1024 core cycles a peer's cell arrived 1077
+cycles after its grant. A port's cells to its own number take a round trip
+more, because both the grant and the cell go out to a plane and come back. In
+the testbench's round-trip case they arrived up to 1994 cycles after their
+grant, 2.7% below the reset value of 2048. LOSS_TIMEOUT must therefore be at
+least 2048, its reset value, which leaves almost no margin at the round-trip
+limit. Software should set 3072, or 3584 at the 1100 MHz grade (see the
+integration notes).
 
 Restart
 -------
@@ -323,10 +328,81 @@ totals, which its peers still hold. It then runs a restart sequence:
 1. For 2560 core cycles (one frame and some margin) every idle block that it
    sends carries the restart flag.
 2. For a further 1024 core cycles it sends plain idle blocks.
+3. It goes on sending plain idle blocks until every receive lane whose
+   PLANE_DOWN bit is clear is locked, for at most 3072 cycles more
+   (release 1.4 and later).
 
-During both steps it sends no cells and ignores every received cell, request
-and grant. The fabric round trip must be shorter than the second step. The
+The counts start when the core leaves reset, three to four cycles after
+``core_rst_n`` rises, at the end of its synchronizer. During the whole
+sequence the port sends no cells, requests or grants and
+ignores every received cell, request and grant. The fabric round trip, the
+ports' own latency included, must be shorter than the second step. The
 request and grant fields of a block with the restart flag are ignored.
+STATUS bit 8 is high from the release of ``core_rst_n`` to the end of the
+sequence. At the 1100 MHz grade the steps are 2816, 1127 and at most 2969
+cycles long (:doc:`speed_grade`).
+
+The lock that counts is the lane's STATUS bit, which follows the lane's
+markers and resets by three to four cycles. A core reset clears the frame
+lock of every receive lane, and a lane locks again on the second marker in
+the window. Released together with ``core_rst_n``, a lane on a working plane
+therefore locks at most two frames (4096 blocks, 5.09 us) after the release,
+plus a few cycles of reset synchronizers and elastic buffer, and each marker
+that is missed or corrupted adds a frame. The first two steps take 3.58 us,
+so the third lasts at most about 1.6 us on working planes. The condition is
+evaluated in every cycle from the last cycle of step 2. If it holds then,
+the sequence ends after exactly 3584 cycles as in earlier releases.
+Otherwise it ends in the cycle after the first cycle in which it holds, and
+at the latest 6656 cycles (6.66 us) after the release, when the restart
+count, which runs on through step 3 and wraps, reaches the end of step 1
+again.
+
+.. list-table:: Events during step 3
+   :header-rows: 1
+
+   * - event
+     - behaviour
+   * - a lane locks
+     - The sequence ends in the next cycle if every other lane whose
+       PLANE_DOWN bit is clear is locked in the same cycle.
+   * - a locked lane loses lock again, or ``rx_rst<n>_n`` is pulsed
+     - The port waits until the lane is locked again, however often this
+       happens, up to the limit. Only a cycle in which all these lanes are
+       locked at once ends the sequence early.
+   * - a lane does not lock (a dead plane, a lane whose reset is released
+       late, or two missed markers)
+     - The sequence ends at the limit, 6656 cycles after the release. The
+       lane then behaves as in release 1.3 and earlier: with AUTO_DOWN at 0
+       the port sends cells on its plane, which are lost, until software
+       sets the plane's PLANE_DOWN bit, and with AUTO_DOWN at 1 the plane is
+       left out of the lane choice until the lane locks. Software can end
+       the wait earlier by setting the PLANE_DOWN bit of a plane that it
+       knows to be dead. STATUS shows bit 8 high and the lane's lock bit low
+       during the wait, and the lock bit low after it.
+   * - PLANE_DOWN written
+     - The new value counts from the cycle after the access. Setting a bit
+       stops the port from waiting for that lane, and clearing the bit of a
+       lane that is not locked makes it wait again, if the sequence has not
+       ended yet. After the end of the sequence no write starts a new wait.
+   * - AUTO_DOWN written
+     - No effect on the wait. Every lane is out of lock after a core reset,
+       so a wait that AUTO_DOWN could end would end at once whenever
+       software sets AUTO_DOWN in its first accesses, and cells that peers
+       send on a plane that locks late would be lost.
+   * - ``tx_rst_n``
+     - No effect on the wait. The transmit lanes send nothing while in reset
+       and start a new frame with a marker after it, so the peers' lanes
+       from this port may have to lock again.
+   * - ``core_rst_n``
+     - The sequence starts again from step 1.
+
+The wait depends only on the port's own receive lanes, which lock on the
+markers that every peer sends in every state, core reset and restart
+included. Two ports that restart at the same time therefore each end their
+sequence independently. The peers' totals for this port were cleared by the
+restart flags, and their requests to it carry running totals, so requests
+sent during the wait are not lost. The first request received after the end
+of the sequence carries them all.
 
 A port that receives a restart flag from source S clears its reorder state for
 S, discards S's cells not yet read, ends an open packet of S with an error
@@ -396,7 +472,7 @@ low and the request waits.
      - read
      - 0
      - Bits 3:0, lane n locked. Bits 7:4, lane n in the aligned set. Bit 8,
-       restart sequence running.
+       restart sequence running, the wait for the lanes' lock included.
    * - 0x08 to 0x0B
      - LANE_ERRORS0 to 3
      - read, write
@@ -493,8 +569,8 @@ can change in the same cycle without any hazard, because the mask is formed
 anew in every cycle from both. A core reset clears AUTO_DOWN, so it must be
 written again after every core reset. An ``rx_rst<n>_n`` pulse clears lane
 n's lock, so with AUTO_DOWN set the plane is down until the lane locks again.
-``tx_rst_n`` already keeps every lane out of the choice. The restart sequence
-is not affected.
+``tx_rst_n`` already keeps every lane out of the choice. AUTO_DOWN does not
+act on the restart sequence's wait for the lanes' lock (see Restart).
 
 Resets
 ------
@@ -519,7 +595,9 @@ logic behind a port is in reset, the port accepts nothing.
        during the reset. Cells caught in a transmit lane are lost and the peers
        recover them through their loss timers. The core sends no new cells to
        the lanes until the reset ends. After it, the first frame starts with a
-       marker.
+       marker. When both resets are asserted, ``tx_rst_n`` must be released
+       no later than ``core_rst_n``, because no idle block, and so no restart
+       flag, is sent while the transmit side is in reset.
    * - ``rx_rst<n>_n``
      - Clears lane n's elastic buffer, its frame lock and any partial cell.
        Lane n leaves the aligned set and its blocks are dropped until it locks

@@ -108,8 +108,8 @@ Egress
      - ``fip_cell_merge``
      - ``fip_scheduler``, ``fip_grant``, ``fip_reorder``
      - One header event per cycle at most, round-robin over the lanes. A lane's
-       newer event replaces one that is still waiting, because totals are
-       running values.
+       newer event replaces one that is still waiting, whatever its source.
+       The replaced totals come again with the sender's next repeat.
    * - ``reorder_*``
      - ``fip_reorder``
      - ``fip_reorder_buffer``

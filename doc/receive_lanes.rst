@@ -289,9 +289,15 @@ needs no copy of them. The output register has a clock gate that opens only in
 cycles that take a cell.
 
 Header events are merged the same way, one per cycle. Each lane has one
-waiting event. A newer event of the lane replaces it, because the totals are
-running values, and an event that arrives in the cycle in which its lane is
-taken goes out at once.
+waiting event. A newer event of the lane replaces it, whatever its source,
+and an event that arrives in the cycle in which its lane is taken goes out at
+once. Four idle lanes bring about 3.2 events a cycle, so most of them are
+dropped here. A dropped event loses nothing for good, because the totals
+are running values and every sender repeats its fields: the request field
+rotates, and the grant field rotates over every source with granted cells not
+yet read (:doc:`interface`). A source's total that is replaced waits for its
+next repeat, so the delay that the merge adds depends on how often the
+senders repeat.
 
 Decisions beyond the unit contract
 ----------------------------------

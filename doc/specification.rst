@@ -188,11 +188,15 @@ Sizes and margins
      - ``ELASTIC_DEPTH``/2 words of skew, one of frame-length jitter and one
        of margin
    * - restart flags
-     - 2560 core cycles
+     - 2560 core cycles, 2816 at the 1100 MHz grade
      - one frame of 2544 ns with margin
    * - restart quiet period
-     - 1024 core cycles
+     - 1024 core cycles, 1127 at the grade
      - longer than a fabric round trip
+   * - restart wait for the lanes' lock
+     - until cycle 6656 at the latest, 6912 at the grade
+     - covers a relock of two frames (5.09 us) after a core reset, with
+       1.5 us of margin at 1.0 GHz and 1.2 us at the grade
 
 A pointer of the elastic buffer counts modulo 2 x ``ELASTIC_DEPTH`` in a cyclic
 Gray code, which exists for every even length, so every depth from 6 to 12 is

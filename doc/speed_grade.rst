@@ -2,13 +2,17 @@
 ==============
 
 The 1100 MHz grade is a second layout of the port for line cards that run the
-fabric interface faster. Its function is that of release 1.2 (release 1.1's
-RTL with the automatic plane down of :doc:`interface`), its core clock runs
-at 1100 MHz, and it keeps release 1.1's outline, pin order, floorplan, power
-grid, scan structure and scheme of spare cells. The lane clocks, the test
-clock, the port budgets in picoseconds and every other limit of the
-specification are those of the 1.0 GHz grade. The two grades are built side by side from one
-checkout, and the 1.0 GHz layouts of releases 1.1 and 1.2 stay as they are.
+fabric interface faster. Its function is that of release 1.4 (release 1.1's
+RTL with the automatic plane down and the restart's wait for the lanes' lock
+of :doc:`interface`), with the restart's two steps counted for its clock so
+that they keep their length in ns. Its core clock runs at 1100 MHz, and it
+keeps release 1.1's outline, pin order, floorplan, power grid, scan structure
+and scheme of spare cells. The lane clocks, the test clock, the port budgets
+in picoseconds and every other limit of the specification are those of the
+1.0 GHz grade. The two grades are built side by side from one checkout, and
+the 1.0 GHz layouts of releases 1.1, 1.2 and 1.4 stay as they are. Release
+1.3's grade, which had release 1.2's function and release 1.0's step counts,
+is built from its own commit.
 
 Clocks and budgets
 ------------------
@@ -40,12 +44,15 @@ Clocks and budgets
    * - bound on transmit words (one transmit period), Gray pointers
      - 1242 ps, 500 ps
      - unchanged
-   * - restart flags, 2560 core cycles
+   * - restart flags, 2560 core cycles at 1.0 GHz and 2816 at the grade
      - 2560 ns
-     - 2327 ns
-   * - restart quiet period, 1024 core cycles
+     - 2560 ns
+   * - restart quiet period, 1024 and 1127 core cycles
      - 1024 ns
-     - 931 ns
+     - 1024 ns
+   * - end of the restart's wait at the latest, 6656 and 6912 core cycles
+     - 6.66 us
+     - 6.28 us
    * - loss timeout at reset, 2048 core cycles
      - 2048 ns
      - 1862 ns
@@ -59,8 +66,12 @@ Clocks and budgets
      - 99.6 Gb/s
      - 109.5 Gb/s
 
-Every figure that the RTL counts in core cycles is shorter in time by the
-ratio of the periods. The functional constraints of the grade
+Every other figure that the RTL counts in core cycles is shorter in time by
+the ratio of the periods. The step lengths are constants of the grade's copy
+of the RTL (``grade/restart_steps.patch``). The limit of the wait is where the
+12-bit count reaches the end of the flag step again, 4096 cycles after it did
+first, so it comes 2.7 us after the steps at the grade and 1.2 us after the
+relock of two frames. The functional constraints of the grade
 (``constraints/func_1100.sdc``) are written from those of 1.0 GHz by
 ``make grade_sdc``, with the core period and the four bounds of one core
 period at 909 ps.
@@ -77,22 +88,24 @@ are given in core cycles, so they tighten in ns at the grade:
    * - condition
      - 1.0 GHz
      - 1100 MHz
-   * - fabric round trip below the quiet period of 1024 core cycles
+   * - fabric round trip, the ports' own latency included, below the quiet
+       period
      - 1024 ns
-     - 931 ns
+     - 1024 ns
    * - plane delay difference below the 64 core cycles that the loop spends
        in the two ports, plus two fabric traversals
      - 64 ns
      - 58 ns
-   * - restart sequence of 3584 core cycles after a core reset
+   * - restart steps after a core reset, before the wait for lock
      - 3.58 us
-     - 3.26 us
-   * - relock of the receive lanes after a core reset (two markers)
+     - 3.58 us
+   * - relock of the receive lanes after a core reset (two markers), which
+       the wait covers
      - up to 5.09 us
      - up to 5.09 us
    * - restart flags against one frame of 2544 ns
      - 2560 ns
-     - 2327 ns
+     - 2560 ns
    * - two receive clock cycles of the latency budget
      - 2.5 core cycles
      - 2.73 core cycles (budget 15.7 against 18)
@@ -101,9 +114,8 @@ LOSS_TIMEOUT must be longer than the longest time from a grant to the arrival
 of its cell, counted in core cycles of the port's own clock. A port's cells
 to its own number cross the fabric four times in that time, so near the
 round trip limit the reset value of 2048 cycles is too short at the grade,
-and software must set a larger value for its fabric. The restart sequence
-ends before the slowest relock at both clocks, with less margin at the grade
-(design review J2).
+and software should write 3584 (integration notes). The reset value is not
+changed, because the testbench's ``control`` run checks it.
 Targets
 -------
 
@@ -137,11 +149,12 @@ the grade is not changed for it.
 Verification
 ------------
 
-The testbench of release 1.2 runs all twelve runs with the core clock at
+The testbench of release 1.4 runs all twelve runs with the core clock at
 0.909 ns, on the RTL and on the grade's netlists, and mutants and coverage run
-on the grade's copy at that clock. The testbench and the RTL are not changed
-for the grade. A check of the testbench that is wrong at the faster clock is
-listed as a miss with its reason.
+on the grade's copy at that clock. It takes the restart's steps as 2560 ns and
+1024 ns in whole core cycles, which gives the grade's counts. A check of the
+testbench that is wrong at the faster clock is listed as a miss with its
+reason.
 
 Results
 -------
