@@ -125,6 +125,43 @@ output) ended as no answer and as a difference at ``ctl_rdata[6]``, and both
 fail the job. Release 1.1's placed netlist still proves equal without any
 mapping.
 
+Testbench
+---------
+
+``eco/restart_lock_tb.patch`` adds the checks of the wait to four runs
+(``review``, ``rx_resets``, ``planes``, ``control``; see the testbench notes)
+and a check at every restart that no cell, request or grant leaves before
+the two steps end. Each new check was first run on release 1.2's function at
+1.0 ns and on release 1.3's grade at 0.909 ns (release 1.2's function with
+release 1.0's step counts), and failed on both. The first lines of release
+1.2, seed 1::
+
+  review     BENCH FAIL 44353710 ns: core reset released after the last marker: STATUS is 000 3596.9 ns after the core reset, restart over with a lane out of lock
+  review     BENCH FAIL 45953502 ns: core reset released after the last marker: request, grant or cell at the transmit pins 3602.1 ns after the release, 1488.8 ns before the last lane can lock
+  planes     BENCH FAIL 106462758 ns: restart with planes 0011 dead, ended by PLANE_DOWN: request, grant or cell at the transmit pins 3602.1 ns after the release, while the lanes wait
+  control    BENCH FAIL 23065502 ns: restart with planes 0100 dead and AUTO_DOWN, no PLANE_DOWN: STATUS bit 8 fell between -16355.8 and 3611.0 ns after the release, the limit is 6656.0 ns
+  rx_resets  BENCH FAIL 62107502 ns: core reset with the receive reset of lane 0 released late: request, grant or cell at the transmit pins 3602.8 ns after the release, 1776.5 ns before the last lane can lock
+
+and of release 1.3's grade, where every run also fails on the length of the
+flag step (``restart flags stopped 2339.7 ns after the core reset``)::
+
+  review     BENCH FAIL 45933617 ns: port 4: cell 0 towards port 3 was lost (packet 1144 from 4 to 3, 453 bytes)
+  review     BENCH FAIL 45948177 ns: core reset released after the last marker: request, grant or cell at the transmit pins 3279.0 ns after the release, 1811.5 ns before the last lane can lock
+  planes     BENCH FAIL 103664225 ns: restart with planes 0011 dead, ended by PLANE_DOWN: request, grant or cell at the transmit pins 3278.9 ns after the release, while the lanes wait
+  rx_resets  BENCH FAIL 56520902 ns: transmit lane 0: cell 14->6 seq 0 start 1 end 0 length 56 3336.1 ns into the restart next_sequence
+
+The cell lost towards port 3 is J2 as seed 3 of ``core_tx_resets`` showed it
+in release 1.3. On the change all twelve runs pass at 1.0 ns, and at
+0.909 ns with the grade's step lengths all but ``core_tx_resets``, which
+fails on J1 with seeds 1 to 5, every failing line on the port's own packets
+in the round-trip case, for example ``source 1: packet 364 from 1 to 1, 448
+bytes expected, the first beat starts 70``. Seed 3 no longer loses a cell of
+a peer. Seeds 2 to 5 of ``control`` and ``planes`` pass at both clocks, but
+seed 4 of ``planes`` at 1.0 ns loses one cell after the restart has ended
+(``port 9: cell 118 towards port 4 was lost``), because the bench's peers
+repeat an unchanged grant less often than the interface asks of a port
+(testbench notes). It is a listed miss.
+
 Timing
 ------
 
