@@ -379,6 +379,35 @@ cause, fix and figures for the runs that changed the flow.
      - as s6
      - 0
      - as s6
+   * - k1
+     - release 1.4's change on release 1.2's final layout, before review:
+       6 spares, AUTO_DOWN in the ready term, no limit
+     - layout; sign-off equiv, rtl, frozen, structure, crossings pass
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - as s6 (release 1.2)
+   * - k2
+     - the change after review (K1, K2): 8 spares, 26 nets rerouted
+     - layout; sign-off equiv, rtl, frozen, slack, electrical pass
+     - sign-off +46.2
+     - 0
+     - sign-off +3.4
+     - 0
+     - 0
+     - as s6 (release 1.2)
+   * - u1
+     - the 1100 MHz grade laid out again with release 1.4's function and
+       the grade's step lengths, t3's settings
+     - GDS; sign-off layout and timing checks pass, power 83.2 mW
+     - sign-off +25.3
+     - 0
+     - sign-off +6.3
+     - not kept
+     - 0
+     - 14,014, 54.9%
 
 Records
 -------
@@ -407,4 +436,8 @@ Records
 * :doc:`auto_down_eco`: release 1.2's AUTO_DOWN as a metal-only change on
   release 1.1's layout (n1 to n5).
 * :doc:`speed_grade_1100`: the 1100 MHz grade of release 1.3, its synthesis,
-  placement, hold margin and testbench miss (t1 to t3).
+  placement, hold margin and testbench miss (t1 to t3), and its new layout
+  with release 1.4's function (u1).
+* :doc:`restart_lock_eco`: release 1.4's restart wait for lock as a
+  metal-only change on release 1.2's layout, its equivalence and testbench
+  (k1, k2).

@@ -74,10 +74,10 @@ that the change touches is checked for wires above M4 before it is changed.
 
 Eight spares are used, of groups 32, 33 and 45, and 829 are left. The
 groups lie 14 um (group 33) to 57 um from ``restart_quiet``. A first mapping
-(run e1) of the plan before review used six spares and passed the equiv,
-rtl, frozen, structure and crossings checks, and was replaced by run e2.
+(run k1) of the plan before review used six spares and passed the equiv,
+rtl, frozen, structure and crossings checks, and was replaced by run k2.
 
-.. list-table:: The change on release 1.2's layout (runs e2, sign-off frozen check)
+.. list-table:: The change on release 1.2's layout (run k2, sign-off frozen check)
    :header-rows: 1
    :widths: 40 60
 
@@ -165,7 +165,7 @@ repeat an unchanged grant less often than the interface asks of a port
 Timing
 ------
 
-.. list-table:: Sign-off slack in ps, release 1.2 (s6) and the change (e2)
+.. list-table:: Sign-off slack in ps, release 1.2 (s6) and the change (k2)
    :header-rows: 1
 
    * - check

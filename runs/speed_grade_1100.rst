@@ -208,3 +208,48 @@ of 20 control mutants caught, 99.6% of lines and 99.3% of branches covered.
 The control survivors are 97 and 108 of release 1.1 and 106, the
 ``plane_down`` term of a receive lane's enable, which only
 ``core_tx_resets`` kills.
+
+Release 1.4: the grade laid out again (u1)
+------------------------------------------
+
+Release 1.4 gives the grade the restart's wait for lock and step lengths of
+2816 and 1127 cycles, so its layout was made again from the new copy
+(``make grade_build``) with t3's settings: release 1.1's core of 629 rows of
+6281 sites and 10 ps of hold margin in the ECO round. Nothing else changed,
+and the flow closed it in one run.
+
+.. list-table:: The grade in release 1.3 (s6) and in release 1.4 (u1, sign-off)
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - cells synthesized at 0.909 ns, placed
+     - 65,800, 76,565
+     - 66,113, 76,182
+   * - setup, func SS / TT / FF (ps)
+     - +60.7 / +194.3 / +234.4
+     - +25.3 / +149.6 / +216.4
+   * - setup, shift SS (ps)
+     - +750.6
+     - +679.5
+   * - hold, func SS / TT / FF (ps)
+     - +27.7 / +13.4 / +4.1
+     - +27.8 / +18.5 / +6.3
+   * - power at TT on the workload
+     - 83.4 mW
+     - 83.2 mW (59.5 of it SRAM, stated and views)
+   * - static IR drop
+     - 0.43%
+     - 0.69% (4.9 mV)
+   * - utilization, routed
+     - 55.0%
+     - 54.9%
+
+The worst setup path at SS now starts at the input ``egr_pkt_ready``, within
+its 429 ps budget, and ends at the reassembler's skid register and the enable
+of its clock gate (+25.3 to +31.6 ps). The scheduler and grant groups that
+bounded release 1.3 follow. The bench at 0.909 ns passes eleven runs with the
+new checks, and ``core_tx_resets`` fails on J1 alone with seeds 1 to 5 (see
+the record of release 1.4's change). Seed 3 loses no peer's cell now, so J2
+is closed at the grade.
