@@ -29,10 +29,11 @@ FLOW_DIR ?= flow
 FLOW_FILES = $(sort $(filter-out $(FLOW_DIR)/views.tcl,$(wildcard $(FLOW_DIR)/*.tcl $(FLOW_DIR)/*.py)))
 FLOORPLAN_CHECK := checks/floorplan_check.tcl
 
-# steps of make test, in two sequences that run side by side: release 1.1
-# and 1.2 first, the 1100 MHz grade second
-TEST_STEPS := bench eco_bench eco2_bench place equivalence early floorplan_check floorplan_check_broken own_checks_test scan_shift slvt_share corner_views
-GRADE_TEST_STEPS := grade_sdc_check grade_bench grade_mutants grade_place grade_equivalence grade_early
+# steps of make test, in two sequences that run side by side: releases 1.1
+# and 1.4 at 1.0 GHz first, the 1100 MHz grade and release 1.2's testbench
+# second, which gives the two about the same length
+TEST_STEPS := bench eco2_bench place equivalence early floorplan_check floorplan_check_broken own_checks_test scan_shift slvt_share corner_views
+GRADE_TEST_STEPS := grade_sdc_check grade_bench grade_mutants grade_place grade_equivalence grade_early eco_bench
 TEST_SIGNOFF_JOBS := 6
 
 .DELETE_ON_ERROR:

@@ -6,8 +6,8 @@ copies, one for each 100 Gb/s of line traffic. This page gives what the chip
 top must provide and what it can rely on. The measured figures come from run
 s4 (release 1.1), in which ``make signoff`` rebuilt the design from a fresh
 clone and ran the full sign-off and the project's own checks, unless another
-run is named. Release 1.2 changes only what its section lists, and the
-1100 MHz grade of release 1.3 what the next section lists.
+run is named. Releases 1.2 and 1.4 change only what their sections list,
+and the 1100 MHz grade what the next section lists.
 
 The 1100 MHz grade
 ------------------
@@ -67,6 +67,51 @@ with the figures of run s6.
        arc at each corner, and the written constraints with sign-off within
        1.6 ps. Worst setup +60.7 ps at SS, worst hold +4.1 ps at FF, at a
        packet stream input.
+
+Release 1.4
+-----------
+
+Release 1.4 makes the restart sequence wait for the receive lanes' lock
+(Restart in :doc:`interface`), on release 1.2's layout in M1 to M4 and V1 to
+V3 alone, so the outline, pins, placement, cells, power grid and every wire on
+M5 to M7 are those of releases 1.1 and 1.2. The 1100 MHz grade takes the same
+function in a new layout. The hand-off views of the 1.0 GHz change are
+written into ``build/fip_port_eco2/views`` by ``make fip_port_eco2_views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - change
+   * - restart
+     - after its two steps the sequence waits until every lane whose
+       PLANE_DOWN bit is clear is locked, and ends at the latest 6656 core
+       cycles after the release (6912 at the grade). STATUS bit 8 stays set
+       through the wait. Software should mark a plane that it knows to be
+       dead in PLANE_DOWN in its first accesses after a core reset, so that
+       the port does not wait for it. AUTO_DOWN does not end the wait.
+   * - resets
+     - when both are asserted, ``tx_rst_n`` must be released no later than
+       ``core_rst_n``, or no restart flag is sent (design review K4).
+   * - registers
+     - unchanged. LOSS_TIMEOUT keeps its reset value of 2048, and software
+       should write 3072 at 1.0 GHz and 3584 at the grade (Fabric
+       conditions).
+   * - spare cells
+     - 8 used: one ``SDFHx1``, three ``AOI22x1``, one ``AO21x1``, one
+       ``OAI22x1``, one ``NOR2x1`` and one ``INVx2``, from groups 32, 33 and
+       45. 829 are left: 62 ``SDFHx1``, 60 ``BUFx4``, 125 ``INVx2``, 126
+       ``NOR2x1``, 124 ``NAND2x1``, 61 ``AO21x1``, 62 ``OA21x2``, 62
+       ``OAI22x1``, 61 ``AOI22x1`` and 22 ``ICGx1``, with 64 tie cells.
+   * - scan
+     - the ``steps_done`` flip-flop is on chain 4 ahead of
+       ``g_rx_lane[0].u_rx_cell.crc16_shifted[1]``, on that register's clock
+       leaf. Chains 3 and 4 hold 3,012 flip-flops and the others 3,011,
+       24,090 in all, and chains 3 and 4 pass their data on without
+       inversion.
+   * - clock tree
+     - one new sink on the ``core_clk`` leaf ``clknet_leaf_127_core_clk``.
 
 Release 1.2
 -----------
