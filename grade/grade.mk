@@ -61,9 +61,10 @@ $(GRADE_DESIGN): $(GRADE_BUILD)/stamps/source
 	python3 grade/design.py $(GRADE_SOURCE) $(GRADE_PERIOD_NS) $(GRADE_SDC) $@
 
 # mutants and coverage of the eleven bench runs that pass at the grade's
-# clock. core_tx_resets fails there because its round-trip case lies outside
-# the grade's fabric conditions, and sign-off runs neither check while a run
-# fails. sign-off's own bench check still runs all twelve.
+# clock. core_tx_resets fails there because LOSS_TIMEOUT's reset value is
+# shorter than its round-trip case needs at that clock (design review J1),
+# and sign-off runs neither check while a run fails. sign-off's own bench
+# check still runs all twelve.
 GRADE_LEFT_OUT := +test=core_tx_resets
 GRADE_ELEVEN := eleven_runs
 
