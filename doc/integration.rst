@@ -12,14 +12,15 @@ and the 1100 MHz grade what the next section lists.
 The 1100 MHz grade
 ------------------
 
-Release 1.3 adds a second grade of the port, with release 1.2's function and
-the core clock at 1100 MHz (:doc:`speed_grade`). It is a new layout in
-release 1.1's outline, with the same pins in the same order, the same
-floorplan, power grid, scan structure and spare cell scheme, so the pin
-tables, placement and power sections of this page hold for it. Release 1.2's
-section holds for its registers and receive PHY. The hand-off views of the
-grade are written by ``make grade_views`` into ``build/fip_port_1100/views``,
-with the figures of run s6.
+Release 1.3 added a second grade of the port with the core clock at 1100 MHz
+(:doc:`speed_grade`), and release 1.4 lays it out again with release 1.4's
+function and the grade's restart steps. It is a new layout in release 1.1's
+outline, with the same pins in the same order, the same floorplan, power
+grid, scan structure and spare cell scheme, so the pin tables, placement and
+power sections of this page hold for it. The sections of releases 1.2 and
+1.4 hold for its registers, restart and receive PHY. The hand-off views of
+the grade are written by ``make grade_views`` into
+``build/fip_port_1100/views``, with the figures of run s7.
 
 .. list-table::
    :header-rows: 1
@@ -45,28 +46,28 @@ with the figures of run s6.
        3.58 us, and the wait for the lanes' lock ends at the latest 6.28 us
        after the release.
    * - power
-     - 83.4 mW in the functional mode at TT on the workload: 52.0 mW of
-       stated SRAM power, 7.7 mW from the SRAM views and 23.8 mW of logic.
-       Static IR drop 0.43% (3.0 mV). The SRAM figures are estimates.
+     - 83.2 mW in the functional mode at TT on the workload: 52.0 mW of
+       stated SRAM power, 7.5 mW from the SRAM views and 23.7 mW of logic.
+       Static IR drop 0.69% (4.9 mV). The SRAM figures are estimates.
    * - threshold flavours
-     - of 76,565 standard cells, 86.5% RVT, 7.9% LVT and 5.6% SLVT (1.0 GHz:
+     - of 76,182 standard cells, 87.3% RVT, 7.5% LVT and 5.1% SLVT (1.0 GHz:
        91.1%, 5.6% and 3.2% of 73,950), as synthesis at 0.909 ns and the
        layout repairs chose them
    * - cells
-     - 65,800 synthesized, 76,565 placed, with 2,457 hold cells and 854
+     - 66,113 synthesized, 76,182 placed, with 2,459 hold cells and 854
        spare cells in 64 groups
    * - scan
-     - eight chains, 24,089 flip-flops with the AUTO_DOWN register in the
-       RTL: chain 0 holds 3,012 and passes its data on without inversion,
-       the others hold 3,011
+     - eight chains, 24,090 flip-flops with the AUTO_DOWN and
+       ``steps_done`` registers in the RTL: chains 0 and 1 hold 3,012 and
+       pass their data on without inversion, the others hold 3,011
    * - clock tree
-     - insertion 265.1 ps at SS by sign-off, skew 52.1 ps on ``core_clk``
-       at SS by the own clock report
+     - insertion 270.1 ps at SS by sign-off (rx_clk0), skew 61.0 ps on
+       ``core_clk`` at SS by the own clock report
    * - timing models
-     - in run s6 the models agreed with the block within 0.47 ps on every
+     - in run s7 the models agreed with the block within 0.69 ps on every
        arc at each corner, and the written constraints with sign-off within
-       1.6 ps. Worst setup +60.7 ps at SS, worst hold +4.1 ps at FF, at a
-       packet stream input.
+       0.3 ps. Worst setup +25.3 ps at SS, from ``egr_pkt_ready``, worst
+       hold +6.3 ps at FF, at an SRAM write input.
 
 Release 1.4
 -----------
@@ -112,6 +113,14 @@ written into ``build/fip_port_eco2/views`` by ``make fip_port_eco2_views``.
        inversion.
    * - clock tree
      - one new sink on the ``core_clk`` leaf ``clknet_leaf_127_core_clk``.
+   * - timing models
+     - written again from the changed layout. In run s7 they agreed with the
+       block within 0.53 ps on every arc at each corner, and the written
+       constraints with sign-off within 1.9 ps.
+   * - timing
+     - the worst slack of each mode and corner is within 0.5 ps of release
+       1.2's, and the worst hold is +3.4 ps at FF in shift. Power (81.9 mW)
+       and IR drop (0.50%) are unchanged.
 
 Release 1.2
 -----------

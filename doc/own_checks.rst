@@ -576,8 +576,10 @@ The 1100 MHz grade
 
 ``make grade_checks`` runs ``own_checks`` and ``view_checks`` on the grade's
 build folder, ``build/fip_port_1100``, with the grade's design description
-and functional constraints, and ``make signoff`` runs it after the grade's
-sign-off. ``make grade_sdc_check`` writes the grade's constraints again from
+and functional constraints. ``make signoff`` runs the own checks of all four
+layouts beside the sign-offs, and the view checks of each after its
+sign-off, since they compare with its report. ``make fip_port_eco2_checks``
+does the same for release 1.4's change at 1.0 GHz. ``make grade_sdc_check`` writes the grade's constraints again from
 ``constraints/func.sdc`` and fails if ``constraints/func_1100.sdc`` differs.
 ``make grade_sdc_check_test`` shows it failing on a source whose reset bound
 is not one core period (the writer finds three bounds of 1000 ps, not four)

@@ -161,9 +161,12 @@ Results
 
 The flow closed the grade without a setting beyond release 1.1's outline
 and a hold margin of 10 ps in the ECO round (``runs/speed_grade_1100.rst``).
-In run s6 the worst setup slack at SS is +60.7 ps, on the scheduler's
-request totals and the grant unit's ranks, the worst hold +4.1 ps at FF, at
-a packet stream input, and power 83.4 mW. Eleven of the twelve runs of the
-testbench pass at 0.909 ns. ``core_tx_resets`` fails, because its
-round-trip case holds the planes at delays in ns that exceed the grade's
-round-trip limit, and it is a listed miss (design review J1).
+In run s7 (release 1.4) the worst setup slack at SS is +25.3 ps, from the
+packet stream input ``egr_pkt_ready`` to the reassembler's skid register,
+the worst hold +6.3 ps at FF, at an SRAM write input, and power 83.2 mW.
+Eleven of the twelve runs of the testbench pass at 0.909 ns with release
+1.4's checks of the restart, and the restart no longer ends before the lanes
+relock (design review J2). ``core_tx_resets`` fails on every seed tried,
+because in its round-trip case the port's cells to its own number outlast
+LOSS_TIMEOUT's reset value at the faster clock, and it is a listed miss
+(design review J1).

@@ -175,7 +175,7 @@ Timing
    * - setup, func
      - +46.2, +46.2
      - +265.7, +265.6
-     - +312.3, +319.1
+     - +312.3, +312.6
    * - setup, shift
      - +575.3, +575.3
      - +718.3, +718.3

@@ -11,11 +11,11 @@ grade but the outline, the constraints and the hold margin of the ECO round,
 and no threshold flavour, size, placement or clock tree was set by hand.
 This record gives the runs that decided that.
 
-.. image:: ../doc/images/fip_port_1100.png
+.. image:: ../doc/images/fip_port_1100_r13.png
    :width: 640
 
-The picture is the routed layout of the grade (run t3, whose final DEF run
-s6 rebuilt), drawn by the flow's last stage.
+The picture is the routed layout of release 1.3's grade (run t3, whose final
+DEF run s6 rebuilt), drawn by the flow's last stage.
 
 Synthesis at the grade's clock
 ------------------------------
@@ -246,10 +246,10 @@ and the flow closed it in one run.
      - 55.0%
      - 54.9%
 
-The worst setup path at SS now starts at the input ``egr_pkt_ready``, within
-its 429 ps budget, and ends at the reassembler's skid register and the enable
-of its clock gate (+25.3 to +31.6 ps). The scheduler and grant groups that
-bounded release 1.3 follow. The bench at 0.909 ns passes eleven runs with the
+The three worst setup paths at SS now start at the input ``egr_pkt_ready``,
+within its 429 ps budget, and end at the enable of the reassembler's skid
+clock gate and at its registers (+25.3 to +31.2 ps, six cells), where in
+release 1.3 the scheduler's request totals came first. The bench at 0.909 ns passes eleven runs with the
 new checks, and ``core_tx_resets`` fails on J1 alone with seeds 1 to 5 (see
 the record of release 1.4's change). Seed 3 loses no peer's cell now, so J2
 is closed at the grade.
