@@ -20,27 +20,27 @@ fip_port,setup_slack_ns,0.046172
 fip_port,synth_cells,65216
 fip_port,timed_endpoints,125273
 fip_port,wire_length_um,707792
-fip_port_1100,bench_cell_latency_cycles,13.63
+fip_port_1100,bench_cell_latency_cycles,13.82
 fip_port_1100,bench_control_access_cycles,4.1
-fip_port_1100,bench_egress_cycles_per_cell,3.542
-fip_port_1100,bench_grant_to_cell_cycles,648.7
-fip_port_1100,bench_ingress_cycles_per_cell,3.616
-fip_port_1100,bench_overtaken_total_steps,13
+fip_port_1100,bench_egress_cycles_per_cell,3.55
+fip_port_1100,bench_grant_to_cell_cycles,696.6
+fip_port_1100,bench_ingress_cycles_per_cell,3.61
+fip_port_1100,bench_overtaken_total_steps,15
 fip_port_1100,bench_single_destination_cycles_per_cell,3.513
-fip_port_1100,bench_single_source_cycles_per_cell,5.174
-fip_port_1100,cell_area_um2,14037.6
+fip_port_1100,bench_single_source_cycles_per_cell,5.096
+fip_port_1100,cell_area_um2,14014.4
 fip_port_1100,core_area_um2,57601.9
 fip_port_1100,die_area_um2,59819.5
 fip_port_1100,excepted_endpoints,2454
 fip_port_1100,exceptions,27
-fip_port_1100,hold_slack_ns,0.00407
+fip_port_1100,hold_slack_ns,0.006322
 fip_port_1100,max_delays_ns,13.651
 fip_port_1100,period_ns,0.909
-fip_port_1100,power_mw,83.4021
-fip_port_1100,setup_slack_ns,0.060703
-fip_port_1100,synth_cells,65800
-fip_port_1100,timed_endpoints,125278
-fip_port_1100,wire_length_um,704308
+fip_port_1100,power_mw,83.1747
+fip_port_1100,setup_slack_ns,0.025299
+fip_port_1100,synth_cells,66113
+fip_port_1100,timed_endpoints,125283
+fip_port_1100,wire_length_um,705455
 fip_port_eco1,bench_cell_latency_cycles,13.64
 fip_port_eco1,bench_control_access_cycles,3.5
 fip_port_eco1,bench_egress_cycles_per_cell,3.541
@@ -62,3 +62,24 @@ fip_port_eco1,setup_slack_ns,0.046172
 fip_port_eco1,synth_cells,65137
 fip_port_eco1,timed_endpoints,125278
 fip_port_eco1,wire_length_um,708571
+fip_port_eco2,bench_cell_latency_cycles,13.64
+fip_port_eco2,bench_control_access_cycles,3.5
+fip_port_eco2,bench_egress_cycles_per_cell,3.541
+fip_port_eco2,bench_grant_to_cell_cycles,501.5
+fip_port_eco2,bench_ingress_cycles_per_cell,3.614
+fip_port_eco2,bench_overtaken_total_steps,15
+fip_port_eco2,bench_single_destination_cycles_per_cell,3.509
+fip_port_eco2,bench_single_source_cycles_per_cell,4.601
+fip_port_eco2,cell_area_um2,13933.4
+fip_port_eco2,core_area_um2,57601.9
+fip_port_eco2,die_area_um2,59819.5
+fip_port_eco2,excepted_endpoints,2454
+fip_port_eco2,exceptions,27
+fip_port_eco2,hold_slack_ns,0.003447
+fip_port_eco2,max_delays_ns,12.742
+fip_port_eco2,period_ns,1
+fip_port_eco2,power_mw,81.8721
+fip_port_eco2,setup_slack_ns,0.046172
+fip_port_eco2,synth_cells,65207
+fip_port_eco2,timed_endpoints,125283
+fip_port_eco2,wire_length_um,709140
