@@ -408,6 +408,39 @@ cause, fix and figures for the runs that changed the flow.
      - not kept
      - 0
      - 14,014, 54.9%
+   * - s7
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+       38dc608, all four levels
+     - release 1.4 at 1.0 GHz SIGNOFF PASS (30 passed), grade SIGNOFF FAIL
+       (25 passed, faults stopped by a full disk and passed when run again,
+       open on ``core_tx_resets``), releases 1.1 and 1.2 SIGNOFF PASS, own
+       checks pass on all four
+     - sign-off +46.2 (1.0 GHz), +25.3 (grade)
+     - 0
+     - sign-off +3.4 (1.0 GHz), +6.3 (grade)
+     - not kept
+     - 0
+     - as k2 and u1
+   * - r1.4
+     - ``signoff run signoff/fip_port_eco2.toml --release`` on the build of
+       s7, commit b9a6a56
+     - SIGNOFF PASS with the release bars, 31 passed, record 23 of 23
+     - sign-off +46.2
+     - 0
+     - sign-off +3.4
+     - as s7
+     - 0
+     - as s7
+   * - r1.4g
+     - ``signoff run signoff/fip_port_1100.toml --release`` on the build of
+       s7, commit b9a6a56
+     - SIGNOFF FAIL with the release bars, 27 passed (faults, record 23 of 23), failed bench, coverage, mutants, gatesim on the J1 row
+     - sign-off +25.3
+     - 0
+     - sign-off +6.3
+     - as s7
+     - 0
+     - as s7
 
 Records
 -------
@@ -430,7 +463,7 @@ Records
 * :doc:`power_breakdown`: the power of s3 by group, unit, clock gate and bus,
   and the fixes ranked by expected saving.
 * :doc:`power_recovery`: the power runs of release 1.1 (m1 to f3).
-* :doc:`signoff`: excerpts of the full sign-off runs s6, s5, s4 and s3 and of the
+* :doc:`signoff`: excerpts of the full sign-off runs s7, s6, s5, s4 and s3 and of the
   project's own checks on their layouts. ``signoff.csv`` holds the figures it recorded.
 * :doc:`spare_cells`: the spare cells for metal-only changes (c1 to e1).
 * :doc:`auto_down_eco`: release 1.2's AUTO_DOWN as a metal-only change on

@@ -1,3 +1,432 @@
+Sign-off of release 1.4
+=======================
+
+.. image:: ../doc/images/fip_port_eco2.png
+   :width: 640
+
+.. image:: ../doc/images/fip_port_1100.png
+   :width: 640
+
+The pictures are the routed layouts of release 1.4 from run s7: the change at
+1.0 GHz on release 1.2's layout, and the 1100 MHz grade, each drawn by its
+last step.
+
+Run s7 built all four levels from one command. A fresh clone of commit
+38dc608 with an empty build folder ran ``make signoff SIGNOFF_FLAGS=--record``
+in 187 minutes and ended with make's error, because the grade's sign-off did
+not pass (below). The four builds took 8 minutes side by side: release 1.1's
+final DEF and netlist, release 1.2's final DEF and the grade's final DEF are
+the same as those of runs s6, s6 and u1 (sha256 ecf00f49, 81901b01 and
+1880d86b), and the change's final DEF that of run k2 (878458c2). The change's
+sign-off, ``signoff/fip_port_eco2.toml``, came first::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 42 s
+    PASS  structure    7 of 7 items passed, 58 s
+    PASS  design       14 of 14 items passed, 105 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        20 of 20 items passed, 170 s
+    PASS  placement    4 of 4 items passed, 226 s
+    PASS  coverage     3 of 3 items passed, 271 s
+    PASS  crossings    9 of 9 items passed, 327 s
+    PASS  frozen       14 of 14 items passed, 450 s
+    PASS  equiv        6 of 6 items passed, 450 s
+    PASS  lvs          7 of 7 items passed, 633 s
+    PASS  grid         7 of 7 items passed, 1012 s
+    PASS  parasitics   3 of 3 items passed, 1159 s
+    PASS  electrical   13 of 13 items passed, 1159 s
+    PASS  slack        42 of 42 items passed, 1168 s
+    PASS  corners      11 of 11 items passed, 1168 s
+    PASS  rtl          7 of 7 items passed, 1455 s
+    PASS  power        8 of 8 items passed, 1676 s
+    PASS  gatesim      24 of 24 items passed, 1922 s
+    PASS  macros       11 of 11 items passed, 1980 s
+    PASS  ir           2 of 2 items passed, 2129 s
+    PASS  routing      6 of 6 items passed, 2396 s
+    PASS  exceptions   3 of 3 items passed, 2415 s
+    PASS  clocks       25 of 25 items passed, 2415 s
+    PASS  constrained  19 of 19 items passed, 2415 s
+    PASS  sdc          25 of 25 items passed, 2416 s
+    PASS  drc          3 of 3 items passed, 2562 s
+    PASS  mutants      2 of 2 items passed, 2634 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 200 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fip_port_eco2: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The frozen check found 0 changes of ports, placement, base layers, pins, pin
+order, outline and clock tree (the ``steps_done`` flip-flop excepted), and 0
+on each of M5, V5, M6, V6, M7 and V4, with 0 cells added, removed, resized or
+moved and 26 nets rerouted. The equivalence with the patched synthesis proved
+every output, all 24,105 registers' next states and all clocks. The
+equivalence with the patched RTL proved all but 147 of 74,417 compare points
+and covered those by random cycles. The gate-level runs passed on both
+netlists from three random starts and from all ones. The mutants were caught
+30 of 30 and 18 of 20 (the survivors 97 and 108 of release 1.1), and one of
+the draw fell in the restart unit (the count's bit 8 stuck at 0, caught by
+``jumbo``). Coverage is 99.6% of lines and 99.5% of branches. Power is
+81.87 mW on the workload at TT, as release 1.2's, and the IR drop 0.50% on
+VDD and 0.46% on VSS. The own checks passed on the change's layout: clock
+report 24 of 24 (core_clk skew 58.0 ps at SS over 21,727 sinks), Gray bus
+report 64 of 64, four-state runs on the patched RTL and its netlist, clock
+gate enables 261 of 261, scan shift of 25,632 bits through the eight chains,
+SLVT 3.24%, corner views, 1,464 hold cells, and the checks of the hand-off
+views.
+
+Review draws of the change's mutants (``--seed``, outside sign-off's bars)
+found more of the wait: with seed 2, ``restart_lanes_ready`` inverted was
+caught by ``control``, and the end-of-steps compare with bit 2 of the count
+inverted, which ends the quiet step 4 cycles early, survived. That draw
+caught 24 of 30 and 16 of 20; its other survivors lie in release 1.1's logic
+(reset values of the segmenter and the elastic buffer pointers, the elastic
+buffer's full flag, the receive cell's block checks). Seed 1 drew only the
+restart count. These are listed among the open points.
+
+.. list-table:: Sign-off slack in ps, release 1.2 (s6) and release 1.4 (s7)
+   :header-rows: 1
+
+   * - check
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - +46.2, +46.2
+     - +265.7, +265.6
+     - +312.3, +312.6
+   * - setup, shift
+     - +575.3, +575.3
+     - +718.3, +718.3
+     - +794.4, +794.4
+   * - hold, func
+     - +23.9, +23.9
+     - +14.2, +14.2
+     - +3.7, +3.7
+   * - hold, shift
+     - +17.4, +17.2
+     - +11.2, +10.7
+     - +3.2, +3.4
+
+The grade's sign-off, ``signoff/fip_port_1100.toml``, came second::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 42 s
+    PASS  structure    7 of 7 items passed, 60 s
+    PASS  design       14 of 14 items passed, 84 s
+    N/A   antenna      the kit has no antenna rules
+    OPEN  coverage     1 of 2 items passed, 153 s
+    OPEN  bench        19 of 20 items passed, 161 s
+    OPEN  mutants      0 of 1 items passed, 280 s
+    PASS  crossings    9 of 9 items passed, 282 s
+    PASS  frozen       4 of 4 items passed, 346 s
+    PASS  equiv        6 of 6 items passed, 416 s
+    PASS  lvs          7 of 7 items passed, 555 s
+    PASS  placement    4 of 4 items passed, 570 s
+    PASS  rtl          7 of 7 items passed, 759 s
+    PASS  grid         7 of 7 items passed, 835 s
+    PASS  electrical   13 of 13 items passed, 1136 s
+    PASS  parasitics   3 of 3 items passed, 1140 s
+    PASS  slack        42 of 42 items passed, 1145 s
+    PASS  corners      11 of 11 items passed, 1145 s
+    PASS  power        8 of 8 items passed, 1290 s
+    PASS  macros       11 of 11 items passed, 1482 s
+    OPEN  gatesim      22 of 24 items passed, 1856 s
+    PASS  ir           2 of 2 items passed, 1947 s
+    PASS  exceptions   3 of 3 items passed, 2132 s
+    PASS  clocks       25 of 25 items passed, 2132 s
+    PASS  constrained  19 of 19 items passed, 2138 s
+    PASS  sdc          25 of 25 items passed, 2138 s
+    PASS  routing      6 of 6 items passed, 2146 s
+    PASS  drc          3 of 3 items passed, 2224 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    ERROR faults       0 of 2 items passed, 108 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL fip_port_1100 (not signed off): 25 passed; failed: faults; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, record
+
+The faults check failed because the machine's disk filled while it ran: its
+run of the bench without a fault could not compile (``No space left on
+device``) and its copy of the layout could not be written. Nothing else of
+the run was touched, and every other check had ended before. Space was freed
+and the check was run again alone on the same build (``signoff run signoff/fip_port_1100.toml --only faults`` in the clone:
+``PASS  faults  2 of 2 items passed, 339 s``). Every
+check of the grade's layout passed in both modes at SS, TT and FF. The
+frozen check found the outline, pins, pin order and ports equal to release
+1.1's. The open checks are the pending rows of ``core_tx_resets``, which fails
+on J1 as in the record of release 1.4's change; the other 22 gate-level runs
+pass. The power is 83.17 mW (59.52 of it SRAM, stated and views), the IR drop
+0.69%, and sign-off's skew 59.8 ps.
+
+.. list-table:: Sign-off slack in ps, the 1100 MHz grade in release 1.3 (s6) and release 1.4 (s7)
+   :header-rows: 1
+
+   * - check
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - +60.7, +25.3
+     - +194.3, +149.6
+     - +234.4, +216.4
+   * - setup, shift
+     - +750.6, +679.5
+     - +831.2, +784.7
+     - +872.9, +841.2
+   * - hold, func
+     - +27.7, +27.8
+     - +13.4, +18.5
+     - +4.1, +6.3
+   * - hold, shift
+     - +28.3, +27.8
+     - +12.8, +18.5
+     - +4.2, +6.3
+
+The own checks passed on the grade's layout: clock report 24 of 24
+(core_clk skew 61.0 ps at SS, insertion at most 272.9 ps on rx_clk0),
+Gray bus report 64 of 64 (175.5 ps and 46.6 ps at worst), four-state runs,
+clock gate enables 261 of 261, scan shift of 25,632 bits, SLVT 5.14%, corner
+views, 2,459 hold cells, and the checks of the hand-off views. ``make
+grade_mutants`` caught 30 of 30 and 18 of 20 mutants on the eleven runs and
+covered 99.6% of lines and 99.5% of branches.
+
+Releases 1.1 and 1.2 came last in the same run. Release 1.1's sign-off
+(``signoff/fip_port.toml``) ended in SIGNOFF PASS with 29 checks passed, and
+release 1.2's (``signoff/fip_port_eco1.toml``) in SIGNOFF PASS with 30, as
+in run s5, the clone lying under the folder that holds the locked files. The
+figures that they recorded are those of s5 and s6, so ``runs/signoff.csv``
+kept their rows. Their own checks passed on both layouts. The four
+sign-offs took 44, 43, 42 and 40 minutes, and the own checks and ``make
+grade_mutants`` ran beside the first two.
+
+Worst paths of release 1.4
+--------------------------
+
+``make worst_paths`` on sign-off's layout and parasitics of each layout of
+run s7 gives the three worst paths of every group at SS setup and FF hold in
+both modes. Each table's worst path equals sign-off's. The tables are
+``build/fip_port_eco2/checks/worst_paths/*.txt`` and
+``build/fip_port_1100/checks/worst_paths/*.txt``. At 1.0 GHz the request
+totals of the scheduler and the grant unit bound ``core_clk`` at SS
+(+46.2 ps), and an SRAM write input its hold at FF (+3.7 ps against the
+30 ps guard). None of them starts or ends in the change's logic. At
+the grade the packet stream input ``egr_pkt_ready`` bounds ``core_clk`` at
+SS within its port budget.
+
+.. list-table:: Worst path of each group, release 1.4 at 1.0 GHz (s7)
+   :header-rows: 1
+
+   * - run
+     - group
+     - slack (ps)
+     - endpoint
+     - cells
+   * - func SS setup
+     - core_clk
+     - +46.2
+     - ``u_scheduler.g_dest[5].request_active_value$_SDFF_PP0_/D``
+     - 18
+   * - func SS setup
+     - path delay
+     - +276.3
+     - ``u_registers.ctl_rdata[6]$_DFFE_PP_/D``
+     - 11
+   * - func SS setup
+     - rx_clk0
+     - +390.2
+     - ``g_rx_lane[0].u_rx_lane.input_data[3]$_DFF_P_/SI``
+     - 1
+   * - func SS setup
+     - rx_clk1
+     - +410.6
+     - ``g_rx_lane[1].u_rx_lane.input_data[2]$_DFF_P_/SI``
+     - 1
+   * - func SS setup
+     - rx_clk2
+     - +392.3
+     - ``g_rx_lane[2].u_rx_lane.input_data[0]$_DFF_P_/SI``
+     - 1
+   * - func SS setup
+     - rx_clk3
+     - +387.8
+     - ``g_rx_reset[3].u_rx_reset_sync.g_sync.stage[0]$_DFF_P_/SI``
+     - 1
+   * - func SS setup
+     - tx_clk
+     - +340.4
+     - ``g_tx_lane[2].u_tx_lane.cell_left[0]$_DFFE_PP_/D``
+     - 21
+   * - shift SS setup
+     - path delay
+     - +575.3
+     - ``g_rx_reset[3].u_core_reset_rx_sync.g_sync.stage[0]$_DFF_P_/D``
+     - 9
+   * - shift SS setup
+     - scan_clk
+     - +4571.8
+     - ``g_tx_lane[0].u_tx_lane.tx_data[14]$_DFF_P_/SI``
+     - 3
+   * - func FF hold
+     - core_clk
+     - +3.7
+     - ``u_cell_buffer.g_bank[0].u_low.u_macro/wd_in[49]``
+     - 2
+   * - func FF hold
+     - rx_clk0
+     - +11.1
+     - ``g_rx_lane[0].u_rx_lane.u_elastic_buffer.g_entry[4].value[48]$_DFF_P_/SI``
+     - 1
+   * - func FF hold
+     - rx_clk1
+     - +11.3
+     - ``g_rx_lane[1].u_rx_lane.u_elastic_buffer.g_entry[2].value[4]$_DFF_P_/SI``
+     - 1
+   * - func FF hold
+     - rx_clk2
+     - +11.8
+     - ``g_rx_lane[2].u_rx_lane.u_elastic_buffer.g_entry[1].value[45]$_DFF_P_/SI``
+     - 1
+   * - func FF hold
+     - rx_clk3
+     - +11.8
+     - ``g_rx_lane[3].u_rx_lane.u_elastic_buffer.g_entry[2].value[5]$_DFF_P_/SI``
+     - 1
+   * - func FF hold
+     - tx_clk
+     - +17.3
+     - ``g_tx_lane[1].u_tx_lane.tx_data[46]$_DFF_P_/SI``
+     - 1
+   * - shift FF hold
+     - scan_clk
+     - +3.4
+     - ``g_rx_lane[0].u_rx_lane.input_data[25]$_DFF_P_/D``
+     - 2
+
+.. list-table:: Worst path of each group, the 1100 MHz grade of release 1.4 (s7)
+   :header-rows: 1
+
+   * - run
+     - group
+     - slack (ps)
+     - endpoint
+     - cells
+   * - func SS setup
+     - core_clk
+     - +25.3
+     - ``u_reassembler.u_skid_gate.u_icg/ENA``
+     - 6
+   * - func SS setup
+     - path delay
+     - +277.3
+     - ``u_registers.loss_timeout[1]$_SDFFE_PP0P_/D``
+     - 12
+   * - func SS setup
+     - rx_clk0
+     - +387.4
+     - ``g_rx_lane[0].u_rx_lane.u_elastic_buffer.u_write_pointer.gray[2]$_DFF_P_/D``
+     - 13
+   * - func SS setup
+     - rx_clk1
+     - +380.4
+     - ``g_rx_lane[1].u_rx_lane.input_data[0]$_DFF_P_/SI``
+     - 1
+   * - func SS setup
+     - rx_clk2
+     - +406.2
+     - ``g_rx_lane[2].u_rx_lane.input_data[0]$_DFF_P_/SI``
+     - 1
+   * - func SS setup
+     - rx_clk3
+     - +421.0
+     - ``g_rx_lane[3].u_rx_lane.u_elastic_buffer.u_read_pointer_sync.stage[0][1]$_DFF_P_/SI``
+     - 1
+   * - func SS setup
+     - tx_clk
+     - +362.9
+     - ``g_tx_lane[3].u_tx_lane.cell_left[2]$_DFFE_PP_/D``
+     - 22
+   * - shift SS setup
+     - path delay
+     - +679.5
+     - ``g_rx_reset[3].u_core_reset_rx_sync.g_sync.stage[0]$_DFF_P_/D``
+     - 6
+   * - shift SS setup
+     - scan_clk
+     - +4585.1
+     - ``g_tx_lane[0].u_tx_lane.tx_data[12]$_DFF_P_/SI``
+     - 4
+   * - func FF hold
+     - core_clk
+     - +6.3
+     - ``u_cell_buffer.g_bank[0].u_low.u_macro/wd_in[124]``
+     - 2
+   * - func FF hold
+     - rx_clk0
+     - +12.4
+     - ``g_rx_lane[0].u_rx_lane.u_elastic_buffer.g_entry[2].value[56]$_DFF_P_/SI``
+     - 1
+   * - func FF hold
+     - rx_clk1
+     - +10.2
+     - ``g_rx_lane[1].u_rx_lane.u_elastic_buffer.g_entry[2].value[0]$_DFF_P_/SI``
+     - 1
+   * - func FF hold
+     - rx_clk2
+     - +11.8
+     - ``g_rx_lane[2].u_rx_lane.u_elastic_buffer.g_entry[3].value[14]$_DFF_P_/SI``
+     - 1
+   * - func FF hold
+     - rx_clk3
+     - +13.0
+     - ``g_rx_lane[3].u_rx_lane.u_elastic_buffer.g_entry[2].value[61]$_DFF_P_/SI``
+     - 1
+   * - func FF hold
+     - tx_clk
+     - +14.3
+     - ``g_tx_lane[1].u_tx_lane.tx_data[26]$_DFF_P_/SI``
+     - 1
+   * - shift FF hold
+     - scan_clk
+     - +6.3
+     - ``u_cell_buffer.g_bank[0].u_low.u_macro/wd_in[124]``
+     - 2
+
+Release runs r1.4 and r1.4g
+---------------------------
+
+Both were run on the build of s7 from the project's checkout at commit
+b9a6a56, which adds s7's figures to ``runs/signoff.csv``. Run r1.4 was
+``signoff run signoff/fip_port_eco2.toml --release -j 4``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        20 of 20 items passed, 1403 s
+    PASS  coverage     3 of 3 items passed, 1701 s
+    PASS  gatesim      24 of 24 items passed, 3946 s
+    PASS  mutants      2 of 2 items passed, 5168 s
+    PASS  faults       2 of 2 items passed, 263 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS fip_port_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every other check passed as in s7, with the same figures. It took 91
+minutes, with run r1.4g and a CI run beside it for most of that time.
+
+Run r1.4g was ``signoff run signoff/fip_port_1100.toml --release -j 6``.
+With the release bars the pending rows do not count, so the checks of
+``core_tx_resets`` failed::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    ERROR coverage     1 of 2 items passed, 283 s
+    FAIL  bench        19 of 20 items passed, 624 s
+    ERROR mutants      0 of 1 items passed, 1434 s
+    FAIL  gatesim      22 of 24 items passed, 2539 s
+    PASS  faults       2 of 2 items passed, 165 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF FAIL fip_port_1100 (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels
+
+Every other check passed as in s7, with the same figures, and the faults
+check that the full disk had stopped in s7 passed. It took 50 minutes.
+
 Sign-off of release 1.3
 =======================
 
