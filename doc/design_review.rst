@@ -417,12 +417,13 @@ shown.
        0.909 ns, also with LOSS_TIMEOUT at 2400; the same seed passes at
        1.0 ns.
      - serious
-     - None in this release, since holding requests and grants until the
+     - None in release 1.3, since holding requests and grants until the
        lanes that are not marked down are locked is new logic in the
-       restart unit, which would apply to both grades. The integration notes
-       give the restart's length and the relock time at each clock, and the
-       grade's open points list it.
-     - ``core_tx_resets`` with seed 3 at 0.909 ns, run by hand (fails)
+       restart unit, which would apply to both grades. Release 1.4 adds that
+       wait in both grades (below, K1 to K8), and seed 3 loses no cell of a
+       peer there.
+     - ``core_tx_resets`` with seed 3 at 0.909 ns, run by hand (fails in
+       release 1.3, loses no peer's cell in release 1.4)
    * - J3
      - The quiet period of 1024 core cycles is 931 ns at the grade. A peer's
        request sent just before the last restart flag reaches it arrives
@@ -470,9 +471,14 @@ shown.
        receive cycles of the latency table are 2.73 core cycles, not 2.5,
        and the round trip of about 64 core cycles spent in the ports is
        58 ns.
-     - minor
+     - serious for the flags, minor for the rest. It was graded minor in
+       release 1.3's review, but the specification derives the flag step
+       from one frame, and a derivation that fails at a grade is a fault of
+       that grade.
      - :doc:`speed_grade` gives each figure at the grade. The latency budget
-       becomes 15.7 cycles against 18.
+       becomes 15.7 cycles against 18. From release 1.4 the grade counts
+       2816 flag cycles (2560 ns) and 1127 quiet cycles (1024 ns), so both
+       steps keep their times at both clocks.
      - ``latency`` run at 0.909 ns (13.63 cycles)
 
 Release 1.4
