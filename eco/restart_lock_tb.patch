@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -398,6 +398,99 @@
+@@ -398,6 +398,121 @@
  reset lanes. With AUTO_DOWN at 0, 24.7 to 25.2 % of the cells went to the lane
  out of lock.
  
@@ -31,7 +31,10 @@
 +       last lane can have locked, and must follow within 15 core cycles and
 +       20 ``tx_clk`` of its latest lock. Afterwards every packet sent after
 +       the release arrives whole, no cell of the port is lost at a peer, and
-+       LOST_CELLS and WINDOW_DROPS read 0.
++       LOST_CELLS and WINDOW_DROPS read 0. Then eight core resets in
++       traffic, each released about 300 ns before the markers, so that every
++       lane locks before the steps end, and each at another eighth of the
++       ``tx_clk`` period, to see the exact end of the steps (below).
 +   * - ``rx_resets``
 +     - Three core resets, each released about 290 ns before the markers,
 +       with the receive reset of lane 0, 1 or 2 held until that lane has
@@ -78,6 +81,25 @@
 +closer: no earlier than the limit, and no later than four cycles and the
 +bound above after it. The port's own queued cells request at once, so the
 +first request follows the end within that bound.
++
++With every lane locked before the steps end, the sequence ends after
++exactly the two steps. At every restart the first request, grant or cell may
++reach the pins no earlier than two core cycles after the release (the third
++edge of the core reset synchronizer), the two steps, four core cycles and
++four ``tx_clk``: the first nonzero total reaches the carried fields of an
++idle block three edges after the end, the transmit fifo takes the block at
++the fourth, and it leaves three or four ``tx_clk`` later and is seen one
++``tx_clk`` after that. A lane carries new totals only in the idle blocks that
++its fifo takes about every eight core cycles, so a sequence that ends a few
++cycles early shows at the pins only where such a block falls between the two
++ends. The eight releases of ``review`` spread that over the phases of
++``tx_clk``. At 1.0 ns the first request came 1.9 to 8.9 ns after that bound
++in the eight, and a sequence ending four cycles early (the compare of the
++steps' end with bit 2 of the count inverted) came 1.0 to 2.3 ns before it in
++three of them and 1.2 ns before it in one restart of ``core_tx_resets``.
++At 0.910 ns the first request came 7.5 to 12.7 ns after the bound, and with
++the same fault 3.0 to 9.5 ns after it, so at that clock the bound does not
++find an end that is a few cycles early.
 +
 +Seed 4 of ``planes`` fails at 1.0 ns (``port 9: cell 118 towards port 4 was
 +lost``), after the restart has ended, with two planes carrying the traffic.
@@ -208,7 +230,7 @@
             core_period) begin
        cycles(100);
      end
-@@ -850,11 +882,16 @@
+@@ -850,11 +882,20 @@
          fail($sformatf("first restart flag %0.1f ns after the core reset",
                         net.first_flag - release_time));
        end
@@ -222,11 +244,15 @@
 +        release_time + (net.port_flag_cycles + net.port_quiet_cycles) * core_period) begin
 +      fail($sformatf("%s %0.1f ns after the core reset, before the restart's steps end (%s)",
 +                     "request, grant or cell", restart_end_seen - release_time, restart_end_block));
++    end else if (restart_end_seen >= 0.0 && restart_end_seen < restart_end_earliest(release_time)) begin
++      fail($sformatf("%s %0.1f ns after the core reset, %0.1f ns before the steps and the transmit path allow (%s)",
++                     "request, grant or cell", restart_end_seen - release_time,
++                     restart_end_earliest(release_time) - restart_end_seen, restart_end_block));
 +    end
    endtask
  
    // first bring-up: resets from time zero, SOURCE written while the core is in reset
-@@ -924,6 +961,9 @@
+@@ -924,6 +965,9 @@
      packet item;
      item = new(source, own, peer_next_id[source], length);
      peer_next_id[source]++;
@@ -236,7 +262,7 @@
      return item;
    endfunction
  
-@@ -1055,6 +1095,7 @@
+@@ -1055,6 +1099,7 @@
      if (test_name == "planes") begin
        run_planes();
        auto_down_checks();
@@ -244,7 +270,7 @@
        finish_run();
      end
    end
-@@ -1063,6 +1104,9 @@
+@@ -1063,6 +1108,9 @@
      wait (start);
      if (test_name == "rx_resets") begin
        run_rx_resets();
@@ -254,7 +280,7 @@
        finish_run();
      end
    end
-@@ -1079,6 +1123,7 @@
+@@ -1079,6 +1127,7 @@
      wait (start);
      if (test_name == "control") begin
        run_control();
@@ -262,15 +288,16 @@
        finish_run();
      end
    end
-@@ -1111,6 +1156,7 @@
+@@ -1111,6 +1160,8 @@
      wait (start);
      if (test_name == "review") begin
        run_review();
 +      restart_at_slowest_relock();
++      restart_phase_sweep();
        finish_run();
      end
    end
-@@ -3207,4 +3253,542 @@
+@@ -3207,4 +3258,656 @@
      bring_up();
      auto_down_checks();
    endtask
@@ -289,6 +316,120 @@
 +  function automatic real end_to_pins_latest();
 +    return END_TO_PINS_CYCLES * core_period + END_TO_PINS_BLOCKS * SLOW_BLOCK;
 +  endfunction
++
++  // earliest first request, grant or cell at the transmit pins after a release. The count
++  // starts at the third or fourth core clock edge after the release, no sooner than two periods
++  // after it, and the steps end 3584 cycles later (at 1.0 GHz). The first nonzero total then
++  // reaches the carried fields of the idle block three edges later, the transmit fifo takes
++  // that block at the fourth, and it leaves three or four tx_clk later, one tx_clk before the
++  // bench sees it
++  localparam real END_TO_FIFO_CYCLES = 4.0;
++  localparam real FIFO_TO_BENCH_BLOCKS = 4.0;
++
++  function automatic real restart_end_earliest(real release_time);
++    return release_time + (2.0 + net.port_flag_cycles + net.port_quiet_cycles + END_TO_FIFO_CYCLES) * core_period
++           + FIFO_TO_BENCH_BLOCKS * FAST_BLOCK;
++  endfunction
++
++  // with every lane locked before the steps end, the sequence ends after exactly the two steps.
++  // A transmit lane carries the new totals only in the idle blocks that its fifo takes now and
++  // then, so the end shows at the pins within one such interval: eight core resets in traffic,
++  // each released some 300 ns before the markers at another eighth of the tx_clk period, see
++  // the earliest time in different phases of that interval. Each is held by
++  // check_restart_sequence, the last also by its delivery
++  localparam int PHASE_BINS = 8;
++
++  real tx_edge_seen = 0.0;
++
++  always @(posedge tx_clk) begin
++    tx_edge_seen = $realtime;
++  end
++
++  task automatic core_reset_pulse_at_phase(int length, int bin);
++    real phase;
++    @(posedge core_clk);
++    #(0.3);
++    core_rst_n = 1'b0;
++    net.port_reset_time = $realtime;
++    net.previous_own = 0;
++    net.own_settle = 1.0e18;
++    port_reset_started();
++    wait_ns(16.0);
++    net.port_in_reset = 1;
++    cycles(length - 16);
++    forever begin
++      phase = $realtime + 0.3 - tx_edge_seen;
++      while (phase >= BLOCK_PERIOD) begin
++        phase -= BLOCK_PERIOD;
++      end
++      if (phase >= bin * BLOCK_PERIOD / PHASE_BINS && phase < (bin + 1) * BLOCK_PERIOD / PHASE_BINS) begin
++        break;
++      end
++      cycles(1);
++    end
++    #(0.3);
++    net.port_in_reset = 0;
++    core_rst_n = 1'b1;
++    port_released();
++  endtask
++
++  task automatic restart_phase_sweep();
++    string what;
++    int taken [LANES];
++    real release_time;
++    real steps_end;
++    real lock_latest;
++    real lock_earliest;
++    int lost_before;
++    all_traffic(2, 3);
++    traffic_until = 1.0e18;
++    for (int bin = 0; bin < PHASE_BINS; bin++) begin
++      what = $sformatf("core reset before the markers, released in phase %0d of %0d of tx_clk", bin, PHASE_BINS);
++      phase = what;
++      watchdog_ns = $realtime + 25000.0;
++      wait_ns(500.0);
++      wait_frame_slot(0, 1800);
++      foreach (taken[lane]) begin
++        taken[lane] = marker_taken[lane].size();
++      end
++      fork
++        begin
++          cycles(6);
++          write_source(own);
++        end
++      join_none
++      core_reset_pulse_at_phase(20, bin);
++      release_time = net.port_release;
++      steps_end = release_time + (net.port_flag_cycles + net.port_quiet_cycles) * core_period;
++      watched_packets.delete();
++      watch_packets = 1;
++      wait_ns(300.0);
++      lost_before = peer_cells_lost();
++      check_restart_sequence();
++      lock_earliest = -1.0;
++      lock_latest = -1.0;
++      foreach (taken[lane]) begin
++        if (marker_taken[lane].size() < taken[lane] + 2 || marker_taken[lane][taken[lane]] < release_time) begin
++          fail($sformatf("bench: %s, lane %0d took %0d markers after the release", what, lane,
++                         marker_taken[lane].size() - taken[lane]));
++          return;
++        end
++        lock_window(marker_taken[lane][taken[lane] + 1], lock_earliest, lock_latest);
++      end
++      if (lock_latest > steps_end) begin
++        fail($sformatf("bench: %s, the lanes lock by %0.1f ns after the release, after the steps end",
++                       what, lock_latest - release_time));
++      end
++      $display("%s: lanes locked by %0.1f ns, first request, grant or cell at the transmit pins %0.1f ns after the release, earliest %0.1f ns (%s)",
++               what, lock_latest - release_time, restart_end_seen - release_time,
++               restart_end_earliest(release_time) - release_time, restart_end_block);
++    end
++    wait_status(32'h1FF, 32'h0FF, 2.0 * net.frame_period, {what, ", aligned"});
++    traffic_until = $realtime + 1500.0;
++    wait_until(traffic_until);
++    wait_delivered(15000.0, what);
++    expect_watched_delivered(lost_before, what);
++  endtask
 +
 +  // STATUS while a restart runs: bit 8 stays high through the steps and while a lane that is
 +  // not down is out of lock, and falls by the read after one that shows every such lane

@@ -441,6 +441,28 @@ cause, fix and figures for the runs that changed the flow.
      - as s7
      - 0
      - as s7
+   * - q1
+     - after the tag of release 1.4: the testbench patch with the bound on
+       the exact end of the restart steps, on the RTL of both grades
+     - bench, coverage and mutants (both draws at 1.0 GHz, the eleven runs
+       at the grade)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+   * - q2
+     - q1's testbench on the four layouts rebuilt by ``make
+       signoff_builds``
+     - final DEFs as in s7; sign-off bench and gate-level checks (24 of 24
+       at 1.0 GHz, 22 of 24 at the grade, open on J1)
+     - as s7
+     - 0
+     - as s7
+     - as s7
+     - 0
+     - as s7
 
 Records
 -------

@@ -162,6 +162,59 @@ seed 4 of ``planes`` at 1.0 ns loses one cell after the restart has ended
 repeat an unchanged grant less often than the interface asks of a port
 (testbench notes). It is a listed miss.
 
+Exact end of the steps
+~~~~~~~~~~~~~~~~~~~~~~
+
+A review draw of the change's mutants (``--seed 2``, run s7's build) left
+one survivor in the wait: the compare of the steps' end with bit 2 of the
+count inverted, which ends the quiet step four cycles early. The testbench
+bounded the end only by the two steps at the pins, while the first request
+reaches the pins some ten core cycles after the end. After release 1.4's
+tag, ``eco/restart_lock_tb.patch`` gained a lower bound at every restart:
+the first request, grant or cell no earlier than two cycles after the
+release, the two steps, four core cycles and four ``tx_clk`` (the path from
+the end through the carried fields and the transmit fifo, testbench notes),
+and ``review`` gained eight core resets released at the eight phases of
+``tx_clk``, each with every lane locked before the steps end, since a lane
+carries new totals only in the idle blocks that its fifo takes about every
+eight cycles. The same mutant, written into a copy of the change's RTL, fails
+``review`` in three of the eight phases and ``core_tx_resets`` once::
+
+  review          BENCH FAIL 56887502 ns: request, grant or cell 3592.7 ns after the core reset, 2.3 ns before the steps and the transmit path allow (lane 0 block 21e410f84000000f3)
+  review          BENCH FAIL 87432502 ns: request, grant or cell 3593.0 ns after the core reset, 2.0 ns before the steps and the transmit path allow (lane 0 block 21e410e04000000a0)
+  review          BENCH FAIL 92507502 ns: request, grant or cell 3594.0 ns after the core reset, 1.0 ns before the steps and the transmit path allow (lane 0 block 21e421784000000a3)
+  core_tx_resets  BENCH FAIL 29126502 ns: request, grant or cell 3593.8 ns after the core reset, 1.2 ns before the steps and the transmit path allow (lane 0 block 21e170800000000ad)
+
+On the change the first request came 1.9 to 8.9 ns after the bound in the
+eight phases at 1.0 ns, and 7.5 to 12.7 ns after it at 0.910 ns, where the
+same mutant stays 3.0 to 9.5 ns after it, so the bound finds an early end of
+a few cycles at 1.0 GHz only.
+
+Run q1 ran the new patch on the RTL. The change's bench, coverage and
+mutants (``signoff run signoff/fip_port_eco2.toml --only
+design,bench,mutants,coverage``) passed with 20 of 20 bench items, 99.6% of
+lines and 99.5% of branches, and 30 of 30 and 18 of 20 mutants as in s7. The
+review draw with ``--seed 2`` caught the mutant (number 20, by
+``core_tx_resets``, the line above) and 25 of 30 and 16 of 20 in all. Its
+other survivors lie in release 1.1's logic: reset values of the segmenter's
+held destination and of an elastic buffer's write pointer, the receive
+lane's frame count limit, the clock gate enable of the held counters, a bit
+of a scheduler queue sum, and, among the control mutants, an elastic
+buffer's full and read terms and two of the receive cell's block checks. The
+bench runs take 50 s together, against 46 s before. At the grade, ``make
+grade_mutants`` gave 30 of 30 and 18 of 20 mutants and 99.6% of lines and
+99.5% of branches as in s7.
+
+Run q2 rebuilt the four layouts (``make signoff_builds``, 11 minutes, final
+DEFs 878458c2, 1880d86b, 81901b01 and ecf00f49 as in s7) and ran the
+sign-off's design, bench and gate-level checks on them with the new patch.
+At 1.0 ns the change's bench passed 20 of 20 and its gate-level check 24 of
+24 (the twelve runs on the synthesized and the final netlist, from three
+random starts and from all ones). At the grade the bench and gate-level
+checks passed all but ``core_tx_resets`` (19 of 20 and 22 of 24), open on
+J1's pending rows, every failing line on the port's own packets and none of
+the new bound.
+
 Timing
 ------
 

@@ -82,7 +82,10 @@ inverted, which ends the quiet step 4 cycles early, survived. That draw
 caught 24 of 30 and 16 of 20; its other survivors lie in release 1.1's logic
 (reset values of the segmenter and the elastic buffer pointers, the elastic
 buffer's full flag, the receive cell's block checks). Seed 1 drew only the
-restart count. These are listed among the open points.
+restart count. These are listed among the open points. After release 1.4's
+tag the testbench patch gained a bound on the exact end of the steps, and
+the same draw then caught the compare (run q1, 25 of 30 and 16 of 20,
+``runs/restart_lock_eco.rst``).
 
 .. list-table:: Sign-off slack in ps, release 1.2 (s6) and release 1.4 (s7)
    :header-rows: 1
