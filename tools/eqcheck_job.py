@@ -48,6 +48,14 @@ def map_registers(ladder, netlist, registers):
         if len(found) != 1:
             sys.exit("register " + source + " is not kept in " + ladder)
         row = found[0]
+        # a register whose reset value changed keeps its old name, which the
+        # synthesis suffix follows, so a name given without it takes the one
+        # instance that starts with it
+        if not re.search(r"^\s*\S+\s+\\?" + re.escape(instance) + r"\s*\(", netlist, re.M):
+            named = re.findall(r"^\s*\S+\s+\\?(" + re.escape(instance) + r"\$\S*)\s*\(", netlist, re.M)
+            if len(named) != 1:
+                sys.exit("instance " + instance + " is not in the netlist, nor one instance " + instance + "$...")
+            instance = named[0]
         if any(other[2] == instance for other in registered if other is not row):
             sys.exit("instance " + instance + " already stands for another register in " + ladder)
         cell = re.search(r"^\s*\S+\s+\\?" + re.escape(instance) + r"\s*\(([^;]*)\);", netlist, re.M)
