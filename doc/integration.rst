@@ -40,11 +40,10 @@ the grade are written by ``make grade_views`` into
      - the fabric round trip, the ports' latency included, must stay below
        1024 ns (1127 core cycles, the grade's quiet step), the difference in
        delay between planes below 58 ns plus two fabric traversals, and
-       LOSS_TIMEOUT should be written as 3584, since for a fabric near the
-       round-trip limit the longest time from a grant to its cell exceeds
-       the reset value of 2048. After a core reset the restart's steps take
-       3.58 us, and the wait for the lanes' lock ends at the latest 6.28 us
-       after the release.
+       from release 1.5 LOSS_TIMEOUT's reset value of 4096 covers the
+       longest time from a grant to its cell, 2956 core cycles, with 39% to
+       spare. After the start the restart's steps take 3.58 us, and the wait
+       for the lanes' lock ends at the latest 6.28 us after the start.
    * - power
      - 83.2 mW in the functional mode at TT on the workload: 52.0 mW of
        stated SRAM power, 7.5 mW from the SRAM views and 23.7 mW of logic.
@@ -506,28 +505,28 @@ clocks running, and no control output was unknown in 18,998 samples, on the
 RTL and on the synthesized netlist. The chip should start the port in the
 same way.
 
-After ``core_rst_n`` is released, the port runs a restart sequence of at
+After ``core_rst_n`` is released, the port waits until SOURCE is written and
+its transmit side is out of reset, and then runs a restart sequence of at
 least 3,584 core cycles (2,560 with the restart flag in its idle blocks, then
 1,024 quiet) in which it sends no cells and ignores the cells, requests and
-grants that it receives. From release 1.4 it then waits until every receive
-lane whose PLANE_DOWN bit is clear is locked, up to 6,656 cycles after the
-release (6.66 us). On working planes whose lane resets are released with the
-core reset, the lanes lock within 5.09 us. STATUS bit 8 is set while the
-sequence runs. Before traffic starts, the chip must write SOURCE with the
-port's number, which no other port of the system may share, and PLANE_DOWN
-with the planes that are out of service. A plane that is known to be dead
-should be marked in PLANE_DOWN in the first accesses after the reset, so that
-the sequence does not wait for it.
+grants that it receives. It then waits until every receive lane whose
+PLANE_DOWN bit is clear is locked, up to 6,656 cycles after the start
+(6.66 us). On working planes whose lane resets are released with the core
+reset, the lanes lock within 5.09 us of the release. STATUS bit 8 is set from
+the release to the end of the sequence. The chip must write SOURCE with the
+port's number, which no other port of the system may share, within 3,584
+cycles of the release (3.58 us), and PLANE_DOWN with the planes that are out
+of service. A plane that is known to be dead should be marked in PLANE_DOWN
+in the first accesses after the reset, so that the sequence does not wait for
+it (release 1.5, design review L2).
 
-When ``core_rst_n`` and ``tx_rst_n`` are asserted together, ``tx_rst_n`` must
-be released no later than ``core_rst_n``, since no restart flag is sent while
-the transmit side is in reset. The restart flags of the first cycles after a
-core reset carry source 0, because SOURCE is written only once the control
-port answers (design review K3). Every port that receives them clears its
-state for port 0, so a core reset of any port can cost port 0's flows the
-packets in flight, recovered by the loss timers. Software should therefore
-keep port number 0 for a port whose traffic tolerates that loss, and write
-SOURCE as the first access after every core reset.
+``tx_rst_n`` may be released before or after ``core_rst_n``. Asserted with
+``core_rst_n`` or during a restart sequence, it must be held for at least two
+frames (5.09 us), so that a fabric plane whose receiver must lock again on the
+port's lanes has lost its old lock and locks within the flag step. A port
+whose software misses the deadline for SOURCE starts with source 0, and its
+flags clear every peer's state for port 0 (design review L2), so port number 0
+should go to a port whose software may be slow after a core reset.
 
 Scan
 ----
@@ -719,13 +718,12 @@ must keep:
 * The fabric delivers each request to its destination and each grant to its
   target.
 * LOSS_TIMEOUT is longer than the longest time from a grant to the arrival of
-  its cell, queueing at the source and repeats of a lost grant included. It
-  must be at least 2048 core cycles, its reset value. A port's cells to its
-  own number take a round trip more than a peer's, and in the testbench's
-  round-trip case they arrived up to 1994 cycles after their grant at
-  1.0 GHz, so the reset value leaves 2.7% of margin at the round-trip limit.
-  Software should write 3072 at 1.0 GHz and 3584 at the 1100 MHz grade, which
-  leave about half as much again for a fabric at that limit.
+  its cell, queueing at the source and repeats of a lost grant included:
+  2,688 core cycles at 1.0 GHz and 2,956 at the 1100 MHz grade with the fabric
+  round trip at its limit (Loss in :doc:`interface`). From release 1.5 its
+  reset value of 4,096 leaves 52% and 39% of margin, and software need not
+  write it. Software of earlier releases that writes 3,072 or 3,584 keeps
+  14% and 21% at 1.0 GHz and less at the grade.
 
 Request and grant loop
 ~~~~~~~~~~~~~~~~~~~~~~

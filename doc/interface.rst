@@ -308,39 +308,100 @@ by another of the same sender that was sent more than one request-and-grant
 round trip later, so the fabric must keep the difference in delay between its
 planes below that round trip (about 64 core cycles, see the specification).
 The loss timeout must be longer than the longest time that a granted cell can
-take to arrive, queueing at the source included. At full load, timeouts below
-about 700 core cycles declared healthy cells lost in simulation, and with the
-fabric round trip at its limit of 1024 core cycles a peer's cell arrived 1077
-cycles after its grant. A port's cells to its own number take a round trip
-more, because both the grant and the cell go out to a plane and come back. In
-the testbench's round-trip case they arrived up to 1994 cycles after their
-grant, 2.7% below the reset value of 2048. LOSS_TIMEOUT must therefore be at
-least 2048, its reset value, which leaves almost no margin at the round-trip
-limit. Software should set 3072, or 3584 at the 1100 MHz grade (see the
-integration notes).
+take to arrive. At full load, timeouts below about 700 core cycles declared
+healthy cells lost in simulation, and with the fabric round trip at its limit
+a peer's cell arrived 1077 cycles after its grant. A port's cells to its own
+number take a round trip more, because both the grant and the cell go out to
+a plane and come back, and they set the bound. The longest time is therefore
+two round trips at the limit, the wait behind the source's other granted
+cells, and one repeat of a lost grant:
+
+.. list-table:: Longest time from a grant to its cell's arrival, core cycles
+   :header-rows: 1
+
+   * - part
+     - 1.0 GHz
+     - 1100 MHz
+   * - two fabric round trips at the limit of 1024 ns
+     - 2048
+     - 2254
+   * - the source's backlog: 15 granted cells for each of 16 destinations,
+       at one cell per 2.5 cycles on the four lanes (2.74 at the grade)
+     - 600
+     - 658
+   * - one repeat of a lost grant, 16 grant fields at full load
+     - 40
+     - 44
+   * - total
+     - 2688
+     - 2956
+   * - margin of the reset value of 4096
+     - 52%
+     - 39%
+
+In the testbench's round-trip case a port's own cells arrived up to 1994
+cycles after their grant at 1.0 GHz and 2381 at the grade (release 1.4), so
+the reset value leaves 105% and 72% there. The reset value is the same at
+both grades. Software may write a larger value, and a value below the total
+of its grade can declare healthy cells lost. A real lost cell holds its
+source's window for the whole timeout, 4.1 us at 1.0 GHz and 3.7 us at the
+grade, in which the source's grants stop once 15 of its cells are granted and
+not read. The timer starts again whenever the head moves, so k cells lost in
+one window are declared one after the other and hold the source for k
+timeouts. A plane that fails with AUTO_DOWN at 0 loses about 4 of a window's
+15 cells, which then hold the source for about 16.4 us, twice as long as
+with the earlier reset value of 2048.
 
 Restart
 -------
 
 When ``core_rst_n`` is released, the port clears its sequence numbers and
-totals, which its peers still hold. It then runs a restart sequence:
+totals, which its peers still hold. It then runs a restart sequence that
+tells every peer to clear its state for the port. From release 1.5 the
+sequence waits for its start, so that its flags carry the port's own number
+and reach the fabric:
 
-1. For 2560 core cycles (one frame and some margin) every idle block that it
+1. The port waits until SOURCE has been written since the core reset and the
+   transmit side is out of reset as the core sees it, that is ``tx_rst_n``
+   released and its synchronizer passed. A port whose SOURCE is never
+   written starts 3584 core cycles after the release, the length of steps
+   2 and 3, with the transmit side out of reset, and then sends source 0.
+2. For 2560 core cycles (one frame and some margin) every idle block that it
    sends carries the restart flag.
-2. For a further 1024 core cycles it sends plain idle blocks.
-3. It goes on sending plain idle blocks until every receive lane whose
+3. For a further 1024 core cycles it sends plain idle blocks.
+4. It goes on sending plain idle blocks until every receive lane whose
    PLANE_DOWN bit is clear is locked, for at most 3072 cycles more
    (release 1.4 and later).
 
-The counts start when the core leaves reset, three to four cycles after
-``core_rst_n`` rises, at the end of its synchronizer. During the whole
-sequence the port sends no cells, requests or grants and
-ignores every received cell, request and grant. The fabric round trip, the
-ports' own latency included, must be shorter than the second step. The
-request and grant fields of a block with the restart flag are ignored.
-STATUS bit 8 is high from the release of ``core_rst_n`` to the end of the
-sequence. At the 1100 MHz grade the steps are 2816, 1127 and at most 2969
-cycles long (:doc:`speed_grade`).
+The count starts when the core leaves reset, three to four cycles after
+``core_rst_n`` rises, at the end of its synchronizer. The start conditions
+are evaluated in every cycle from then on, and step 2 begins in the cycle
+after the first cycle in which both hold. Steps 2 to 4 are counted from that
+cycle, the start, and then run in full. During the whole sequence the port
+sends no cells, requests or grants and ignores every received cell, request
+and grant. In step 1 its transmit lanes send frame markers and bare idle
+blocks only, as during a core reset, so no idle block carries a source,
+request, grant or flag. The fabric round trip, the ports' own latency
+included, must be shorter than step 3. The request and grant fields of a
+block with the restart flag are ignored. STATUS bit 8 is high from the
+release of ``core_rst_n`` to the end of the sequence, step 1 included. At the
+1100 MHz grade step 2 is 2816 cycles, step 3 1127, step 4 at most 2969
+cycles long and the bound of step 1 3943 cycles (:doc:`speed_grade`).
+
+Software that writes SOURCE within a few hundred cycles of the release, as
+the integration notes ask, starts the sequence at that write. A port whose
+``tx_rst_n`` is released after ``core_rst_n`` starts once its transmit side
+is out of reset, so its flags are sent in full however late the release
+comes. From the start to the end of step 2 every idle block carries the
+flag, the first one included.
+
+The bound makes the SOURCE write a deadline. Software must write SOURCE
+within 3584 cycles of the release (3.58 us, 3943 cycles at the grade), unless
+the port's number is 0. A later write starts the sequence again with the
+written value, so the peers still clear their state for the port, but the
+flags sent before it carry source 0 and clear every peer's state for port 0.
+Port number 0 should therefore go to a port whose software may miss the
+deadline.
 
 The lock that counts is the lane's STATUS bit, which follows the lane's
 markers and resets by three to four cycles. A core reset clears the frame
@@ -348,30 +409,76 @@ lock of every receive lane, and a lane locks again on the second marker in
 the window. Released together with ``core_rst_n``, a lane on a working plane
 therefore locks at most two frames (4096 blocks, 5.09 us) after the release,
 plus a few cycles of reset synchronizers and elastic buffer, and each marker
-that is missed or corrupted adds a frame. The first two steps take 3.58 us,
-so the third lasts at most about 1.6 us on working planes. The condition is
-evaluated in every cycle from the last cycle of step 2. If it holds then,
-the sequence ends after exactly 3584 cycles as in earlier releases.
-Otherwise it ends in the cycle after the first cycle in which it holds, and
-at the latest 6656 cycles (6.66 us) after the release, when the restart
-count, which runs on through step 3 and wraps, reaches the end of step 1
-again.
+that is missed or corrupted adds a frame. The lanes lock during step 1 as in
+any other step. Steps 2 and 3 take 3.58 us, so step 4 lasts at most about
+1.6 us on working planes after a start at the release, and less after a later
+start. The condition is evaluated in every cycle from the last cycle of
+step 3. If it holds then, the sequence ends exactly 3584 cycles after the
+start. Otherwise it ends in the cycle after the first cycle in which it
+holds, and at the latest 6656 cycles (6.66 us) after the start, when the
+restart count, which runs on through step 4 and wraps, reaches the end of
+step 2 again.
 
-.. list-table:: Events during step 3
+.. list-table:: Events before the start (step 1)
    :header-rows: 1
 
    * - event
      - behaviour
+   * - SOURCE written
+     - The sequence starts in the second cycle after the access if the
+       transmit side is out of reset, else once it is. The written value is
+       sent from the first flag on. A write of 0 counts as a write.
+   * - ``tx_rst_n`` asserted or released
+     - The sequence waits while the transmit side is in reset as the core
+       sees it, and starts once it is out of reset and SOURCE has been
+       written or 3584 cycles have passed since the release.
+   * - no SOURCE write
+     - The sequence starts 3584 cycles after the release, or once the
+       transmit side is out of reset if that is later, and its flags carry
+       source 0. This serves a port 0 under software of releases 1.4 and
+       earlier, which need not write SOURCE. Its sequence then ends at the
+       earliest 7168 cycles after the release.
+   * - PLANE_DOWN or AUTO_DOWN written, a lane locks or loses lock
+     - No effect on the start. A PLANE_DOWN write counts for step 4 as
+       described below.
+   * - ``core_rst_n``
+     - The sequence starts again from step 1, and a SOURCE write made
+       before the reset no longer counts.
+
+.. list-table:: Events from the start
+   :header-rows: 1
+
+   * - event
+     - behaviour
+   * - SOURCE written during steps 2 to 4
+     - The sequence goes back to step 1 in the cycle after the access and
+       starts again in the next cycle, so every flag of the new step 2
+       carries the written value. Flags sent before the write carry the old
+       value, and each peer clears its state for that number too.
+   * - SOURCE written after the end of the sequence
+     - No effect on the sequence. The new value is sent from the next idle
+       block and header.
+   * - ``tx_rst_n`` asserted during steps 2 to 4
+     - The sequence goes back to step 1 in the cycle after the reset
+       reaches the core, and starts again from step 2 once the transmit
+       side is out of reset, so every flag of step 2 is sent after the
+       last transmit reset of the sequence. Without a SOURCE write the new
+       start also waits until 3584 cycles have passed since the previous
+       start.
+   * - ``tx_rst_n`` asserted after the end of the sequence
+     - No effect on the sequence, as in earlier releases. The port keeps
+       its sequence numbers and totals, so no flag is needed. Cells that the
+       reset cuts short are recovered by the loss timers.
    * - a lane locks
-     - The sequence ends in the next cycle if every other lane whose
-       PLANE_DOWN bit is clear is locked in the same cycle.
+     - The sequence ends in the next cycle if it is in step 4 and every
+       other lane whose PLANE_DOWN bit is clear is locked in the same cycle.
    * - a locked lane loses lock again, or ``rx_rst<n>_n`` is pulsed
      - The port waits until the lane is locked again, however often this
        happens, up to the limit. Only a cycle in which all these lanes are
        locked at once ends the sequence early.
    * - a lane does not lock (a dead plane, a lane whose reset is released
        late, or two missed markers)
-     - The sequence ends at the limit, 6656 cycles after the release. The
+     - The sequence ends at the limit, 6656 cycles after the start. The
        lane then behaves as in release 1.3 and earlier: with AUTO_DOWN at 0
        the port sends cells on its plane, which are lost, until software
        sets the plane's PLANE_DOWN bit, and with AUTO_DOWN at 1 the plane is
@@ -389,20 +496,25 @@ again.
        so a wait that AUTO_DOWN could end would end at once whenever
        software sets AUTO_DOWN in its first accesses, and cells that peers
        send on a plane that locks late would be lost.
-   * - ``tx_rst_n``
-     - No effect on the wait. The transmit lanes send nothing while in reset
-       and start a new frame with a marker after it, so the peers' lanes
-       from this port may have to lock again.
    * - ``core_rst_n``
      - The sequence starts again from step 1.
 
-The wait depends only on the port's own receive lanes, which lock on the
-markers that every peer sends in every state, core reset and restart
-included. Two ports that restart at the same time therefore each end their
-sequence independently. The peers' totals for this port were cleared by the
-restart flags, and their requests to it carry running totals, so requests
-sent during the wait are not lost. The first request received after the end
-of the sequence carries them all.
+The transmit lanes start a new frame with a marker after ``tx_rst_n``, so a
+fabric plane that receives them may have to lock on them again. Released
+after a reset of at least two frames, the plane's receiver has lost its lock
+and locks on the second marker, one frame after the release, which step 2
+outlasts by about 20 blocks. A shorter transmit reset can leave the plane's
+receiver locked on the old frame for up to two more frames, so ``tx_rst_n``
+must be held for at least two frames (5.09 us) whenever it is asserted
+during a restart sequence or together with ``core_rst_n``.
+
+The wait of step 4 depends only on the port's own receive lanes, which lock
+on the markers that every peer sends in every state, core reset and restart
+included. Two ports that restart at the same time therefore each start and
+end their sequence independently. The peers' totals for this port were
+cleared by the restart flags, and their requests to it carry running totals,
+so requests sent during the sequence are not lost. The first request
+received after the end of the sequence carries them all.
 
 A port that receives a restart flag from source S clears its reorder state for
 S, discards S's cells not yet read, ends an open packet of S with an error
@@ -452,7 +564,8 @@ low and the request waits.
      - read, write
      - 0
      - Bits 3:0, the port's own number, sent as source in every header and
-       idle block.
+       idle block. From release 1.5 a write before or during the restart
+       sequence starts it again with the written value (see Restart).
    * - 0x02
      - PLANE_DOWN
      - read, write
@@ -465,14 +578,17 @@ low and the request waits.
    * - 0x03
      - LOSS_TIMEOUT
      - read, write
-     - 2048
-     - Bits 15:0, the loss timeout in core cycles, 2048 or more.
+     - 4096
+     - Bits 15:0, the loss timeout in core cycles. A value below 2688 at
+       1.0 GHz or 2956 at the 1100 MHz grade can declare healthy cells lost
+       (see Loss). The reset value was 2048 up to release 1.4.
    * - 0x04
      - STATUS
      - read
      - 0
      - Bits 3:0, lane n locked. Bits 7:4, lane n in the aligned set. Bit 8,
-       restart sequence running, the wait for the lanes' lock included.
+       restart sequence running, the wait for its start and for the lanes'
+       lock included.
    * - 0x08 to 0x0B
      - LANE_ERRORS0 to 3
      - read, write
@@ -595,9 +711,9 @@ logic behind a port is in reset, the port accepts nothing.
        during the reset. Cells caught in a transmit lane are lost and the peers
        recover them through their loss timers. The core sends no new cells to
        the lanes until the reset ends. After it, the first frame starts with a
-       marker. When both resets are asserted, ``tx_rst_n`` must be released
-       no later than ``core_rst_n``, because no idle block, and so no restart
-       flag, is sent while the transmit side is in reset.
+       marker. During a restart sequence the reset sends the sequence back to
+       its start, and from release 1.5 ``tx_rst_n`` may be released before or
+       after ``core_rst_n`` (see Restart).
    * - ``rx_rst<n>_n``
      - Clears lane n's elastic buffer, its frame lock and any partial cell.
        Lane n leaves the aligned set and its blocks are dropped until it locks

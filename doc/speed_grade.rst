@@ -5,14 +5,16 @@ The 1100 MHz grade is a second layout of the port for line cards that run the
 fabric interface faster. Its function is that of release 1.4 (release 1.1's
 RTL with the automatic plane down and the restart's wait for the lanes' lock
 of :doc:`interface`), with the restart's two steps counted for its clock so
-that they keep their length in ns. Its core clock runs at 1100 MHz, and it
+that they keep their length in ns. Release 1.5 changes it as it changes the
+1.0 GHz grade, in the metal and via masks of release 1.4's grade layout: the
+restart starts once SOURCE is written and the transmit side is out of reset,
+and LOSS_TIMEOUT resets to 4096. Its core clock runs at 1100 MHz, and it
 keeps release 1.1's outline, pin order, floorplan, power grid, scan structure
 and scheme of spare cells. The lane clocks, the test clock, the port budgets
 in picoseconds and every other limit of the specification are those of the
-1.0 GHz grade. The two grades are built side by side from one checkout, and
-the 1.0 GHz layouts of releases 1.1, 1.2 and 1.4 stay as they are. Release
-1.3's grade, which had release 1.2's function and release 1.0's step counts,
-is built from its own commit.
+1.0 GHz grade. The two grades are built side by side from one checkout.
+Release 1.3's grade, which had release 1.2's function and release 1.0's step
+counts, is built from its own commit.
 
 Clocks and budgets
 ------------------
@@ -50,12 +52,16 @@ Clocks and budgets
    * - restart quiet period, 1024 and 1127 core cycles
      - 1024 ns
      - 1024 ns
-   * - end of the restart's wait at the latest, 6656 and 6912 core cycles
+   * - end of the restart's wait at the latest, 6656 and 6912 core cycles after
+       the start
      - 6.66 us
      - 6.28 us
-   * - loss timeout at reset, 2048 core cycles
-     - 2048 ns
-     - 1862 ns
+   * - loss timeout at reset, 4096 core cycles (2048 up to release 1.4)
+     - 4096 ns
+     - 3723 ns
+   * - bound of the wait for SOURCE, 3584 and 3943 core cycles
+     - 3584 ns
+     - 3584 ns
    * - lane capacity, four lanes
      - one cell per 2.49 core cycles
      - one cell per 2.74 core cycles
@@ -96,7 +102,7 @@ are given in core cycles, so they tighten in ns at the grade:
        in the two ports, plus two fabric traversals
      - 64 ns
      - 58 ns
-   * - restart steps after a core reset, before the wait for lock
+   * - restart steps from the start, before the wait for lock
      - 3.58 us
      - 3.58 us
    * - relock of the receive lanes after a core reset (two markers), which
@@ -112,10 +118,11 @@ are given in core cycles, so they tighten in ns at the grade:
 
 LOSS_TIMEOUT must be longer than the longest time from a grant to the arrival
 of its cell, counted in core cycles of the port's own clock. A port's cells
-to its own number cross the fabric four times in that time, so near the
-round trip limit the reset value of 2048 cycles is too short at the grade,
-and software should write 3584 (integration notes). The reset value is not
-changed, because the testbench's ``control`` run checks it.
+to its own number cross the fabric four times in that time, so the longest
+time is 2956 cycles at the grade against 2688 at 1.0 GHz (Loss in
+:doc:`interface`). Release 1.5's reset value of 4096 covers both with at
+least a third to spare, and release 1.4's 2048 covered neither.
+
 Targets
 -------
 
