@@ -29,16 +29,17 @@ FLOW_DIR ?= flow
 FLOW_FILES = $(sort $(filter-out $(FLOW_DIR)/views.tcl,$(wildcard $(FLOW_DIR)/*.tcl $(FLOW_DIR)/*.py)))
 FLOORPLAN_CHECK := checks/floorplan_check.tcl
 
-# steps of make test, in two sequences that run side by side: releases 1.1
-# and 1.4 at 1.0 GHz first, the 1100 MHz grade and release 1.2's testbench
-# second, which gives the two about the same length
-TEST_STEPS := bench eco2_bench place equivalence early floorplan_check floorplan_check_broken own_checks_test scan_shift slvt_share corner_views
-GRADE_TEST_STEPS := grade_sdc_check grade_bench grade_mutants grade_place grade_equivalence grade_early eco_bench
+# steps of make test, in two sequences that run side by side: release 1.1's
+# testbench and flow through placement first, release 1.5's testbenches at
+# both clocks and the checks' self-tests second, which gives the two about the
+# same length
+TEST_STEPS := bench place equivalence early floorplan_check floorplan_check_broken scan_shift slvt_share corner_views
+CHANGE_TEST_STEPS := grade_sdc_check eco3_bench grade_eco_bench own_checks_test
 TEST_SIGNOFF_JOBS := 6
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route eco finish views equivalence equivalence_final early test signoff images clean FORCE \
-  $(addprefix test_,$(TEST_STEPS) $(GRADE_TEST_STEPS)) test_sequence
+  $(addprefix test_,$(TEST_STEPS) $(CHANGE_TEST_STEPS)) test_sequence
 FORCE:
 
 all: place
@@ -132,11 +133,11 @@ early: $(BUILD)/place.odb
 
 # what CI runs on every landing: each step runs even after another has
 # failed, and each sequence's output is shown when both have ended. the
-# patched copies are written first, since both sequences read them.
-test: grade_source
+# patched copies are written first.
+test: fip_port_eco3_source fip_port_1100_eco1_source
 	@mkdir -p build
 	@$(MAKE) --no-print-directory test_sequence STEPS="$(TEST_STEPS)" SIGNOFF_JOBS=$(TEST_SIGNOFF_JOBS) > build/test_first.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory test_sequence STEPS="$(GRADE_TEST_STEPS)" SIGNOFF_JOBS=$(TEST_SIGNOFF_JOBS) > build/test_second.log 2>&1 & second=$$!; \
+	$(MAKE) --no-print-directory test_sequence STEPS="$(CHANGE_TEST_STEPS)" SIGNOFF_JOBS=$(TEST_SIGNOFF_JOBS) > build/test_second.log 2>&1 & second=$$!; \
 	wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
 	cat build/test_first.log build/test_second.log; \
 	grep -h '^steps: ' build/test_first.log build/test_second.log; \
@@ -155,12 +156,13 @@ test_sequence:
 test_bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
 
-# the testbenches of releases 1.2 and 1.4 on their patched copies of the RTL
-test_eco_bench: eco_source
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
+# release 1.5's testbench on its patched copies, at 1.0 GHz with mutants and
+# coverage, and at the 1100 MHz grade's clock
+test_eco3_bench: fip_port_eco3_source
+	signoff run $(ECO3_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
 
-test_eco2_bench: fip_port_eco2_source
-	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
+test_grade_eco_bench: fip_port_1100_eco1_source
+	signoff run $(GRADE_ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench
 
 test_place: place
 
@@ -187,25 +189,49 @@ test_corner_views: corner_views
 
 # every level from a clean checkout to GDS and the hand-off views, then
 # sign-off and the own checks, which run whatever sign-off's verdict. the
-# layouts are built side by side: release 1.1, the change of release 1.2 on
-# its final layout and the change of release 1.4 on that one, and the
-# 1100 MHz grade. the sign-off runs go one after the other, since two side by
-# side took more than the machine's 47 GB, and the own checks run beside them.
-# the view checks compare with each sign-off's report, so each follows its run.
+# layouts of releases 1.1, 1.2 and 1.4 at both grades are rebuilt side by side
+# as the base of release 1.5's two changes, and their final DEFs must equal
+# those of the released runs. release 1.5's layouts are then signed off one
+# after the other, since two sign-offs side by side took more than the
+# machine's 47 GB of memory, with the own checks beside them. the view checks
+# compare with each sign-off's report, so each follows its run. the earlier
+# releases are signed off from their own tags.
 SIGNOFF_FLAGS ?=
-SIGNOFF_BUILDS := finish views eco_synth eco_layout eco_views fip_port_eco2_synth fip_port_eco2_layout fip_port_eco2_views \
-  eco2_equivalence grade_build
+SIGNOFF_BUILDS := finish eco_layout fip_port_eco2_layout grade_finish fip_port_eco3_synth fip_port_1100_eco1_synth
+SIGNOFF_CHANGES := fip_port_eco3_layout fip_port_eco3_views fip_port_eco3_equivalence \
+  fip_port_1100_eco1_layout fip_port_1100_eco1_views fip_port_1100_eco1_equivalence
 SIGNOFF_FAILED := build/signoff_failed
+RELEASED_LAYOUTS := runs/released_layouts.sha256
 
-.PHONY: signoff_builds signoff_runs signoff_checks
+# a full run peaks at about 22 GB of build folders and sign-off copies
+SIGNOFF_DISK_GB := 40
+
+.PHONY: signoff_builds signoff_changes signoff_runs signoff_checks signoff_tidy released_layouts
 
 signoff_builds: $(SIGNOFF_BUILDS)
 
+signoff_changes: $(SIGNOFF_CHANGES)
+
 signoff:
+	@free=$$(df --output=avail -B1G . | tail -1); test $$free -ge $(SIGNOFF_DISK_GB) \
+	  || { echo "$$free GB free, make signoff needs $(SIGNOFF_DISK_GB)"; exit 1; }
 	$(MAKE) --no-print-directory -j 3 signoff_builds
+	$(MAKE) --no-print-directory released_layouts
+	$(MAKE) --no-print-directory -j 2 signoff_changes
+	$(MAKE) --no-print-directory signoff_tidy
 	@rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -j 2 signoff_runs signoff_checks
 	@test ! -f $(SIGNOFF_FAILED) || { cat $(SIGNOFF_FAILED); exit 1; }
+
+# the base layouts are those of the released runs, byte for byte
+released_layouts:
+	sha256sum -c $(RELEASED_LAYOUTS)
+
+# intermediate databases that no later step reads
+signoff_tidy:
+	rm -f $(foreach build,build/fip_port build/fip_port_1100,$(addprefix $(build)/,place_global.odb place_scan.odb \
+	  place_repair.odb cts_tree.odb route_global.odb route.def eco.def route.spef eco_before.spef eco_after.spef cts.v route.v))
+	rm -f $(foreach build,$(ECO_BUILD) $(ECO2_BUILD) $(ECO3_BUILD) $(GRADE_ECO_BUILD),$(addprefix $(build)/,eco_edit.odb eco_edit.def eco_routed.def))
 
 define signoff_level
 	signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "sign-off did not pass: $(1)" >> $(SIGNOFF_FAILED)
@@ -213,17 +239,13 @@ define signoff_level
 endef
 
 signoff_runs:
-	$(call signoff_level,$(ECO2_CONFIG),$(ECO2_CHECKS_MAKE))
-	$(call signoff_level,$(GRADE_CONFIG),$(GRADE_MAKE))
-	$(call signoff_level,$(CONFIG),$(MAKE) --no-print-directory)
-	$(call signoff_level,$(ECO_CONFIG),$(ECO_CHECKS_MAKE))
+	$(call signoff_level,$(ECO3_CONFIG),$(ECO3_CHECKS_MAKE))
+	$(call signoff_level,$(GRADE_ECO_CONFIG),$(GRADE_ECO_CHECKS_MAKE))
 
 signoff_checks:
-	$(MAKE) --no-print-directory own_checks own_checks_test layout_checks_test || echo "own checks failed: $(CONFIG)" >> $(SIGNOFF_FAILED)
-	$(ECO_CHECKS_MAKE) own_checks || echo "own checks failed: $(ECO_CONFIG)" >> $(SIGNOFF_FAILED)
-	$(ECO2_CHECKS_MAKE) own_checks || echo "own checks failed: $(ECO2_CONFIG)" >> $(SIGNOFF_FAILED)
-	$(GRADE_MAKE) own_checks || echo "own checks failed: $(GRADE_CONFIG)" >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory grade_mutants || echo "eleven-run mutants failed: $(GRADE_CONFIG)" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory own_checks_test layout_checks_test || echo "own checks' tests failed" >> $(SIGNOFF_FAILED)
+	$(ECO3_CHECKS_MAKE) own_checks || echo "own checks failed: $(ECO3_CONFIG)" >> $(SIGNOFF_FAILED)
+	$(GRADE_ECO_CHECKS_MAKE) own_checks || echo "own checks failed: $(GRADE_ECO_CONFIG)" >> $(SIGNOFF_FAILED)
 
 # pictures of the layout
 IMAGE_DEF = $(lastword $(wildcard $(BUILD)/place.def $(BUILD)/final.def))

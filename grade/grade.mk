@@ -3,7 +3,8 @@
 # grade/restart_steps.patch and the core clock at 0.909 ns, in release 1.1's
 # outline, pin order and floorplan. this Makefile runs its every stage and
 # check on the grade's own build folder. release 1.3's grade, which had
-# release 1.2's function, is built from its own commit.
+# release 1.2's function, is built from its own commit, and release 1.5's
+# change on this layout is fip_port_1100_eco1 in eco/eco.mk.
 GRADE := fip_port_1100
 GRADE_PERIOD_PS := 909
 GRADE_PERIOD_NS := 0.909
@@ -116,14 +117,3 @@ grade_layout_checks_test: grade_source
 
 # steps of make test
 test_grade_sdc_check: grade_sdc_check grade_sdc_check_test
-
-test_grade_bench: grade_source
-	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench
-
-test_grade_mutants: grade_mutants
-
-test_grade_place: grade_place
-
-test_grade_equivalence: grade_equivalence
-
-test_grade_early: grade_early
