@@ -598,3 +598,106 @@ faults that were shown.
        register that it precedes on the chain. The integration notes give
        the chains' new lengths and inversions.
      - scan shift simulation of the change's final netlist
+
+Release 1.5
+-----------
+
+Release 1.5 starts the restart sequence once SOURCE is written and the
+transmit side is out of reset, and resets LOSS_TIMEOUT to 4096, on release
+1.4's layouts of both grades in the metal and via masks. The specification
+change, the RTL patch in ``eco/``, and the plan of the change on the spares
+were reviewed against both ports of a pair restarting at once with SOURCE
+written at different times, SOURCE written twice or with another port's
+number, ``tx_rst_n`` asserted and released at each step, a core reset while
+the port waits for SOURCE, the peers' loss and grant timers during the wait,
+the new LOSS_TIMEOUT against a real lost cell and against software that
+writes its own value, PLANE_DOWN and AUTO_DOWN around the start, and scan
+shift through the new flip-flops and the new register loaded from the
+control port. The cases were worked by hand and then run in simulation on the
+patched RTL. Two ports restarting at once start and end independently, a
+core reset in step 1 clears the SOURCE write, PLANE_DOWN and AUTO_DOWN do not
+act on the start, the new register takes the control port's qualified write
+as SOURCE does, step 2 outlasts a plane's relock after a transmit reset of
+two frames by about 20 blocks, and the plan's equations were found equal to
+the patched RTL. K3 is fixed by the start on the SOURCE write (L2 gives its
+limit) and K4 by the start on the transmit side's release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A first plan cleared the restart flag at its count during step 1 and
+       set it again only at the start. The transmit lanes register the flag
+       one cycle before they write, so after a start later than 2560 cycles
+       the first idle block of each lane carried no flag but request and
+       grant totals of 0 for port 0, which port 0 takes as up to 15 new
+       requests or grants.
+     - serious
+     - The flag stays set until the start, so the first block carries it.
+       On the spares the flag's AO21 takes ``started``'s inverse, with no
+       new cell.
+     - testbench: every idle block from the start to the end of step 2
+       carries the flag, in runs with a late SOURCE write and a transmit
+       reset in step 3
+   * - L2
+     - The bound of 3584 cycles makes the SOURCE write a deadline. Software
+       that writes SOURCE 3700 cycles after the release lets the sequence
+       start with source 0, and every peer clears its state for port 0, as
+       in K3. In the first plan a write after the start had no effect, so
+       the peers also kept their state for the port itself.
+     - serious
+     - A SOURCE write during steps 2 to 4 starts the sequence again with the
+       written value. The deadline and its cost to port 0 are stated in the
+       specification and the integration notes, and port number 0 goes to a
+       port whose software may miss it. A longer bound needs a longer count
+       than the spares can carry.
+     - testbench: a port whose software never writes SOURCE, and a SOURCE
+       write during step 2
+   * - L3
+     - With LOSS_TIMEOUT at 4096 the cells lost in one window are declared
+       one after the other, 4.1 us apart, so release 1.4's ``rx_resets`` and
+       ``planes`` runs miss their delivery bounds of 15 us and 20 us, which
+       pass at 2048.
+     - serious
+     - The specification states the serial cost, and the testbench derives
+       those bounds from LOSS_TIMEOUT. A reset value for each grade near its
+       bound (3072 and 3584) would cut the cost by a quarter and an eighth,
+       but leaves less than the quarter of margin that the value must keep.
+     - testbench notes (changed lines), ``rx_resets`` and ``planes``
+   * - L4
+     - The change came without its testbench patch, and release 1.4's
+       testbench fails three of its runs on it (LOSS_TIMEOUT's value, the
+       restart's start and the bounds of L3).
+     - serious
+     - ``eco/restart_source_tb.patch``.
+     - the bench runs of both grades
+   * - L5
+     - The Resets table still required ``tx_rst_n`` to be released no later
+       than ``core_rst_n``. The rule is replaced by a minimum length of the
+       transmit reset. Software of release 1.4 sees STATUS bit 8 high for up
+       to 10,240 cycles on a port 0 that never writes SOURCE, and
+       LOSS_TIMEOUT reading 4096.
+     - minor
+     - The Resets table, the integration notes and the scan chains' lengths
+       and inversions are updated.
+     - documents
+   * - L6
+     - The derivation of LOSS_TIMEOUT took one cell per 2.5 cycles at both
+       clocks, but the grade's lanes take 2.74, which gives 2956 cycles and
+       39% of margin at the grade, not 2898 and 41%.
+     - minor
+     - Corrected, with the threshold of each grade in the register table.
+     - documents
+   * - L7
+     - A port 0 on the bound grants nothing for 7168 to 10,240 cycles after
+       the release. A peer that sends a quarter of its traffic to it fills
+       its 512-cell buffer in 9216 cycles and stalls its ingress.
+     - minor
+     - None beyond L2's deadline, which software that writes SOURCE keeps.
+     - specification
