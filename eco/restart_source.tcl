@@ -286,7 +286,7 @@ lassign [chain_flop $quiet_point] held_flop held_n
 lassign [chain_flop $restart_point] started_flop started_chain
 lassign [chain_flop $tx_point 4] enable_flop enable_chain
 set write_point [centre [list [[driver $write_n] getInst]]]
-lassign [chain_flop $write_point] written_flop written_n
+lassign [chain_flop $restart_point] written_flop written_n
 puts "eco: registers [$started_flop getName]=u_restart.started [$enable_flop getName]=u_restart.tx_enable\
   [$held_flop getName]=u_restart.steps_held [$written_flop getName]=u_registers.source_written"
 
@@ -295,8 +295,12 @@ puts "eco: registers [$started_flop getName]=u_restart.started [$enable_flop get
 set started_n [gate_net BUF* [list A $started_chain] restart_started_n [centre [list $started_flop]]]
 
 # source_written: ~reset & (source_written | write)
+# source_written sits with the restart's registers, which read it in the
+# same cycle, and its next state beside the SOURCE write, which a buffer
+# beside the register reaches
+set written_far [gate_net BUF* [list A $written_n] source_written_n [centre [list $written_flop]]]
 set reset [reset_near $write_point 0]
-gate_on AOI22* [list A1 $reset A2 $reset B1 $written_n B2 $write_n] [new_net source_written_next] $write_point
+gate_on AOI22* [list A1 $reset A2 $reset B1 $written_far B2 $write_n] [new_net source_written_next] $write_point
 hook $written_flop D [named_net source_written_next]
 
 # restart_quiet's net and the transmit lanes' reset get new drivers
@@ -314,10 +318,8 @@ set tx_ready [gate_net BUF* [list A $tx_ready_far] restart_tx_ready]
 # tx_free: the transmit side out of reset and no SOURCE write in the cycle
 set tx_free [gate_net OA21* [list A1 $tx_ready B $write_n] restart_tx_free]
 
-# unwritten: neither SOURCE written nor the steps' time over. a buffer
-# beside source_written drives it across the block.
-set written_far [gate_net BUF* [list A $written_n] source_written_n [centre [list $written_flop]]]
-set unwritten [gate_net OA21* [list A1 $written_far B $steps_done_n] restart_unwritten]
+# unwritten: neither SOURCE written nor the steps' time over
+set unwritten [gate_net OA21* [list A1 $written_n B $steps_done_n] restart_unwritten]
 
 # started: ~reset & ((tx_free & (started | ~unwritten)) | (started & ~quiet))
 set kept [gate_net NAND2* [list A $started_n B $unwritten] restart_start_kept]
@@ -357,27 +359,30 @@ hook $enable_flop QN $tx_lanes_reset
 dict unset changed [$enable_chain getName]
 odb::dbNet_destroy $enable_chain
 
-# the start clears count and steps_done: a cell between each next state and
-# its register. the start's inverse is formed again beside each few of them
-# and buffered there, which keeps the path from the start's inputs short.
+# once SOURCE is written or the bound has passed, count waits at zero until
+# the start: a cell between each of its next states and its register keeps
+# it while started | ~(source_written | steps_done), from two NANDs of
+# registers. steps_done is cleared by the start itself.
+set done_or_written [gate_net NAND2* [list A $written_n B $steps_done_n] restart_done_or_written]
+set count_keep [gate_net NAND2* [list A $started_n B $done_or_written] restart_count_keep]
 set gates {}
-foreach register [list {*}$counts $steps_done] {
+foreach register $counts {
   set old [pin_net $register D]
   set gate_output [gate_net OA21* [list A1 $old] [$old getName]_started [centre [list $register]]]
   hook $register D $gate_output
   lappend gates [[driver $gate_output] getInst]
 }
 set gates [lsort -real -index 1 [lmap gate $gates {list $gate [lindex [centre [list $gate]] 0]}]]
+set keep_copy [gate_net BUF* [list A $count_keep] restart_count_keep_buffered [centre [lmap item $gates {lindex $item 0}]]]
 for {set first 0} {$first < [llength $gates]} {incr first 4} {
   set chunk [lmap item [lrange $gates $first [expr {$first + 3}]] {lindex $item 0}]
-  set point [centre $chunk]
-  set local_waiting [gate_net NAND2* [list A $started_n B $tx_ready] restart_not_waiting_$first $point]
-  set local [gate_net AO21* [list A1 $local_waiting A2 $local_waiting B $unwritten] restart_no_start_$first $point]
-  set copy [gate_net BUF* [list A $local] restart_no_start_buffered_$first $point]
+  set copy [gate_net BUF* [list A $keep_copy] restart_count_keep_$first [centre $chunk]]
   foreach gate $chunk {
     hook $gate B $copy
   }
 }
+set old [pin_net $steps_done D]
+hook $steps_done D [gate_net OA21* [list A1 $old B $no_start] [$old getName]_started [centre [list $steps_done]]]
 
 # restart_flag stays set until the start, so the first block after it
 # carries the flag

@@ -181,13 +181,14 @@
  );
  
    import fip_pkg::*;
-@@ -12,6 +17,13 @@
+@@ -12,6 +17,14 @@
    localparam int COUNT_BITS = $clog2(RESTART_CYCLES);
  
    logic [COUNT_BITS-1:0] count;
 +  logic                  started;
 +  logic                  restart_quiet;
 +  logic                  start;
++  logic                  count_clear;
 +  logic                  tx_free;
 +  logic                  started_next;
 +  logic                  steps_held;
@@ -195,7 +196,7 @@
    logic                  flag_end;
    logic                  steps_end;
    logic                  steps_done;
-@@ -25,29 +37,85 @@
+@@ -25,29 +38,89 @@
    // the flags again, so that a dead plane cannot hold the port
    assign wait_over = ((steps_end || steps_done) && lanes_ready) || (steps_done && flag_end);
  
@@ -210,9 +211,13 @@
 +  // in that cycle.
 +  assign running = restart_quiet || steps_held;
 +
++  // once SOURCE is written or the bound has passed, the count waits at zero
++  // for the start, so that the start itself need not clear it
++  assign count_clear = !started && (source_written || steps_done);
++
    always_ff @(posedge clk) begin
 -    if (!reset_n) begin
-+    if (!steps_reset_n) begin
++    if (!reset_n || count_clear) begin
        count <= '0;
 +    end else if (running) begin
 +      count <= count + 1'b1;
