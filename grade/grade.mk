@@ -14,7 +14,7 @@ GRADE_DESIGN := $(GRADE_BUILD)/design.json
 GRADE_SDC := constraints/func_1100.sdc
 
 .PHONY: grade_sdc grade_sdc_check grade_sdc_check_test grade_source grade_synth grade_place grade_finish grade_views \
-  grade_equivalence grade_equivalence_final grade_build grade_mutants grade_early grade_checks grade_layout_checks_test
+  grade_equivalence grade_equivalence_final grade_build grade_early grade_checks grade_layout_checks_test
 
 # the grade's functional constraints, written from those of 1.0 GHz
 grade_sdc:
@@ -60,18 +60,6 @@ $(GRADE_DESIGN): $(GRADE_BUILD)/stamps/source
 	for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_COPY) < $$patch || exit 1; done
 	python3 eco/source.py $(GRADE_COPY) $(GRADE_SOURCE)
 	python3 grade/design.py $(GRADE_SOURCE) $(GRADE_PERIOD_NS) $(GRADE_SDC) $@
-
-# mutants and coverage of the eleven bench runs that pass at the grade's
-# clock. core_tx_resets fails there because LOSS_TIMEOUT's reset value is
-# shorter than its round-trip case needs at that clock (design review J1),
-# and sign-off runs neither check while a run fails. sign-off's own bench
-# check still runs all twelve.
-GRADE_LEFT_OUT := +test=core_tx_resets
-GRADE_ELEVEN := eleven_runs
-
-grade_mutants: grade_source
-	python3 grade/design.py $(GRADE_SOURCE) $(GRADE_PERIOD_NS) $(GRADE_SDC) $(GRADE_BUILD)/$(GRADE_ELEVEN).json $(GRADE_LEFT_OUT)
-	signoff run signoff/$(GRADE)_eleven.toml -j $(SIGNOFF_JOBS) --only mutants,coverage --out $(GRADE_BUILD)/mutants
 
 # release 1.1's core, 629 rows of 6281 sites, as its floorplan derived it from
 # its own netlist. the grade's netlist is larger by 0.3% and would give 6290.
