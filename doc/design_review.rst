@@ -618,7 +618,7 @@ patched RTL. Two ports restarting at once start and end independently, a
 core reset in step 1 clears the SOURCE write, PLANE_DOWN and AUTO_DOWN do not
 act on the start, the new register takes the control port's qualified write
 as SOURCE does, step 2 outlasts a plane's relock after a transmit reset of
-two frames by about 20 blocks, and the plan's equations were found equal to
+two frames by 15 to 19 blocks, and the plan's equations were found equal to
 the patched RTL. K3 is fixed by the start on the SOURCE write (L2 gives its
 limit) and K4 by the start on the transmit side's release.
 
@@ -665,11 +665,13 @@ limit) and K4 by the start on the transmit side's release.
        ``planes`` runs miss their delivery bounds of 15 us and 20 us, which
        pass at 2048.
      - serious
-     - The specification states the serial cost, and the testbench derives
-       those bounds from LOSS_TIMEOUT. A reset value for each grade near its
-       bound (3072 and 3584) would cut the cost by a quarter and an eighth,
-       but leaves less than the quarter of margin that the value must keep.
-     - testbench notes (changed lines), ``rx_resets`` and ``planes``
+     - The specification states the serial cost. The testbench runs
+       ``control`` and ``core_tx_resets`` at the reset value and writes
+       2048 in its other runs, the operating point of their delivery
+       bounds. A reset value for each grade near its bound (3072 and 3584)
+       would cut the cost by a quarter and an eighth, but leaves less than
+       the quarter of margin that the value must keep.
+     - testbench notes (changed lines), ``control``, ``core_tx_resets``
    * - L4
      - The change came without its testbench patch, and release 1.4's
        testbench fails three of its runs on it (LOSS_TIMEOUT's value, the

@@ -6,7 +6,7 @@ copies, one for each 100 Gb/s of line traffic. This page gives what the chip
 top must provide and what it can rely on. The measured figures come from run
 s4 (release 1.1), in which ``make signoff`` rebuilt the design from a fresh
 clone and ran the full sign-off and the project's own checks, unless another
-run is named. Releases 1.2 and 1.4 change only what their sections list,
+run is named. Releases 1.2, 1.4 and 1.5 change only what their sections list,
 and the 1100 MHz grade what the next section lists.
 
 The 1100 MHz grade
@@ -68,6 +68,62 @@ the grade are written by ``make grade_views`` into
        0.3 ps. Worst setup +25.3 ps at SS, from ``egr_pkt_ready``, worst
        hold +6.3 ps at FF, at an SRAM write input.
 
+Release 1.5
+-----------
+
+Release 1.5 starts the restart sequence once SOURCE is written and the
+transmit side is out of reset, and resets LOSS_TIMEOUT to 4096 (Restart and
+Loss in :doc:`interface`). It is made on release 1.4's layouts of both grades
+in M1 to M4 and V1 to V3 alone, so the outline, pins, placement, cells, power
+grid and every wire on M5 to M7 are those of release 1.4. The hand-off views
+are written into ``build/fip_port_eco3/views`` and
+``build/fip_port_1100_eco1/views`` by ``make fip_port_eco3_views`` and
+``make fip_port_1100_eco1_views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - change
+   * - restart
+     - the sequence waits until SOURCE is written and ``tx_rst_n`` is
+       released, and sends nothing but markers and bare idle blocks until
+       then. SOURCE must be written within 3,584 core cycles of the release
+       (3,943 at the grade) unless the port's number is 0. A SOURCE write or
+       a transmit reset during the steps starts them again. The wait for
+       lock ends at the latest 6,656 cycles after the start (6,912 at the
+       grade), and STATUS bit 8 is set from the release to the end.
+   * - resets
+     - ``tx_rst_n`` may be released before or after ``core_rst_n``. Asserted
+       with ``core_rst_n`` or during a restart sequence, it must last at
+       least two frames (5.09 us).
+   * - registers
+     - LOSS_TIMEOUT resets to 4096 (2048 up to release 1.4), which covers
+       the longest time from a grant to its cell at both grades, so software
+       need not write it. Every other register keeps its reset value and
+       meaning, and no field was added.
+   * - software of earlier releases
+     - SOURCE written in the first accesses, as those releases asked,
+       starts the sequence at the write, so the port comes up about as
+       before. A port 0 that never writes SOURCE starts 3,585 cycles after
+       the release and keeps STATUS bit 8 set for 7,169 to 10,241 cycles.
+       LOSS_TIMEOUT reads 4096 after a reset, and a value that software
+       writes stands as before.
+   * - spare cells
+     - 49 used on each layout: four ``SDFHx1``, nineteen ``OA21x2``,
+       thirteen ``BUFx4``, five ``NAND2x1``, four ``AO21x1``, two
+       ``INVx2``, one ``NOR2x1`` and one ``AOI22x1``. 716 are left at
+       1.0 GHz and 741 at the grade.
+   * - scan
+     - the four new flip-flops are on four of the shortest chains, each
+       ahead of a register of that chain, so the chains stay within one
+       flip-flop of each other and four of them change their inversion
+       (``runs/restart_source_eco.rst``).
+   * - clock tree
+     - four new sinks on ``core_clk`` leaves, each the leaf of the register
+       nearest the spare.
+
 Release 1.4
 -----------
 
@@ -94,10 +150,11 @@ written into ``build/fip_port_eco2/views`` by ``make fip_port_eco2_views``.
    * - resets
      - when both are asserted, ``tx_rst_n`` must be released no later than
        ``core_rst_n``, or no restart flag is sent (design review K4).
+       Release 1.5 drops the rule.
    * - registers
      - unchanged. LOSS_TIMEOUT keeps its reset value of 2048, and software
-       should write 3072 at 1.0 GHz and 3584 at the grade (Fabric
-       conditions).
+       should write 3072 at 1.0 GHz and 3584 at the grade. Release 1.5
+       resets it to 4096.
    * - spare cells
      - 8 used: one ``SDFHx1``, three ``AOI22x1``, one ``AO21x1``, one
        ``OAI22x1``, one ``NOR2x1`` and one ``INVx2``, from groups 32, 33 and

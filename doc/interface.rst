@@ -364,8 +364,9 @@ and reach the fabric:
 1. The port waits until SOURCE has been written since the core reset and the
    transmit side is out of reset as the core sees it, that is ``tx_rst_n``
    released and its synchronizer passed. A port whose SOURCE is never
-   written starts 3584 core cycles after the release, the length of steps
-   2 and 3, with the transmit side out of reset, and then sends source 0.
+   written starts once the count below has run 3584 core cycles, the
+   length of steps 2 and 3, with the transmit side out of reset, and then
+   sends source 0.
 2. For 2560 core cycles (one frame and some margin) every idle block that it
    sends carries the restart flag.
 3. For a further 1024 core cycles it sends plain idle blocks.
@@ -376,7 +377,9 @@ and reach the fabric:
 The count starts when the core leaves reset, three to four cycles after
 ``core_rst_n`` rises, at the end of its synchronizer. The start conditions
 are evaluated in every cycle from then on, and step 2 begins in the cycle
-after the first cycle in which both hold. Steps 2 to 4 are counted from that
+after the first cycle in which both hold, so 3585 cycles after the count
+starts at the latest on the bound. A SOURCE write in that cycle delays it by
+one cycle. Steps 2 to 4 are counted from that
 cycle, the start, and then run in full. During the whole sequence the port
 sends no cells, requests or grants and ignores every received cell, request
 and grant. In step 1 its transmit lanes send frame markers and bare idle
@@ -411,8 +414,8 @@ therefore locks at most two frames (4096 blocks, 5.09 us) after the release,
 plus a few cycles of reset synchronizers and elastic buffer, and each marker
 that is missed or corrupted adds a frame. The lanes lock during step 1 as in
 any other step. Steps 2 and 3 take 3.58 us, so step 4 lasts at most about
-1.6 us on working planes after a start at the release, and less after a later
-start. The condition is evaluated in every cycle from the last cycle of
+1.6 us on working planes after a start soon after the release, and less
+after a later start. The condition is evaluated in every cycle from the last cycle of
 step 3. If it holds then, the sequence ends exactly 3584 cycles after the
 start. Otherwise it ends in the cycle after the first cycle in which it
 holds, and at the latest 6656 cycles (6.66 us) after the start, when the
@@ -433,11 +436,11 @@ step 2 again.
        sees it, and starts once it is out of reset and SOURCE has been
        written or 3584 cycles have passed since the release.
    * - no SOURCE write
-     - The sequence starts 3584 cycles after the release, or once the
+     - The sequence starts 3585 cycles after the count starts, or once the
        transmit side is out of reset if that is later, and its flags carry
        source 0. This serves a port 0 under software of releases 1.4 and
        earlier, which need not write SOURCE. Its sequence then ends at the
-       earliest 7168 cycles after the release.
+       earliest 7169 cycles after the count starts.
    * - PLANE_DOWN or AUTO_DOWN written, a lane locks or loses lock
      - No effect on the start. A PLANE_DOWN write counts for step 4 as
        described below.
@@ -463,8 +466,8 @@ step 2 again.
        reaches the core, and starts again from step 2 once the transmit
        side is out of reset, so every flag of step 2 is sent after the
        last transmit reset of the sequence. Without a SOURCE write the new
-       start also waits until 3584 cycles have passed since the previous
-       start.
+       start also waits for the bound, which a start sets back, so it comes
+       at the earliest 3584 cycles after the previous start.
    * - ``tx_rst_n`` asserted after the end of the sequence
      - No effect on the sequence, as in earlier releases. The port keeps
        its sequence numbers and totals, so no flag is needed. Cells that the
@@ -503,7 +506,7 @@ The transmit lanes start a new frame with a marker after ``tx_rst_n``, so a
 fabric plane that receives them may have to lock on them again. Released
 after a reset of at least two frames, the plane's receiver has lost its lock
 and locks on the second marker, one frame after the release, which step 2
-outlasts by about 20 blocks. A shorter transmit reset can leave the plane's
+outlasts by 15 to 19 blocks in simulation. A shorter transmit reset can leave the plane's
 receiver locked on the old frame for up to two more frames, so ``tx_rst_n``
 must be held for at least two frames (5.09 us) whenever it is asserted
 during a restart sequence or together with ``core_rst_n``.
@@ -564,8 +567,9 @@ low and the request waits.
      - read, write
      - 0
      - Bits 3:0, the port's own number, sent as source in every header and
-       idle block. From release 1.5 a write before or during the restart
-       sequence starts it again with the written value (see Restart).
+       idle block. From release 1.5 the first write after a core reset
+       starts the restart sequence, and a write during the sequence starts
+       it again with the written value (see Restart).
    * - 0x02
      - PLANE_DOWN
      - read, write
