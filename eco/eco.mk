@@ -117,10 +117,12 @@ ECO2_REGISTERS := $(ECO1_REGISTERS) spare_sdfh_33=u_restart.steps_done
 # the two bits of LOSS_TIMEOUT whose reset value changed keep their names
 LOSS_REGISTERS := u_registers.loss_timeout[11]=u_registers.loss_timeout[11] \
   u_registers.loss_timeout[12]=u_registers.loss_timeout[12]
-ECO3_REGISTERS := $(ECO2_REGISTERS) spare_sdfh_57=u_restart.started spare_sdfh_24=u_restart.tx_enable \
+ECO3_REGISTERS := $(ECO2_REGISTERS) spare_sdfh_44=u_tx_reset_core_sync.g_sync.stage[2] \
+  u_tx_reset_core_sync.g_sync.stage[2]=u_restart.tx_enable spare_sdfh_57=u_restart.started \
   spare_sdfh_36=u_restart.steps_held spare_sdfh_45=u_registers.source_written $(LOSS_REGISTERS)
-GRADE_ECO_REGISTERS := spare_sdfh_4=u_restart.started spare_sdfh_15=u_restart.tx_enable \
-  spare_sdfh_57=u_restart.steps_held spare_sdfh_45=u_registers.source_written $(LOSS_REGISTERS)
+GRADE_ECO_REGISTERS := spare_sdfh_45=u_tx_reset_core_sync.g_sync.stage[2] \
+  u_tx_reset_core_sync.g_sync.stage[2]=u_restart.tx_enable spare_sdfh_4=u_restart.started \
+  spare_sdfh_57=u_restart.steps_held spare_sdfh_50=u_registers.source_written $(LOSS_REGISTERS)
 
 $(eval $(call eco_change,ECO,fip_port_eco1,$(ECO1_PATCHES),$(BUILD)/final.odb,eco/auto_down.tcl,$(ECO1_REGISTERS)))
 $(eval $(call eco_change,ECO2,fip_port_eco2,$(ECO2_PATCHES),$(ECO_BUILD)/final.odb,eco/restart_lock.tcl,$(ECO2_REGISTERS)))

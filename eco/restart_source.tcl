@@ -277,17 +277,30 @@ proc gate_net {pattern pins name {point ""}} {
 }
 
 # steps_held sits near restart_quiet, whose loads it joins, and takes its
-# chain first, and tx_enable sits near the transmit reset's synchronizer and
-# drives its loads, even where the nearest core clock leaf is far
+# chain first. the transmit reset synchronizer's last stage moves to a spare
+# among the restart's registers, which read it, and its old register becomes
+# tx_enable, which drives the lanes from where it stands. a spare beside the
+# synchronizer could be clocked only from a far leaf at 1100 MHz, since every
+# leaf there has wires above M4, and then drove the lanes' clock gates late.
 set tx_sync [instance "u_tx_reset_core_sync.g_sync.stage\[2\]\$_DFF_P_"]
-set tx_point [centre [list $tx_sync]]
 set quiet_point [centre [list $quiet]]
 lassign [chain_flop $quiet_point] held_flop held_n
+
+# steps_held's scan path takes the buffer beside it before any other cell
+# does, which keeps the load of its output small on the path to
+# restart_quiet's loads
+foreach iterm [loads $held_n] {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    hook [$iterm getInst] SI [gate_net BUF* [list A $held_n] steps_held_scan [centre [list $held_flop]]]
+  }
+}
+
 lassign [chain_flop $restart_point] started_flop started_chain
-lassign [chain_flop $tx_point 4] enable_flop enable_chain
 set write_point [centre [list [[driver $write_n] getInst]]]
 lassign [chain_flop $restart_point] written_flop written_n
-puts "eco: registers [$started_flop getName]=u_restart.started [$enable_flop getName]=u_restart.tx_enable\
+lassign [chain_flop $restart_point] stage_flop tx_reset
+puts "eco: registers [$stage_flop getName]=u_tx_reset_core_sync.g_sync.stage\[2\]\
+  [$tx_sync getName]=u_restart.tx_enable [$started_flop getName]=u_restart.started\
   [$held_flop getName]=u_restart.steps_held [$written_flop getName]=u_registers.source_written"
 
 # a buffer beside started drives its loads among the restart's registers,
@@ -303,17 +316,20 @@ set reset [reset_near $write_point 0]
 gate_on AOI22* [list A1 $reset A2 $reset B1 $written_far B2 $write_n] [new_net source_written_next] $write_point
 hook $written_flop D [named_net source_written_next]
 
-# restart_quiet's net and the transmit lanes' reset get new drivers
+# restart_quiet's net gets a new driver
 lassign [split_output $quiet restart_quiet_raw] running_n quiet_n
-lassign [split_output $tx_sync tx_reset_raw] tx_lanes_reset tx_reset
 set steps_done_n [pin_net $steps_done QN]
 expect_low $steps_done_n
 set reset_n [reset_near $restart_point 1]
 
 set quiet_true [gate_net INV* [list A $quiet_n] restart_quiet_true $quiet_point]
-set tx_ready_near [gate_net INV* [list A $tx_reset] restart_tx_ready_near $tx_point]
-set tx_ready_far [gate_net BUF* [list A $tx_ready_near] restart_tx_ready_far $tx_point]
-set tx_ready [gate_net BUF* [list A $tx_ready_far] restart_tx_ready]
+
+# the synchronizer's second stage feeds its new last stage alone, through
+# a buffer beside it that drives the long wire
+set tx_next [pin_net $tx_sync D]
+expect_low $tx_next
+hook $stage_flop D [gate_net BUF* [list A $tx_next] tx_reset_next_far [centre [list $tx_sync]]]
+set tx_ready [gate_net INV* [list A $tx_reset] restart_tx_ready [centre [list $stage_flop]]]
 
 # tx_free: the transmit side out of reset and no SOURCE write in the cycle
 set tx_free [gate_net OA21* [list A1 $tx_ready B $write_n] restart_tx_free]
@@ -335,29 +351,12 @@ set no_start [gate_net AO21* [list A1 $not_waiting A2 $not_waiting B $unwritten]
 hook $held_flop D [gate_net NAND2* [list A $started_next B $no_start] steps_held_next $quiet_point]
 
 # running: restart_quiet | steps_held, driven onto the old net of
-# restart_quiet as its inverse, so every load of that register sees it.
-# steps_held's scan path takes a buffer, which keeps the load of its output
-# small on this path.
-foreach iterm [loads $held_n] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    hook [$iterm getInst] SI [gate_net BUF* [list A $held_n] steps_held_scan [centre [list $held_flop]]]
-  }
-}
+# restart_quiet as its inverse, so every load of that register sees it
 gate_on OA21* [list A1 $quiet_n B $held_n] $running_n $quiet_point
 
-# the transmit lanes see a transmit reset until the start. tx_enable takes
-# the synchronizer's next value and started's, and its output drives the
-# synchronizer's old net, as its inverse, with the scan path it had
-set tx_next [pin_net $tx_sync D]
-expect_low $tx_next
-set tx_next_far [gate_net BUF* [list A $tx_next] tx_reset_next_far $tx_point]
-hook $enable_flop D [gate_net OA21* [list A1 $tx_next_far B $started_next] tx_enable_next]
-foreach iterm [loads $enable_chain] {
-  hook [$iterm getInst] [[$iterm getMTerm] getName] $tx_lanes_reset
-}
-hook $enable_flop QN $tx_lanes_reset
-dict unset changed [$enable_chain getName]
-odb::dbNet_destroy $enable_chain
+# the transmit lanes see a transmit reset until the start: tx_enable takes
+# the synchronizer's output and started's next value
+hook $tx_sync D [gate_net OA21* [list A1 $tx_ready B $started_next] tx_enable_next]
 
 # once SOURCE is written or the bound has passed, count waits at zero until
 # the start: a cell between each of its next states and its register keeps

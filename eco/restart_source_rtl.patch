@@ -1,84 +1,6 @@
 --- a/rtl/fip_port.sv
 +++ b/rtl/fip_port.sv
-@@ -89,6 +89,7 @@
-   logic       core_reset_n;
-   logic       tx_reset_n;
-   logic       tx_reset_core_n;
-+  logic       tx_reset_core_next_n;
-   logic       core_reset_tx_n;
-   logic [3:0] rx_reset_n;
-   logic [3:0] rx_reset_core_n;
-@@ -97,7 +98,8 @@
-   fip_reset_sync u_core_reset_sync (
-     .clk(core_clk),
-     .reset_in_n(core_rst_n),
--    .reset_out_n(core_reset_n)
-+    .reset_out_n(core_reset_n),
-+    .reset_next_n()
-   );
- 
-   // the control port's acknowledge is an asynchronous output, which must
-@@ -109,25 +111,29 @@
-   ) u_control_reset_sync (
-     .clk(core_clk),
-     .reset_in_n(core_rst_n),
--    .reset_out_n(control_reset_n)
-+    .reset_out_n(control_reset_n),
-+    .reset_next_n()
-   );
- 
-   fip_reset_sync u_tx_reset_sync (
-     .clk(tx_clk),
-     .reset_in_n(tx_rst_n),
--    .reset_out_n(tx_reset_n)
-+    .reset_out_n(tx_reset_n),
-+    .reset_next_n()
-   );
- 
-   fip_reset_sync u_tx_reset_core_sync (
-     .clk(core_clk),
-     .reset_in_n(tx_rst_n),
--    .reset_out_n(tx_reset_core_n)
-+    .reset_out_n(tx_reset_core_n),
-+    .reset_next_n(tx_reset_core_next_n)
-   );
- 
-   fip_reset_sync u_core_reset_tx_sync (
-     .clk(tx_clk),
-     .reset_in_n(core_rst_n),
--    .reset_out_n(core_reset_tx_n)
-+    .reset_out_n(core_reset_tx_n),
-+    .reset_next_n()
-   );
- 
-   for (genvar lane = 0; lane < LANES; lane++) begin : g_rx_reset
-@@ -135,19 +141,22 @@
-     fip_reset_sync u_rx_reset_sync (
-       .clk(rx_clk[lane]),
-       .reset_in_n(rx_rst_n[lane]),
--      .reset_out_n(rx_reset_n[lane])
-+      .reset_out_n(rx_reset_n[lane]),
-+      .reset_next_n()
-     );
- 
-     fip_reset_sync u_rx_reset_core_sync (
-       .clk(core_clk),
-       .reset_in_n(rx_rst_n[lane]),
--      .reset_out_n(rx_reset_core_n[lane])
-+      .reset_out_n(rx_reset_core_n[lane]),
-+      .reset_next_n()
-     );
- 
-     fip_reset_sync u_core_reset_rx_sync (
-       .clk(rx_clk[lane]),
-       .reset_in_n(core_rst_n),
--      .reset_out_n(core_reset_rx_n[lane])
-+      .reset_out_n(core_reset_rx_n[lane]),
-+      .reset_next_n()
-     );
- 
-   end
-@@ -164,8 +173,11 @@
+@@ -164,8 +164,11 @@
    logic [3:0]  crc16_error;
    logic        window_drop;
    logic        cell_lost;
@@ -90,7 +12,7 @@
  
    fip_registers u_registers (
      .clk(core_clk),
-@@ -179,6 +191,8 @@
+@@ -179,6 +182,8 @@
      .ctl_rdata(ctl_rdata),
      .ctl_ack(ctl_ack),
      .own_source(own_source),
@@ -99,14 +21,13 @@
      .plane_down(plane_down),
      .auto_down(auto_down),
      .loss_timeout(loss_timeout),
-@@ -201,9 +215,14 @@
+@@ -201,9 +206,13 @@
    fip_restart u_restart (
      .clk(core_clk),
      .reset_n(core_reset_n),
 +    .source_write(source_write),
 +    .source_written(source_written),
 +    .tx_ready(tx_reset_core_n),
-+    .tx_ready_next(tx_reset_core_next_n),
      .lanes_ready(restart_lanes_ready),
      .restart_flag(restart_flag),
 -    .restart_quiet(restart_quiet)
@@ -115,7 +36,7 @@
    );
  
    // ingress
-@@ -330,7 +349,7 @@
+@@ -330,7 +339,7 @@
      fip_tx_lane u_tx_lane (
        .core_clk(core_clk),
        .core_reset_n(core_reset_n),
@@ -165,14 +86,13 @@
    logic [LANES-1:0][15:0] crc16_count;
 --- a/rtl/fip_restart.sv
 +++ b/rtl/fip_restart.sv
-@@ -1,9 +1,14 @@
+@@ -1,9 +1,13 @@
  module fip_restart (
    input  logic clk,
    input  logic reset_n,
 +  input  logic source_write,
 +  input  logic source_written,
 +  input  logic tx_ready,
-+  input  logic tx_ready_next,
    input  logic lanes_ready,
    output logic restart_flag,
 -  output logic restart_quiet
@@ -181,7 +101,7 @@
  );
  
    import fip_pkg::*;
-@@ -12,6 +17,14 @@
+@@ -12,6 +16,14 @@
    localparam int COUNT_BITS = $clog2(RESTART_CYCLES);
  
    logic [COUNT_BITS-1:0] count;
@@ -196,7 +116,7 @@
    logic                  flag_end;
    logic                  steps_end;
    logic                  steps_done;
-@@ -25,29 +38,89 @@
+@@ -25,29 +37,90 @@
    // the flags again, so that a dead plane cannot hold the port
    assign wait_over = ((steps_end || steps_done) && lanes_ready) || (steps_done && flag_end);
  
@@ -276,13 +196,14 @@
 +  end
 +
 +  // until the start the transmit lanes' core side stays as in a transmit
-+  // reset, so the lanes send markers and bare idle blocks. it is registered
-+  // from the next values, so that it follows tx_ready in the same cycle.
++  // reset, so the lanes send markers and bare idle blocks. it rises with
++  // started and falls a cycle after tx_ready. tx_ready is the synchronizer's
++  // last stage, whose earlier stages must feed nothing else.
 +  always_ff @(posedge clk) begin
 +    if (!reset_n) begin
 +      tx_enable <= 1'b0;
 +    end else begin
-+      tx_enable <= tx_ready_next && started_next;
++      tx_enable <= tx_ready && started_next;
 +    end
 +  end
 +
@@ -296,33 +217,3 @@
 +  end
 +
  endmodule
---- a/rtl/fip_reset_sync.sv
-+++ b/rtl/fip_reset_sync.sv
-@@ -4,7 +4,8 @@
- ) (
-   input  logic clk,
-   input  logic reset_in_n,
--  output logic reset_out_n
-+  output logic reset_out_n,
-+  output logic reset_next_n
- );
- 
-   if (ASYNC_ASSERT) begin : g_async
-@@ -41,6 +42,9 @@
- 
-     assign reset_out_n = chain[STAGES];
- 
-+    // the set and clear act at once, so the next value is not known ahead
-+    assign reset_next_n = reset_out_n;
-+
-   end else begin : g_sync
- 
-     // assertion and release are both synchronous: the kit has no scan
-@@ -52,6 +56,7 @@
-     end
- 
-     assign reset_out_n = stage[STAGES-1];
-+    assign reset_next_n = stage[STAGES-2];
- 
-   end
- 

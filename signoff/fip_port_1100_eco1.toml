@@ -19,8 +19,8 @@ gds = "build/fip_port_1100_eco1/final.gds"
 start = "build/fip_port_1100/final.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M5", "V5", "M6", "V6", "M7", "V4"]
-except = ["spare_sdfh_4", "spare_sdfh_15", "spare_sdfh_57", "spare_sdfh_45"]
-reason = "release 1.5 changes only M1 to M4 and V1 to V3, and clocks four spare flip-flops: spare_sdfh_4 holds started, spare_sdfh_15 tx_enable, spare_sdfh_57 steps_held and spare_sdfh_45 source_written"
+except = ["spare_sdfh_45", "spare_sdfh_4", "spare_sdfh_57", "spare_sdfh_50"]
+reason = "release 1.5 changes only M1 to M4 and V1 to V3, and clocks four spare flip-flops: spare_sdfh_45 holds the transmit reset synchronizer's last stage, spare_sdfh_4 started, spare_sdfh_57 steps_held and spare_sdfh_50 source_written"
 
 [[mode]]
 name = "func"

@@ -19,8 +19,8 @@ gds = "build/fip_port_eco3/final.gds"
 start = "build/fip_port_eco2/final.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M5", "V5", "M6", "V6", "M7", "V4"]
-except = ["spare_sdfh_57", "spare_sdfh_24", "spare_sdfh_36", "spare_sdfh_45"]
-reason = "release 1.5 changes only M1 to M4 and V1 to V3, and clocks four spare flip-flops: spare_sdfh_57 holds started, spare_sdfh_24 tx_enable, spare_sdfh_36 steps_held and spare_sdfh_45 source_written"
+except = ["spare_sdfh_44", "spare_sdfh_57", "spare_sdfh_36", "spare_sdfh_45"]
+reason = "release 1.5 changes only M1 to M4 and V1 to V3, and clocks four spare flip-flops: spare_sdfh_44 holds the transmit reset synchronizer's last stage, spare_sdfh_57 started, spare_sdfh_36 steps_held and spare_sdfh_45 source_written"
 
 [[mode]]
 name = "func"
