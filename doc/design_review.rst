@@ -703,3 +703,34 @@ limit) and K4 by the start on the transmit side's release.
      - minor
      - None beyond L2's deadline, which software that writes SOURCE keeps.
      - specification
+   * - L8
+     - The plan loaded ``tx_enable`` from the next value of the transmit
+       reset's synchronizer in the core, so that the lanes would follow
+       ``tx_ready`` in the same cycle. That next value is the synchronizer's
+       second stage, which then fed a flip-flop beside the third, and a
+       metastable second stage could reach the lanes' reset directly. The
+       review did not read the new loads of the synchronizers, and sign-off's
+       crossing check failed on the first full run of the change (run s8).
+     - serious
+     - ``tx_enable`` takes the synchronizer's last stage, so the lanes' core
+       side enters a transmit reset a cycle after ``tx_ready`` falls and
+       leaves it with ``started`` as before. On the layouts the last stage
+       moves to a spare among the restart's registers, fed by the second
+       stage alone through a buffer and 131 um of wire at 1.0 GHz (167 um at
+       1100 MHz), which the settling time of the second stage loses. The
+       flip-flop that held the last stage becomes ``tx_enable`` and keeps
+       driving the lanes (L9).
+     - sign-off crossings, both grades; the bench's transmit reset cases
+   * - L9
+     - At 1100 MHz every core clock leaf near the transmit reset's
+       synchronizer has wires above M4, which a metal-only change can not
+       route again. A spare beside the synchronizer was clocked from a leaf
+       127 um away, and its clock arrived 91.1 ps after the SRAMs' clock
+       pins at SS, over the skew limit of 80 ps (own clock report, run s8).
+       A spare 125 um away with a near leaf launched the lanes' clock gate
+       enables 36 ps late.
+     - serious
+     - The synchronizer's own last flip-flop becomes ``tx_enable``, with its
+       clock and its loads unchanged, and the new last stage sits among the
+       restart's registers, which read it.
+     - own clock report and sign-off slack on both layouts
