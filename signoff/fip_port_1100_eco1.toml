@@ -44,6 +44,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after the first global placement"
 
+[[retimed]]
+registers = ["u_tx_reset_core_sync.*", "u_restart.tx_enable"]
+reason = "the change on the final layout moves the last stage of the transmit reset's synchronizer to a spare flip-flop and gives the flip-flop that held it tx_enable, so the two swap names; the project's equivalence job proves the final netlist equal to the patched RTL with that mapping, and the equiv check proves it equal to the patched synthesis"
+
 # the grade's power goal of release 1.3, which the change must keep: 52.0 mW
 # of stated SRAM power, release 1.1's own 29.9 mW (run s4) scaled by the clock
 # to 32.9 mW, and 5 mW for the faster cells. this is the release's own target,
