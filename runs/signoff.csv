@@ -83,3 +83,25 @@ fip_port_eco2,setup_slack_ns,0.046172
 fip_port_eco2,synth_cells,65207
 fip_port_eco2,timed_endpoints,125283
 fip_port_eco2,wire_length_um,709140
+fip_port_eco3,bench_cell_latency_cycles,13.43
+fip_port_eco3,bench_control_access_cycles,3.5
+fip_port_eco3,bench_egress_cycles_per_cell,3.549
+fip_port_eco3,bench_grant_to_cell_cycles,562.4
+fip_port_eco3,bench_ingress_cycles_per_cell,3.619
+fip_port_eco3,bench_overtaken_total_steps,11
+fip_port_eco3,bench_own_grant_to_cell_cycles,2045.2
+fip_port_eco3,bench_single_destination_cycles_per_cell,3.509
+fip_port_eco3,bench_single_source_cycles_per_cell,4.595
+fip_port_eco3,cell_area_um2,13933.4
+fip_port_eco3,core_area_um2,57601.9
+fip_port_eco3,die_area_um2,59819.5
+fip_port_eco3,excepted_endpoints,2470
+fip_port_eco3,exceptions,27
+fip_port_eco3,hold_slack_ns,0.003655
+fip_port_eco3,max_delays_ns,12.742
+fip_port_eco3,period_ns,1
+fip_port_eco3,power_mw,81.8086
+fip_port_eco3,setup_slack_ns,0.014571
+fip_port_eco3,synth_cells,64895
+fip_port_eco3,timed_endpoints,125303
+fip_port_eco3,wire_length_um,713648
