@@ -50,8 +50,9 @@ GRADE_SOURCE := $(GRADE_BUILD)/source.json
 
 grade_source: $(GRADE_DESIGN)
 
+# the copy holds every RTL file, so the checkout's RTL is an input too
 $(GRADE_BUILD)/stamps/source: $(ECO2_DESIGN) FORCE
-	$(call stamp,$(ECO2_DESIGN) $(ECO2_PATCHES) $(GRADE_PATCHES) eco/source.py grade/design.py,period=$(GRADE_PERIOD_NS) sdc=$(GRADE_SDC))
+	$(call stamp,$(ECO2_DESIGN) $(RTL) $(ECO2_PATCHES) $(GRADE_PATCHES) eco/source.py grade/design.py,period=$(GRADE_PERIOD_NS) sdc=$(GRADE_SDC))
 
 $(GRADE_DESIGN): $(GRADE_BUILD)/stamps/source
 	rm -rf $(GRADE_COPY)

@@ -41,6 +41,28 @@ fip_port_1100,setup_slack_ns,0.025299
 fip_port_1100,synth_cells,66113
 fip_port_1100,timed_endpoints,125283
 fip_port_1100,wire_length_um,705455
+fip_port_1100_eco1,bench_cell_latency_cycles,13.9
+fip_port_1100_eco1,bench_control_access_cycles,4.1
+fip_port_1100_eco1,bench_egress_cycles_per_cell,3.554
+fip_port_1100_eco1,bench_grant_to_cell_cycles,617.3
+fip_port_1100_eco1,bench_ingress_cycles_per_cell,3.631
+fip_port_1100_eco1,bench_overtaken_total_steps,15
+fip_port_1100_eco1,bench_own_grant_to_cell_cycles,2169
+fip_port_1100_eco1,bench_single_destination_cycles_per_cell,3.513
+fip_port_1100_eco1,bench_single_source_cycles_per_cell,5.206
+fip_port_1100_eco1,cell_area_um2,14014.4
+fip_port_1100_eco1,core_area_um2,57601.9
+fip_port_1100_eco1,die_area_um2,59819.5
+fip_port_1100_eco1,excepted_endpoints,2470
+fip_port_1100_eco1,exceptions,27
+fip_port_1100_eco1,hold_slack_ns,0.006322
+fip_port_1100_eco1,max_delays_ns,13.651
+fip_port_1100_eco1,period_ns,0.909
+fip_port_1100_eco1,power_mw,83.8002
+fip_port_1100_eco1,setup_slack_ns,0.021799
+fip_port_1100_eco1,synth_cells,65264
+fip_port_1100_eco1,timed_endpoints,125303
+fip_port_1100_eco1,wire_length_um,710028
 fip_port_eco1,bench_cell_latency_cycles,13.64
 fip_port_eco1,bench_control_access_cycles,3.5
 fip_port_eco1,bench_egress_cycles_per_cell,3.541
