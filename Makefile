@@ -203,7 +203,7 @@ SIGNOFF_CHANGES := fip_port_eco3_layout fip_port_eco3_views fip_port_eco3_equiva
 SIGNOFF_FAILED := build/signoff_failed
 RELEASED_LAYOUTS := runs/released_layouts.sha256
 
-# a full run peaks at about 22 GB of build folders and sign-off copies
+# run s10 peaked at 16.1 GB of build folder and 1.0 GB of sign-off's copies
 SIGNOFF_DISK_GB := 40
 
 .PHONY: signoff_builds signoff_changes signoff_runs signoff_checks signoff_tidy released_layouts

@@ -111,10 +111,11 @@ are written into ``build/fip_port_eco3/views`` and
        LOSS_TIMEOUT reads 4096 after a reset, and a value that software
        writes stands as before.
    * - spare cells
-     - 49 used on each layout: four ``SDFHx1``, nineteen ``OA21x2``,
-       thirteen ``BUFx4``, five ``NAND2x1``, four ``AO21x1``, two
-       ``INVx2``, one ``NOR2x1`` and one ``AOI22x1``. 716 are left at
-       1.0 GHz and 741 at the grade.
+     - 50 used at 1.0 GHz and 48 at the grade: four ``SDFHx1``, nineteen
+       ``OA21x2``, fourteen ``BUFx4`` (twelve at the grade), five
+       ``NAND2x1``, four ``AO21x1``, two ``INVx2``, one ``NOR2x1`` and one
+       ``AOI22x1``. 715 are left at 1.0 GHz and 742 at the grade, with 64 tie
+       cells in each.
    * - scan
      - the four new flip-flops are on four of the shortest chains, each
        ahead of a register of that chain, so the chains stay within one

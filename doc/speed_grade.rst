@@ -168,12 +168,11 @@ Results
 
 The flow closed the grade without a setting beyond release 1.1's outline
 and a hold margin of 10 ps in the ECO round (``runs/speed_grade_1100.rst``).
-In run s7 (release 1.4) the worst setup slack at SS is +25.3 ps, from the
-packet stream input ``egr_pkt_ready`` to the reassembler's skid register,
-the worst hold +6.3 ps at FF, at an SRAM write input, and power 83.2 mW.
-Eleven of the twelve runs of the testbench pass at 0.909 ns with release
-1.4's checks of the restart, and the restart no longer ends before the lanes
-relock (design review J2). ``core_tx_resets`` fails on every seed tried,
-because in its round-trip case the port's cells to its own number outlast
-LOSS_TIMEOUT's reset value at the faster clock, and it is a listed miss
-(design review J1).
+Release 1.5 is a metal-only change of that layout. In run s10 its worst
+setup slack at SS is +21.8 ps, from the spare flip-flop of ``steps_held``
+through ``running`` to the reorder, the worst hold +6.3 ps at FF, at an SRAM
+write input, and power 83.8 mW. All twelve runs of the testbench pass at
+0.909 ns on the RTL and on both netlists. In the round-trip case of
+``core_tx_resets`` the port's cells to itself arrive up to 2169 cycles after
+their grant, which LOSS_TIMEOUT's reset value of 4096 covers with 89% to
+spare (design review J1).

@@ -33,7 +33,8 @@ without a wire above M4 being touched:
   with ``tx_ready & started_next``. The transmit lanes' core side therefore
   stays as in a transmit reset until the start, leaves it with ``started``
   and enters it a cycle after ``tx_ready`` falls. The second stage feeds the
-  spare that is now the last stage, among the restart's registers.
+  spare that is now the last stage, among the restart's registers, through
+  a buffer beside the synchronizer.
 
 ``count`` is held at zero from the release until the start by an OA21
 between each bit's next state and its register. Their keep term, the NAND
@@ -48,7 +49,8 @@ The runs
 
 The plan took 26 edits, each judged by the equivalence job and a
 sign-off run of the timing and electrical checks (``--only
-slack,electrical,clocks``) on both layouts.
+slack,electrical,clocks``, from v22 with crossings, and from v24 with equiv
+and frozen) on both layouts.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +167,56 @@ slack,electrical,clocks``) on both layouts.
        whose flip-flop had to take a spare farther from its loads
    * - v26
      - ``source_written`` takes its spare before the last stage
-     - see below
+     - both layouts pass slack, electrical, clocks, crossings, equiv and
+       frozen, and the own clock report; see below
+
+The result
+----------
+
+Edit v26 is the change of release 1.5. Run s10 made it on both layouts from
+a fresh clone, with the base layouts equal to the released runs by sha256:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - 1.0 GHz (``fip_port_eco3``)
+     - 1100 MHz (``fip_port_1100_eco1``)
+   * - spares used
+     - 50, 715 left besides the tie cells
+     - 48, 742 left
+   * - nets rerouted
+     - 108
+     - 105
+   * - detailed route of the changed nets
+     - 0 violations
+     - 0 violations
+   * - cells added, removed, moved, resized
+     - 0
+     - 0
+   * - masks changed
+     - M1 to M4, V1 to V3
+     - M1 to M4, V1 to V3
+   * - new clock sinks
+     - 4 (``spare_sdfh_44``, ``_57``, ``_36``, ``_45``)
+     - 4 (``spare_sdfh_45``, ``_4``, ``_57``, ``_50``)
+   * - equivalence with the patched RTL (own job)
+     - EQUIVALENT, conclusive
+     - EQUIVALENT, conclusive
+   * - worst setup at SS, hold at FF
+     - +14.6 ps, +3.7 ps
+     - +21.8 ps, +6.3 ps
+   * - own clock report, core_clk skew at SS
+     - 58.0 ps
+     - 61.0 ps
+   * - port's cells to itself, round-trip case
+     - 2045.2 cycles, 100% under 4096
+     - 2169.0 cycles at 0.910 ns, 89% under 4096
+
+The testbench notes give 2055.8 and 2330.3 cycles for the round-trip case,
+measured on the RTL of an earlier edit; the figures above are sign-off's
+bench figures of run s10.
 
 The new checks on release 1.4
 -----------------------------
@@ -240,3 +291,54 @@ cells arrived up to 2050.7 cycles after their grant at 1.0 ns and 2402.2 at
 0.909 ns. Under release 1.4's own testbench, which writes 2048, the case
 failed at 0.909 ns with seeds 1 to 5 (run s7). The reset value is checked
 by ``control`` alone.
+
+Seeds of ``planes`` and ``control``
+-----------------------------------
+
+Seed 4 of ``planes`` lost a cell at 1.0 ns on release 1.4 because the
+bench's planes repeated an unchanged grant from the rotation of the changed
+ones, so a grant that the port's merge of header events had replaced was not
+repeated in time. The interface's rule for the grant field rotates it over
+every source that has granted cells not yet read or requests not yet
+granted, so that a lost grant is repeated, and the planes now repeat
+unchanged totals from a rotation of their own (testbench notes). On the RTL of edit v26, compiled by
+Verilator as sign-off builds the bench, every seed passes (run w2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clock
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+     - seed 5
+   * - ``planes``
+     - 1.0 ns
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+   * - ``planes``
+     - 0.909 ns
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+   * - ``control``
+     - 1.0 ns
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+   * - ``control``
+     - 0.909 ns
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
