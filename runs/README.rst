@@ -463,7 +463,102 @@ cause, fix and figures for the runs that changed the flow.
      - as s7
      - 0
      - as s7
-
+   * - v1 to v21
+     - release 1.5's edit on release 1.4's layouts of both grades
+       (``runs/restart_source_eco.rst``)
+     - eco route, sign-off slack, electrical and clocks; v21 passes slack and
+       electrical on both
+     - not kept
+     - not kept
+     - not kept
+     - eco route only
+     - 0
+     - as s7
+   * - w1
+     - release 1.5's testbench on release 1.4's RTL of both grades
+     - every run fails at 1.0 ns and 0.909 ns, every new check among them
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+   * - s8
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+       3f4fb3f, edit v21
+     - base DEFs equal to the released runs; 1.0 GHz change SIGNOFF FAIL on
+       crossings alone (28 passed); grade's own clock report 91.1 ps skew;
+       stopped before the grade's sign-off
+     - sign-off +14.4 (1.0 GHz)
+     - 0
+     - sign-off +3.7 (1.0 GHz)
+     - eco route only
+     - 0
+     - as s7
+   * - v22 to v26
+     - the edit corrected: the synchronizer's last flip-flop holds
+       ``tx_enable``, a spare the last stage
+     - v26 passes slack, electrical, clocks, crossings, equivalence and
+       frozen on both, and the own clock report
+     - sign-off passes
+     - 0
+     - sign-off passes
+     - eco route only
+     - 0
+     - as s7
+   * - w2
+     - ``planes`` and ``control`` with seeds 1 to 5 on the RTL of edit v26
+     - every run passes at 1.0 ns and 0.909 ns
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+   * - s9
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+       724ee4f, edit v26
+     - base DEFs equal to the released runs; 1.0 GHz change failed the rtl
+       check alone (4615 registers paired by name differ), stopped in its
+       faults check
+     - sign-off slack passes (42 of 42, 1.0 GHz)
+     - 0
+     - sign-off slack passes (1.0 GHz)
+     - eco route only
+     - 0
+     - as s7
+   * - s10
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+       2fcf6aa, edit v26 with ``[[retimed]]``
+     - base DEFs equal to the released runs; 1.0 GHz change SIGNOFF PASS (30
+       passed); grade SIGNOFF FAIL on its faults check alone (29 passed),
+       whose copies missed the planted faults; own checks pass on both
+     - sign-off +14.6 (1.0 GHz), +21.8 (grade)
+     - 0
+     - sign-off +3.7 (1.0 GHz), +6.3 (grade)
+     - eco route only
+     - 0
+     - as s7
+   * - r1.5
+     - ``signoff run signoff/fip_port_eco3.toml --release`` on the build of
+       s10, commit 8d2d352
+     - SIGNOFF PASS with the release bars, 31 passed, record 24 of 24
+     - sign-off +14.6
+     - 0
+     - sign-off +3.7
+     - as s10
+     - 0
+     - as s7
+   * - r1.5g
+     - ``signoff run signoff/fip_port_1100_eco1.toml --release`` on the
+       build of s10, commit 60bb0ca
+     - SIGNOFF PASS with the release bars, 31 passed (faults 2 of 2), record 24 of 24
+     - sign-off +21.8
+     - 0
+     - sign-off +6.3
+     - as s10
+     - 0
+     - as s7
 Records
 -------
 
@@ -496,3 +591,7 @@ Records
 * :doc:`restart_lock_eco`: release 1.4's restart wait for lock as a
   metal-only change on release 1.2's layout, its equivalence and testbench
   (k1, k2).
+* :doc:`restart_source_eco`: release 1.5's restart start and LOSS_TIMEOUT
+  as a metal-only change on release 1.4's layouts of both grades, the
+  edits, the new checks on release 1.4, the seeds and the change's figures
+  (v1 to v26, w1, w2, s8 to s10).
