@@ -1265,32 +1265,17 @@ module fip_port_tb;
     wait_ns(4.0 * net.frame_period);
     $display("lanes: markers at %0.2f %0.2f %0.2f %0.2f", net.planes[0].last_marker,
              net.planes[1].last_marker, net.planes[2].last_marker, net.planes[3].last_marker);
-    // which lanes stay is not defined once the markers spread wider than the window,
-    // so the check is that some lane left, every lane stays locked and the lanes
-    // still in the set fit the window. A lane that drifts across the edge of the
-    // window may leave and rejoin more than once
+    // lane 1's marker now arrives ELASTIC_DEPTH/2 + 3 words after lane 0's, the
+    // earliest, so lane 1 leaves the set, and lanes 0, 2 and 3, which stay within
+    // the window, stay in it. Only lane 1 leaves, at most once a frame, because a
+    // lane rejoins only at a marker
     read_register(REG_STATUS, status);
-    if (status[3:0] != 4'hF || status[7:4] == 4'hF || status[8]) begin
-      fail($sformatf("lane 1 at %0.0f words of skew: STATUS is %03h, expected all locked and a lane out",
+    if (status[8:0] != 9'h0DF) begin
+      fail($sformatf("lane 1 at %0.0f words of skew: STATUS is %03h, expected 0DF, lane 1 alone out",
                      skew_out - 1.0, status[8:0]));
     end
-    begin
-      real earliest = 1.0e12;
-      real latest = -1.0e12;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (status[4 + lane]) begin
-          earliest = (net.planes[lane].last_marker < earliest) ? net.planes[lane].last_marker : earliest;
-          latest = (net.planes[lane].last_marker > latest) ? net.planes[lane].last_marker : latest;
-        end
-      end
-      if (latest - earliest > (SKEW_WORDS + 2.5) * BLOCK_PERIOD) begin
-        fail($sformatf("lanes left in the set (STATUS %03h) have markers %0.2f ns apart",
-                       status[8:0], latest - earliest));
-      end
-    end
     read_register(REG_ALIGN_LOSSES, losses);
-    // a lane at the edge of the window may leave and rejoin in each of the four frames
-    if (losses[15:0] < 1 || losses[15:0] > 12) begin
+    if (losses[15:0] < 1 || losses[15:0] > 5) begin
       fail($sformatf("ALIGN_LOSSES is %0d after lane 1 drifted out of the window", losses[15:0]));
     end
 
@@ -1302,7 +1287,7 @@ module fip_port_tb;
     wait_delivered(10000.0, "lanes");
     expect_counters(zero, 0, 0, -1, "lanes after lane 1 left and rejoined");
     read_register(REG_ALIGN_LOSSES, losses);
-    if (losses[15:0] < 1 || losses[15:0] > 24) begin
+    if (losses[15:0] < 1 || losses[15:0] > 10) begin
       fail($sformatf("ALIGN_LOSSES is %0d after lane 1 drifted out and back", losses[15:0]));
     end
     for (int lane = 0; lane < LANES; lane++) begin
