@@ -4,7 +4,7 @@ DESIGN := fip_port
 CONFIG := signoff/$(DESIGN).toml
 ELASTIC_DEPTH ?= 6
 BUILD := build/$(DESIGN)
-# the design description: release 1.1's, or a grade's, written by an earlier
+# the design description: the checkout's, or a grade's, written by an earlier
 # step of the same make run
 DESIGN_FILE := design.json
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
@@ -12,6 +12,11 @@ THREADS := 4
 
 # sign-off runs alone, so it may take more cores
 SIGNOFF_JOBS := 8
+
+# release 1.1's core, 629 rows of 6281 sites, as its floorplan derived it from
+# its own netlist at RTL freeze. later netlists keep that outline.
+export CORE_ROWS := 629
+export CORE_SITES := 6281
 
 # read by the layout scripts
 export DESIGN_NAME := $(DESIGN)
@@ -29,16 +34,15 @@ FLOW_DIR ?= flow
 FLOW_FILES = $(sort $(filter-out $(FLOW_DIR)/views.tcl,$(wildcard $(FLOW_DIR)/*.tcl $(FLOW_DIR)/*.py)))
 FLOORPLAN_CHECK := checks/floorplan_check.tcl
 
-# steps of make test, in two sequences that run side by side: release 1.1's
-# testbench and flow through placement first, release 1.5's testbenches at
-# both clocks and the checks' self-tests second, which gives the two about the
-# same length
-TEST_STEPS := bench place equivalence early floorplan_check floorplan_check_broken scan_shift slvt_share corner_views
-CHANGE_TEST_STEPS := grade_sdc_check eco3_bench grade_eco_bench own_checks_test
+# steps of make test, in two sequences that run side by side: the flow
+# through placement first, the testbench at both clocks and the checks'
+# self-tests second
+TEST_STEPS := place equivalence early floorplan_check floorplan_check_broken scan_shift slvt_share corner_views
+CHANGE_TEST_STEPS := bench grade_sdc_check grade_bench own_checks_test
 TEST_SIGNOFF_JOBS := 6
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco finish views equivalence equivalence_final early test signoff images clean FORCE \
+.PHONY: all bench_source synth floorplan place cts route eco finish views equivalence equivalence_final early test signoff images clean FORCE \
   $(addprefix test_,$(TEST_STEPS) $(CHANGE_TEST_STEPS)) test_sequence
 FORCE:
 
@@ -52,12 +56,28 @@ define stamp
 	if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
-# synthesis
-# a run with CHECKS_ONLY set runs the checks on a layout that is already
-# built, such as the one of release 1.2, and defines no rule that builds it
-synth: $(SYNTH_NETLIST)
+# the testbench: the locked files with the patches of eco/ in order, in a
+# copy of the checkout whose design description names the patched files
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_PATCHES := eco/auto_down_tb.patch eco/restart_lock_tb.patch eco/restart_source_tb.patch
+SOURCE_BUILD := build/$(DESIGN)
+BENCH_COPY := $(SOURCE_BUILD)/copy
+BENCH_DESIGN := $(SOURCE_BUILD)/design.json
 
-ifndef CHECKS_ONLY
+bench_source: $(BENCH_DESIGN)
+
+$(SOURCE_BUILD)/stamps/source: FORCE
+	$(call stamp,design.json $(RTL) $(BENCH_FILES) $(BENCH_PATCHES) eco/source.py,)
+
+$(BENCH_DESIGN): $(SOURCE_BUILD)/stamps/source
+	rm -rf $(BENCH_COPY)
+	mkdir -p $(BENCH_COPY)
+	cp -r rtl tb design.json $(BENCH_COPY)/
+	for patch in $(BENCH_PATCHES); do patch -s -p1 -d $(BENCH_COPY) < $$patch || exit 1; done
+	python3 eco/source.py $(BENCH_COPY) $@
+
+# synthesis
+synth: $(SYNTH_NETLIST)
 
 $(BUILD)/stamps/synth: FORCE
 	$(call stamp,$(DESIGN_FILE) $(RTL) $(SDC_FILE) $(TOOL_FILES),depth=$(ELASTIC_DEPTH))
@@ -86,7 +106,6 @@ $(eval $(call layout_stage,cts,$(BUILD)/place.odb,$(BUILD)/cts.odb))
 $(eval $(call layout_stage,route,$(BUILD)/cts.odb,$(BUILD)/route.odb))
 $(eval $(call layout_stage,eco,$(BUILD)/route.odb,$(BUILD)/eco.odb))
 $(eval $(call layout_stage,finish,$(BUILD)/eco.odb,$(BUILD)/final.odb))
-endif
 
 # hand-off views for the chip top
 VIEWS_DIR := $(BUILD)/views
@@ -128,13 +147,13 @@ $(eval $(call equivalence_job,equivalence,place))
 $(eval $(call equivalence_job,equivalence_final,final))
 
 # constraints and taps on the placed design
-early: $(BUILD)/place.odb
+early: $(BUILD)/place.odb bench_source
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/place.def
 
 # what CI runs on every landing: each step runs even after another has
 # failed, and each sequence's output is shown when both have ended. the
-# patched copies are written first.
-test: fip_port_eco3_source fip_port_1100_eco1_source
+# testbench's copies are written first.
+test: bench_source grade_source
 	@mkdir -p build
 	@$(MAKE) --no-print-directory test_sequence STEPS="$(TEST_STEPS)" SIGNOFF_JOBS=$(TEST_SIGNOFF_JOBS) > build/test_first.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory test_sequence STEPS="$(CHANGE_TEST_STEPS)" SIGNOFF_JOBS=$(TEST_SIGNOFF_JOBS) > build/test_second.log 2>&1 & second=$$!; \
@@ -153,16 +172,13 @@ test_sequence:
 	echo "steps: $$passed passed, $$failed failed ($(STEPS))"; \
 	test $$failed -eq 0
 
-test_bench:
+# the testbench at 1.0 GHz with mutants and coverage, and at the 1100 MHz
+# grade's clock
+test_bench: bench_source
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
 
-# release 1.5's testbench on its patched copies, at 1.0 GHz with mutants and
-# coverage, and at the 1100 MHz grade's clock
-test_eco3_bench: fip_port_eco3_source
-	signoff run $(ECO3_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage
-
-test_grade_eco_bench: fip_port_1100_eco1_source
-	signoff run $(GRADE_ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench
+test_grade_bench: grade_source
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench
 
 test_place: place
 
@@ -189,49 +205,40 @@ test_corner_views: corner_views
 
 # every level from a clean checkout to GDS and the hand-off views, then
 # sign-off and the own checks, which run whatever sign-off's verdict. the
-# layouts of releases 1.1, 1.2 and 1.4 at both grades are rebuilt side by side
-# as the base of release 1.5's two changes, and their final DEFs must equal
-# those of the released runs. release 1.5's layouts are then signed off one
-# after the other, since two sign-offs side by side took more than the
-# machine's 47 GB of memory, with the own checks beside them. the view checks
-# compare with each sign-off's report, so each follows its run. the earlier
-# releases are signed off from their own tags.
+# layouts of both grades are built side by side, four threads each, and then
+# signed off one after the other, since two sign-offs side by side took more
+# than the machine's 47 GB of memory, with the own checks beside them. the
+# view checks compare with each sign-off's report, so each follows its run.
+# earlier releases are signed off from their own tags.
 SIGNOFF_FLAGS ?=
-SIGNOFF_BUILDS := finish eco_layout fip_port_eco2_layout grade_finish fip_port_eco3_synth fip_port_1100_eco1_synth
-SIGNOFF_CHANGES := fip_port_eco3_layout fip_port_eco3_views fip_port_eco3_equivalence \
-  fip_port_1100_eco1_layout fip_port_1100_eco1_views fip_port_1100_eco1_equivalence
+SIGNOFF_BUILDS := layout_build grade_build
 SIGNOFF_FAILED := build/signoff_failed
-RELEASED_LAYOUTS := runs/released_layouts.sha256
 
 # run s10 peaked at 16.1 GB of build folder and 1.0 GB of sign-off's copies
 SIGNOFF_DISK_GB := 40
 
-.PHONY: signoff_builds signoff_changes signoff_runs signoff_checks signoff_tidy released_layouts
+.PHONY: layout_build signoff_builds signoff_runs signoff_checks signoff_tidy
+
+# the layout, views and both equivalence proofs in one run of make, so that
+# no stage is built twice
+layout_build: bench_source
+	$(MAKE) --no-print-directory finish views equivalence equivalence_final
 
 signoff_builds: $(SIGNOFF_BUILDS)
-
-signoff_changes: $(SIGNOFF_CHANGES)
 
 signoff:
 	@free=$$(df --output=avail -B1G . | tail -1); test $$free -ge $(SIGNOFF_DISK_GB) \
 	  || { echo "$$free GB free, make signoff needs $(SIGNOFF_DISK_GB)"; exit 1; }
-	$(MAKE) --no-print-directory -j 3 signoff_builds
-	$(MAKE) --no-print-directory released_layouts
-	$(MAKE) --no-print-directory -j 2 signoff_changes
+	$(MAKE) --no-print-directory -j 2 signoff_builds
 	$(MAKE) --no-print-directory signoff_tidy
 	@rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -j 2 signoff_runs signoff_checks
 	@test ! -f $(SIGNOFF_FAILED) || { cat $(SIGNOFF_FAILED); exit 1; }
 
-# the base layouts are those of the released runs, byte for byte
-released_layouts:
-	sha256sum -c $(RELEASED_LAYOUTS)
-
 # intermediate databases that no later step reads
 signoff_tidy:
-	rm -f $(foreach build,build/fip_port build/fip_port_1100,$(addprefix $(build)/,place_global.odb place_scan.odb \
+	rm -f $(foreach build,$(BUILD) $(GRADE_BUILD),$(addprefix $(build)/,place_global.odb place_scan.odb \
 	  place_repair.odb cts_tree.odb route_global.odb route.def eco.def route.spef eco_before.spef eco_after.spef cts.v route.v))
-	rm -f $(foreach build,$(ECO_BUILD) $(ECO2_BUILD) $(ECO3_BUILD) $(GRADE_ECO_BUILD),$(addprefix $(build)/,eco_edit.odb eco_edit.def eco_routed.def))
 
 define signoff_level
 	signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo "sign-off did not pass: $(1)" >> $(SIGNOFF_FAILED)
@@ -239,13 +246,13 @@ define signoff_level
 endef
 
 signoff_runs:
-	$(call signoff_level,$(ECO3_CONFIG),$(ECO3_CHECKS_MAKE))
-	$(call signoff_level,$(GRADE_ECO_CONFIG),$(GRADE_ECO_CHECKS_MAKE))
+	$(call signoff_level,$(CONFIG),$(MAKE) --no-print-directory)
+	$(call signoff_level,$(GRADE_CONFIG),$(GRADE_MAKE))
 
 signoff_checks:
 	$(MAKE) --no-print-directory own_checks_test layout_checks_test || echo "own checks' tests failed" >> $(SIGNOFF_FAILED)
-	$(ECO3_CHECKS_MAKE) own_checks || echo "own checks failed: $(ECO3_CONFIG)" >> $(SIGNOFF_FAILED)
-	$(GRADE_ECO_CHECKS_MAKE) own_checks || echo "own checks failed: $(GRADE_ECO_CONFIG)" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory own_checks || echo "own checks failed: $(CONFIG)" >> $(SIGNOFF_FAILED)
+	$(GRADE_MAKE) own_checks || echo "own checks failed: $(GRADE_CONFIG)" >> $(SIGNOFF_FAILED)
 
 # pictures of the layout
 IMAGE_DEF = $(lastword $(wildcard $(BUILD)/place.def $(BUILD)/final.def))
@@ -264,11 +271,8 @@ images:
 # checks that sign-off does not make
 -include checks/checks.mk
 
-# releases 1.2 and 1.4, changes on a final layout, and the 1100 MHz grade
-ifndef CHECKS_ONLY
-include eco/eco.mk
+# the 1100 MHz grade
 include grade/grade.mk
-endif
 
 # the protocol models, outside CI
 -include model/model.mk

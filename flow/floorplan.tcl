@@ -54,8 +54,8 @@ set core_area [expr {$core_area + $taps * $tap_area / $target_utilization}]
 set rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
 set sites [expr {round($core_area / ($rows * $row_height) / $site_width)}]
 
-# a speed grade keeps the outline of release 1.1, which its own netlist
-# would make a few sites wider or narrower
+# the outline fixed at RTL freeze from release 1.1's netlist, which later
+# netlists would make a few sites wider or narrower
 if {[info exists ::env(CORE_ROWS)]} {
   set rows $::env(CORE_ROWS)
   set sites $::env(CORE_SITES)

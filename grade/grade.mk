@@ -1,10 +1,7 @@
-# the 1100 MHz grade: a full layout of release 1.4's function (the patched
-# copy that make fip_port_eco2_source writes) with the restart's steps in
-# grade/restart_steps.patch and the core clock at 0.909 ns, in release 1.1's
-# outline, pin order and floorplan. this Makefile runs its every stage and
-# check on the grade's own build folder. release 1.3's grade, which had
-# release 1.2's function, is built from its own commit, and release 1.5's
-# change on this layout is fip_port_1100_eco1 in eco/eco.mk.
+# the 1100 MHz grade: a full layout of the checkout's RTL with the restart's
+# steps in grade/restart_steps.patch and the core clock at 0.909 ns, in the
+# outline, pin order and floorplan of 1.0 GHz. this Makefile runs its every
+# stage and check on the grade's own build folder.
 GRADE := fip_port_1100
 GRADE_PERIOD_PS := 909
 GRADE_PERIOD_NS := 0.909
@@ -42,31 +39,28 @@ grade_sdc_check_test:
 	grep -q "is not written from" $(GRADE_SDC_TEST)/uncertainty_changed.log
 	@echo "grade_sdc_check_test: both cases fail as expected"
 
-# the grade's copy: release 1.4's patched copy with the grade's restart
-# steps, and its design description with the grade's clock
+# the grade's copy: the testbench's patches and the grade's restart steps,
+# and its design description with the grade's clock
 GRADE_COPY := $(GRADE_BUILD)/copy
 GRADE_PATCHES := grade/restart_steps.patch
 GRADE_SOURCE := $(GRADE_BUILD)/source.json
 
 grade_source: $(GRADE_DESIGN)
 
-# the copy holds every RTL file, so the checkout's RTL is an input too
-$(GRADE_BUILD)/stamps/source: $(ECO2_DESIGN) FORCE
-	$(call stamp,$(ECO2_DESIGN) $(RTL) $(ECO2_PATCHES) $(GRADE_PATCHES) eco/source.py grade/design.py,period=$(GRADE_PERIOD_NS) sdc=$(GRADE_SDC))
+$(GRADE_BUILD)/stamps/source: FORCE
+	$(call stamp,design.json $(RTL) $(BENCH_FILES) $(BENCH_PATCHES) $(GRADE_PATCHES) eco/source.py grade/design.py,period=$(GRADE_PERIOD_NS) sdc=$(GRADE_SDC))
 
 $(GRADE_DESIGN): $(GRADE_BUILD)/stamps/source
 	rm -rf $(GRADE_COPY)
 	mkdir -p $(GRADE_COPY)
-	cp -r $(ECO2_COPY)/. $(GRADE_COPY)/
-	for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_COPY) < $$patch || exit 1; done
+	cp -r rtl tb design.json $(GRADE_COPY)/
+	for patch in $(BENCH_PATCHES) $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_COPY) < $$patch || exit 1; done
 	python3 eco/source.py $(GRADE_COPY) $(GRADE_SOURCE)
 	python3 grade/design.py $(GRADE_SOURCE) $(GRADE_PERIOD_NS) $(GRADE_SDC) $@
 
-# release 1.1's core, 629 rows of 6281 sites, as its floorplan derived it from
-# its own netlist. the grade's netlist is larger by 0.3% and would give 6290.
 # the ECO round keeps 10 ps of hold, not 5, because sign-off read an input of
 # the packet stream 5.4 ps worse than the round did, at -0.01 ps (run t2).
-GRADE_FLOW := CORE_ROWS=629 CORE_SITES=6281 ECO_HOLD_MARGIN=10
+GRADE_FLOW := ECO_HOLD_MARGIN=10
 
 # the stages and checks of this Makefile on the grade's build folder
 GRADE_MAKE = $(GRADE_FLOW) $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) CONFIG=$(GRADE_CONFIG) DESIGN_FILE=$(GRADE_DESIGN) \

@@ -155,6 +155,7 @@ module fip_port #(
   // registers
   logic [3:0]  own_source;
   logic [3:0]  plane_down;
+  logic        auto_down;
   logic [15:0] loss_timeout;
   logic [3:0]  lane_locked;
   logic [3:0]  lane_aligned;
@@ -163,8 +164,11 @@ module fip_port #(
   logic [3:0]  crc16_error;
   logic        window_drop;
   logic        cell_lost;
+  logic        source_write;
+  logic        source_written;
   logic        restart_flag;
   logic        restart_quiet;
+  logic        tx_lanes_reset_n;
 
   fip_registers u_registers (
     .clk(core_clk),
@@ -178,7 +182,10 @@ module fip_port #(
     .ctl_rdata(ctl_rdata),
     .ctl_ack(ctl_ack),
     .own_source(own_source),
+    .source_write(source_write),
+    .source_written(source_written),
     .plane_down(plane_down),
+    .auto_down(auto_down),
     .loss_timeout(loss_timeout),
     .lane_locked(lane_locked),
     .lane_aligned(lane_aligned),
@@ -190,11 +197,22 @@ module fip_port #(
     .lane_dropped(lane_dropped)
   );
 
+  // the restart waits for every lane that PLANE_DOWN does not mark down.
+  // AUTO_DOWN is left out, since every lane is out of lock after a core reset
+  logic restart_lanes_ready;
+
+  assign restart_lanes_ready = &(lane_locked | plane_down);
+
   fip_restart u_restart (
     .clk(core_clk),
     .reset_n(core_reset_n),
+    .source_write(source_write),
+    .source_written(source_written),
+    .tx_ready(tx_reset_core_n),
+    .lanes_ready(restart_lanes_ready),
     .restart_flag(restart_flag),
-    .restart_quiet(restart_quiet)
+    .running(restart_quiet),
+    .tx_enable(tx_lanes_reset_n)
   );
 
   // ingress
@@ -285,13 +303,19 @@ module fip_port #(
   logic [3:0] tx_grant_target;
   logic [4:0] tx_grant_count;
 
+  // with AUTO_DOWN set, a plane whose receive lane is out of lock gets no
+  // new cell. the receive side already ignores such a lane.
+  logic [3:0] spray_down;
+
+  assign spray_down = plane_down | ({4{auto_down}} & ~lane_locked);
+
   fip_scheduler u_scheduler (
     .clk(core_clk),
     .reset_n(core_reset_n),
     .test_enable(scan_en),
     .own_source(own_source),
     .restart_quiet(restart_quiet),
-    .plane_down(plane_down),
+    .plane_down(spray_down),
     .lane_up(lane_up),
     .lane_credit(lane_credit),
     .enqueue_valid(enqueue_valid),
@@ -315,7 +339,7 @@ module fip_port #(
     fip_tx_lane u_tx_lane (
       .core_clk(core_clk),
       .core_reset_n(core_reset_n),
-      .tx_reset_core_n(tx_reset_core_n),
+      .tx_reset_core_n(tx_lanes_reset_n),
       .tx_clk(tx_clk),
       .tx_reset_n(tx_reset_n),
       .core_reset_tx_n(core_reset_tx_n),

@@ -14,7 +14,10 @@ module fip_registers
   output logic [31:0]          ctl_rdata,
   output logic                 ctl_ack,
   output logic [PORT_BITS-1:0] own_source,
+  output logic                 source_write,
+  output logic                 source_written,
   output logic [LANES-1:0]     plane_down,
+  output logic                 auto_down,
   output logic [15:0]          loss_timeout,
   input  logic [LANES-1:0]     lane_locked,
   input  logic [LANES-1:0]     lane_aligned,
@@ -37,7 +40,8 @@ module fip_registers
   localparam logic [7:0] ADDRESS_ALIGN_LOSSES = 8'h0E;
 
   localparam logic [31:0] PORT_ID = 32'h4649_5001;
-  localparam logic [15:0] LOSS_TIMEOUT_RESET = 16'd2048;
+  localparam logic [15:0] LOSS_TIMEOUT_RESET = 16'd4096;
+  localparam int AUTO_DOWN_BIT = 6;
 
   // request handshake
   logic request;
@@ -123,6 +127,7 @@ module fip_registers
     if (!reset_n) begin
       own_source <= '0;
       plane_down <= '0;
+      auto_down <= 1'b0;
       loss_timeout <= LOSS_TIMEOUT_RESET;
     end else if (write_strobe) begin
       if (ctl_addr == ADDRESS_SOURCE) begin
@@ -130,10 +135,23 @@ module fip_registers
       end
       if (ctl_addr == ADDRESS_PLANE_DOWN) begin
         plane_down <= ctl_wdata[LANES-1:0];
+        auto_down <= ctl_wdata[AUTO_DOWN_BIT];
       end
       if (ctl_addr == ADDRESS_LOSS_TIMEOUT) begin
         loss_timeout <= ctl_wdata[15:0];
       end
+    end
+  end
+
+  // SOURCE written, and written since the core reset, which start the
+  // restart sequence
+  assign source_write = write_strobe && ctl_addr == ADDRESS_SOURCE;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      source_written <= 1'b0;
+    end else if (source_write) begin
+      source_written <= 1'b1;
     end
   end
 
@@ -211,7 +229,7 @@ module fip_registers
     case (ctl_addr)
       ADDRESS_PORT_ID: read_value = PORT_ID;
       ADDRESS_SOURCE: read_value[PORT_BITS-1:0] = own_source;
-      ADDRESS_PLANE_DOWN: read_value[LANES-1:0] = plane_down;
+      ADDRESS_PLANE_DOWN: read_value[AUTO_DOWN_BIT:0] = {auto_down, 2'b00, plane_down};
       ADDRESS_LOSS_TIMEOUT: read_value[15:0] = loss_timeout;
       ADDRESS_STATUS: read_value[2*LANES:0] = {restart_active, lane_aligned, lane_locked};
       ADDRESS_LANE_ERRORS + 8'd0: read_value = {crc16_count[0], crc8_count[0]};

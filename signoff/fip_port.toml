@@ -1,5 +1,7 @@
+# the design description names the checkout's RTL and the testbench with
+# the patches of eco/, in the copy that make bench_source writes
 include = "signoff/fip_port.limits.toml"
-design = "design.json"
+design = "build/fip_port/design.json"
 patience = 2
 
 [files]
@@ -109,9 +111,11 @@ fails = "crossings"
 [[fault]]
 name = "binary_pointer"
 patch = "tests/cases/binary_pointer.patch"
+build = "make bench_source"
 fails = "bench"
 
 [[fault]]
 name = "reorder_back_to_back"
 patch = "tests/cases/reorder_back_to_back.patch"
+build = "make bench_source"
 fails = "bench"

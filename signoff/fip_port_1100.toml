@@ -1,7 +1,7 @@
-# release 1.3: the 1100 MHz grade. a full layout of release 1.2's function
-# (release 1.1's RTL with the AUTO_DOWN patch, the copy that make eco_source
-# writes) with the core clock at 0.909 ns, in release 1.1's outline, pin order
-# and floorplan. make grade_source writes the design description.
+# the 1100 MHz grade: a full layout of the checkout's RTL with the grade's
+# restart steps and the core clock at 0.909 ns, in the outline, pin order and
+# floorplan of the 1.0 GHz layout. make grade_source writes the design
+# description.
 include = "signoff/fip_port_1100.limits.toml"
 design = "build/fip_port_1100/design.json"
 patience = 2
@@ -11,12 +11,12 @@ synth = "build/fip_port_1100/synth/fip_port.v"
 def = "build/fip_port_1100/final.def"
 gds = "build/fip_port_1100/final.gds"
 
-# release 1.1's final layout as make rebuilds it. the grade is a new layout
-# in the same outline and with the same pins.
+# the 1.0 GHz final layout as make builds it. the grade is a layout of its
+# own in the same outline and with the same pins.
 [frozen]
 start = "build/fip_port/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 1100 MHz grade keeps release 1.1's outline, pins and pin order"
+reason = "the 1100 MHz grade keeps the outline, pins and pin order of the 1.0 GHz layout"
 
 [[mode]]
 name = "func"
@@ -111,7 +111,7 @@ names = [
 reason = "no register is wider than 16 bits, and a write to a counter clears it whatever the data"
 
 # faults of the project's own hazards, planted in a copy. the crossing fault
-# needs a new layout, so it stays with release 1.1's configuration, and the
+# needs a new layout, so it stays with the 1.0 GHz configuration, and the
 # bench faults run on the grade's copy at its clock.
 [[fault]]
 name = "binary_pointer"
