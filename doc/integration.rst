@@ -774,7 +774,8 @@ must keep:
 * The fabric round trip is shorter than 1,024 core cycles, the quiet period
   of the restart sequence.
 * The fabric delivers each request to its destination and each grant to its
-  target.
+  target. It delivers every restart flag to every port. A port's own flags,
+  if they come back to it, arrive within the round trip and change nothing.
 * LOSS_TIMEOUT is longer than the longest time from a grant to the arrival of
   its cell, queueing at the source and repeats of a lost grant included:
   2,688 core cycles at 1.0 GHz and 2,956 at the 1100 MHz grade with the fabric

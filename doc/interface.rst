@@ -119,11 +119,11 @@ in reset and while the cell buffer is full.
 
 On the egress stream, packets from different sources interleave at cell
 boundaries, and the beats of one source are always in order. A packet that
-loses a cell after its first beat has left ends with one extra beat with
-``egr_pkt_eop`` and ``egr_pkt_error`` set. The data and byte count of that
-beat are not defined. A packet that loses a cell before its first beat has
-left is dropped without trace. The cells that follow a loss are dropped up to
-the next cell that starts a packet.
+loses a cell other than its first ends with one extra beat with
+``egr_pkt_eop`` and ``egr_pkt_error`` set, also when its earlier beats have
+not left yet. The data and byte count of that beat are not defined. A packet
+that loses its first cell is dropped without trace. The cells that follow a
+loss are dropped up to the next cell that starts a packet.
 
 Lane blocks
 -----------
@@ -532,10 +532,13 @@ Throughput and latency
 
 The port carries one 56-byte payload cell per 4.5 core cycles in each
 direction, sustained. The four lanes carry up to one cell per 2.5 core
-cycles. An in-sequence cell, with the lanes aligned, the egress stream free
-and no earlier cell held in the reassembler, takes at most 18 core cycles
-from its last block at the receive lane pins to its first beat at the egress
-port.
+cycles (2.74 at the 1100 MHz grade), and the port sends at that rate while
+it holds granted cells. An in-sequence cell, with the lanes aligned and no
+skew between them, the egress stream free and no earlier cell held in the
+reassembler, takes at most 18 core cycles from the ``rx_clk<n>`` edge that
+launches its last block onto the receive lane pins to the ``core_clk`` edge
+that launches its first beat onto the egress port. Skew between the lanes of
+the aligned set adds to it.
 
 Control port
 ------------

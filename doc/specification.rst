@@ -256,9 +256,12 @@ that rests on them is an estimate.
 Latency
 -------
 
-An in-sequence cell, with the lanes aligned, the egress stream free and no
-earlier cell held in the reassembler, must take at most 18 core cycles from
-its last block at the lane pins to its first beat out. Cells that end on all
+An in-sequence cell, with the lanes aligned and no skew between them, the
+egress stream free and no earlier cell held in the reassembler, must take at
+most 18 core cycles from the ``rx_clk<n>`` edge that launches its last block
+onto the receive lane pins to the ``core_clk`` edge that launches its first
+beat onto the egress port. Skew between the lanes of the aligned set adds to
+it. Cells that end on all
 four lanes in one cycle are merged one per cycle, so the last waits three
 cycles. Such a cell is forwarded from the reorder update straight to the
 reassembler, without the reorder buffer write and read.
