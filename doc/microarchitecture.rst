@@ -19,8 +19,8 @@ Ingress
    * - ``segment_valid``, ``segment_ready``, ``segment_dest``, ``segment_cell``
      - ``fip_segmenter``
      - ``fip_queue_manager``, ``fip_cell_buffer``
-     - A complete cell. The header holds destination, source, start, length,
-       end and the payload CRC-16. Sequence number, request, grant and CRC-8
+     - A complete cell. The header holds destination, start, length, end and
+       the payload CRC-16. Source, sequence number, request, grant and CRC-8
        are zero and are filled in later. ``segment_cell`` is written into the
        cell buffer in the cycle of the transfer.
    * - ``buffer_write_enable``, ``buffer_write_address``

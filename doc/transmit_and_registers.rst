@@ -45,15 +45,17 @@ Core side
        the entries starts at a flip-flop. The block is stored and the write
        pointer is published in Gray code at the following edge.
 
-Header completion fills in the sequence number from ``cell_seq``, the request
-and grant fields and the CRC-8 over bits 63:8. The destination, source,
-start, length, end and CRC-16 fields come from the segmenter unchanged. The
-request and grant fields, the port's own number and the restart flag are
-registered once in the lane (``carried_fields``), so the CRC-8 starts from
-local flops. A header therefore carries the fields presented one or two
-cycles before its transfer, which is harmless because totals are running
-values. An assertion checks that no cell arrives while the input register is
-still full.
+Header completion fills in the source, the sequence number from
+``cell_seq``, the request and grant fields and the CRC-8 over bits 63:8. The
+destination, start, length, end and CRC-16 fields come from the segmenter
+unchanged. The request and grant fields, the port's own number and the
+restart flag are registered once in the lane (``carried_fields``), so the
+CRC-8 starts from local flops. A header therefore carries the fields
+presented one or two cycles before its transfer, which is harmless because
+totals are running values. Headers and idle blocks take the source from the
+same register, so a SOURCE write reaches both in the same cycle, whenever
+the cell was cut. An assertion checks that no cell arrives while the input
+register is still full.
 
 The CRC-8 is built as one XOR tree per output bit from masks that are derived
 at elaboration from ``crc8_56`` in the package. The bit-serial form of the
@@ -235,10 +237,20 @@ With three-stage reset synchronizers and the minimum reset pulse of four
 ``tx_clk`` cycles, the pointer synchronizers have settled at zero before
 either side runs again.
 
+The core side is also held by ``tx_enable`` from ``fip_restart``, which is
+low until the restart sequence starts, for one cycle after a SOURCE write
+during the sequence, and during a transmit reset. While it is low,
+``lane_up`` is low, no idle block is written and cells that arrive are
+dropped with their credit, as in a transmit reset. A cell already in the
+serializer is written to its end, so the FIFO never holds part of a cell.
+``tx_enable`` clears nothing, because the ``tx_clk`` side does not see it.
+The FIFO drains, and once it is empty the lane sends markers and bare idle
+blocks. Only the two resets clear the FIFO, and both sides see each of them.
+
 Size
 ~~~~
 
-The 32 header bits of the input register that header completion overwrites
+The 36 header bits of the input register that header completion overwrites
 are never read, so synthesis drops them.
 
 .. list-table::
@@ -247,7 +259,7 @@ are never read, so synthesis drops them.
    * - part
      - flip-flops per lane
    * - input register with sequence number
-     - 486
+     - 482
    * - serializer register
      - 512
    * - FIFO storage, 16 words of 65 bits
@@ -263,7 +275,7 @@ are never read, so synthesis drops them.
    * - frame counter, block choice and control
      - 23
    * - total
-     - 2264
+     - 2260
 
 Registers
 ---------

@@ -168,7 +168,7 @@ module fip_port #(
   logic        source_written;
   logic        restart_flag;
   logic        restart_quiet;
-  logic        tx_lanes_reset_n;
+  logic        tx_lanes_enable;
 
   fip_registers u_registers (
     .clk(core_clk),
@@ -212,7 +212,7 @@ module fip_port #(
     .lanes_ready(restart_lanes_ready),
     .restart_flag(restart_flag),
     .running(restart_quiet),
-    .tx_enable(tx_lanes_reset_n)
+    .tx_enable(tx_lanes_enable)
   );
 
   // ingress
@@ -225,7 +225,6 @@ module fip_port #(
     .clk(core_clk),
     .reset_n(core_reset_n),
     .test_enable(scan_en),
-    .own_source(own_source),
     .ing_pkt_valid(ing_pkt_valid),
     .ing_pkt_ready(ing_pkt_ready),
     .ing_pkt_data(ing_pkt_data),
@@ -339,7 +338,8 @@ module fip_port #(
     fip_tx_lane u_tx_lane (
       .core_clk(core_clk),
       .core_reset_n(core_reset_n),
-      .tx_reset_core_n(tx_lanes_reset_n),
+      .tx_reset_core_n(tx_reset_core_n),
+      .tx_enable(tx_lanes_enable),
       .tx_clk(tx_clk),
       .tx_reset_n(tx_reset_n),
       .core_reset_tx_n(core_reset_tx_n),
@@ -400,7 +400,8 @@ module fip_port #(
       .clk(core_clk),
       .reset_n(core_reset_n),
       .test_enable(scan_en),
-      .lane_enable(lane_locked[lane] & ~plane_down[lane]),
+      .lane_enable(lane_locked[lane]),
+      .plane_down(plane_down[lane]),
       .word_valid(aligned_valid[lane]),
       .word_data(aligned_data[lane]),
       .cell_valid(lane_cell_ready[lane]),

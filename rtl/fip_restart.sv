@@ -102,10 +102,11 @@ module fip_restart (
     end
   end
 
-  // until the start the transmit lanes' core side stays as in a transmit
-  // reset, so the lanes send markers and bare idle blocks. it rises with
-  // started and falls a cycle after tx_ready. tx_ready is the synchronizer's
-  // last stage, whose earlier stages must feed nothing else.
+  // until the start the transmit lanes write no block and drop their cells,
+  // so once their fifos drain they send markers and bare idle blocks. it
+  // clears nothing, because the fifos' tx_clk side never sees it. it rises
+  // with started and falls a cycle after tx_ready. tx_ready is the
+  // synchronizer's last stage, whose earlier stages must feed nothing else.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tx_enable <= 1'b0;

@@ -5,6 +5,7 @@ module fip_rx_cell
   input  logic         reset_n,
   input  logic         test_enable,
   input  logic         lane_enable,
+  input  logic         plane_down,
   input  logic         word_valid,
   input  logic [65:0]  word_data,
   output logic         cell_valid,
@@ -102,7 +103,7 @@ module fip_rx_cell
   // cell framing
   logic        synced;
   logic [2:0]  position;
-  logic        header_ok;
+  logic        cell_ok;
   logic [15:0] crc16_shifted;
   logic [15:0] crc16_data;
   logic        header_word;
@@ -138,18 +139,22 @@ module fip_rx_cell
     if (!reset_n || !lane_enable) begin
       synced <= 1'b0;
       position <= 3'd0;
-      header_ok <= 1'b0;
+      cell_ok <= 1'b0;
       cell_valid <= 1'b0;
       event_valid <= 1'b0;
       crc8_error <= 1'b0;
       crc16_error <= 1'b0;
     end else begin
-      cell_valid <= last_word && header_ok && crc16_pass;
-      crc16_error <= last_word && header_ok && !crc16_pass;
-      event_valid <= (header_word || idle_block) && crc8_pass;
-      crc8_error <= ((header_word || idle_block) && !crc8_pass)
-                 || invalid_block
-                 || (control_block && position != 3'd0 && header_ok);
+      // while the plane is marked down the framing runs on, but nothing is
+      // delivered or counted, and a cell with a block from that time is
+      // dropped without an error
+      cell_valid <= last_word && cell_ok && crc16_pass && !plane_down;
+      crc16_error <= last_word && cell_ok && !crc16_pass && !plane_down;
+      event_valid <= (header_word || idle_block) && crc8_pass && !plane_down;
+      crc8_error <= !plane_down
+                 && (((header_word || idle_block) && !crc8_pass)
+                  || invalid_block
+                  || (control_block && position != 3'd0 && cell_ok));
 
       // a control block ends a broken cell and marks the start of the next.
       // after an invalid block, data is ignored until the next control block
@@ -164,7 +169,9 @@ module fip_rx_cell
       end
 
       if (header_word) begin
-        header_ok <= crc8_pass;
+        cell_ok <= crc8_pass && !plane_down;
+      end else if (payload_word && plane_down) begin
+        cell_ok <= 1'b0;
       end
     end
   end

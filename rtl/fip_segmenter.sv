@@ -4,7 +4,6 @@ module fip_segmenter
   input  logic         clk,
   input  logic         reset_n,
   input  logic         test_enable,
-  input  logic [3:0]   own_source,
   input  logic         ing_pkt_valid,
   output logic         ing_pkt_ready,
   input  logic [127:0] ing_pkt_data,
@@ -348,7 +347,6 @@ module fip_segmenter
   // cell register
   logic         cell_clock;
   logic [447:0] cell_payload;
-  logic [3:0]   cell_source;
   logic         cell_start;
   logic [5:0]   cell_length;
   logic         cell_end;
@@ -375,7 +373,6 @@ module fip_segmenter
     for (int word_index = 0; word_index < WORDS; word_index++) begin
       cell_payload[447 - 64 * word_index -: 64] <= merged_word[word_index];
     end
-    cell_source <= own_source;
     if (flush_pending) begin
       cell_dest <= held_dest;
       cell_start <= 1'b0;
@@ -398,7 +395,6 @@ module fip_segmenter
     cell_data = '0;
     cell_data[447:0] = cell_payload;
     cell_data[PAYLOAD_BITS + HDR_DEST_MSB : PAYLOAD_BITS + HDR_DEST_LSB] = cell_dest;
-    cell_data[PAYLOAD_BITS + HDR_SOURCE_MSB : PAYLOAD_BITS + HDR_SOURCE_LSB] = cell_source;
     cell_data[PAYLOAD_BITS + HDR_START] = cell_start;
     cell_data[PAYLOAD_BITS + HDR_LENGTH_MSB : PAYLOAD_BITS + HDR_LENGTH_LSB] = cell_length;
     cell_data[PAYLOAD_BITS + HDR_END] = cell_end;

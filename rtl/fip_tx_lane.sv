@@ -4,6 +4,7 @@ module fip_tx_lane
   input  logic                  core_clk,
   input  logic                  core_reset_n,
   input  logic                  tx_reset_core_n,
+  input  logic                  tx_enable,
   input  logic                  tx_clk,
   input  logic                  tx_reset_n,
   input  logic                  core_reset_tx_n,
@@ -92,7 +93,7 @@ module fip_tx_lane
     end else begin
       input_full <= cell_valid || (input_full && !transfer);
       cell_credit <= transfer;
-      lane_up <= tx_reset_core_n;
+      lane_up <= tx_enable;
     end
   end
 
@@ -109,12 +110,14 @@ module fip_tx_lane
 
   always_comb begin
     header = input_cell[CELL_BITS-1 -: HEADER_BITS];
+    header[HDR_SOURCE_MSB:HDR_SOURCE_LSB] = carried_fields[IDLE_SOURCE_MSB:IDLE_SOURCE_LSB];
     header[HDR_SEQ_MSB:HDR_SEQ_LSB] = input_seq;
     header[HDR_REQ_DEST_MSB:HDR_GRANT_COUNT_LSB] = carried_fields[IDLE_REQ_DEST_MSB:IDLE_GRANT_COUNT_LSB];
     header[HDR_CRC8_MSB:HDR_CRC8_LSB] = crc8_tree(header[HEADER_BITS-1:HDR_CRC8_MSB+1]);
   end
 
   // serializer register, header in the top block, sent first
+  logic                                         serial_load;
   logic                                         serial_clk;
   logic                                         serial_full;
   logic [BLOCK_INDEX_BITS-1:0]                  serial_index;
@@ -122,7 +125,7 @@ module fip_tx_lane
 
   fip_clock_gate u_serial_gate (
     .clk(core_clk),
-    .enable(transfer),
+    .enable(serial_load),
     .test_enable(test_enable),
     .gated_clk(serial_clk)
   );
@@ -150,14 +153,16 @@ module fip_tx_lane
   logic [POINTER_BITS-1:0] write_used;
   logic                    write_full;
 
-  assign write_cell = tx_reset_core_n && serial_full && !write_full;
+  assign write_cell = serial_full && !write_full;
   assign last_block = write_cell && serial_index == '0;
-  assign write_idle = tx_reset_core_n && !serial_full && !input_full && write_used < POINTER_BITS'(IDLE_LEVEL);
+  assign write_idle = tx_enable && !serial_full && !input_full && write_used < POINTER_BITS'(IDLE_LEVEL);
   assign write_enable = write_cell || write_idle;
 
-  // while the transmit domain is in reset the cell goes straight through
-  // and is dropped, so the scheduler gets its credit back
-  assign transfer = input_full && (!serial_full || last_block || !tx_reset_core_n);
+  // while the lane is held, a new cell goes straight through and is dropped,
+  // so the scheduler gets its credit back. a cell already in the serializer
+  // is written to its end, so the fifo never holds part of a cell.
+  assign transfer = input_full && (!serial_full || last_block || !tx_enable);
+  assign serial_load = transfer && tx_enable;
 
   // the two sync bits are complementary, so the fifo keeps one flag per
   // block, set for data blocks
@@ -174,7 +179,7 @@ module fip_tx_lane
       serial_full <= 1'b0;
       serial_index <= '1;
     end else begin
-      serial_full <= transfer || (serial_full && !last_block);
+      serial_full <= serial_load || (serial_full && !last_block);
       if (write_cell) begin
         serial_index <= serial_index - BLOCK_INDEX_BITS'(1);
       end
