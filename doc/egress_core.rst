@@ -271,8 +271,9 @@ Grant
 ``fip_grant`` keeps, for each source, the last accepted request total, the
 grant total and the number of granted cells not yet read. A request event is
 used when it carries no restart flag, names the own port as request
-destination and arrives outside the restart sequence. Its total R is accepted
-when R minus the stored total, modulo 32, is 1 to 15.
+destination, arrives outside the restart sequence and its source is not held
+after a restart flag (below). Its total R is accepted when R minus the stored
+total, modulo 32, is 1 to 15.
 
 In every cycle outside the restart sequence, at most one grant is issued,
 round-robin over the sources that have requests not yet granted and fewer than 15 unread
@@ -286,6 +287,15 @@ clears all three values for S in the cycle of the event and no grant is
 issued to S in that cycle. The three values of a source sit behind a clock gate of
 its own, which opens in a cycle with a reset, an event from the source, a
 read of its cells or the source eligible for a grant.
+
+A restart flag from S also loads the hold count of S with 3, unless S is the
+port's own number. A shared counter
+gives a tick every ``RESTART_QUIET_CYCLES``/2 cycles, rounded up (512, or 564
+at the 1100 MHz grade), and each tick lowers every count that is not zero.
+While the count of S is not zero, S is held. Its request events are not
+used, and ``restart_hold`` keeps its grant events out of ``fip_scheduler``.
+The hold thus ends 2 to 3 ticks after the last flag, which is no shorter than the
+quiet step of the restart of S and so no shorter than a fabric round trip.
 
 .. list-table:: State of each source
    :header-rows: 1
@@ -306,11 +316,23 @@ read of its cells or the source eligible for a grant.
      - 4
      - 0
      - granted cells not yet read out, at most 15
+   * - ``grant_again``
+     - 1
+     - 0
+     - the grant total is to be shown once more
+   * - ``hold_count``
+     - 2
+     - 0
+     - ticks left of the hold after a restart flag
 
 The grant field (``tx_grant_target``, ``tx_grant_count``) is registered. In a
 cycle with a new grant it shows that source and its new total. In other
-cycles it moves round-robin to the next source with unread cells or requests
-not yet granted, and it stays where it is when there is none. The count is
+cycles it moves round-robin to the next source with unread cells, requests
+not yet granted or ``grant_again`` set, and it stays where it is when there is
+none. ``grant_again`` is set by a used request event whose total equals the
+stored one while the grant total equals it too, since the source may then
+have missed the grant field. It is cleared when the field shows the source
+and by a restart flag. The count is
 always the current total of the target, and the two are loaded together so
 that a lane never sends a count with the wrong target. A new total is thus
 shown at once, and every source that needs its field repeated is shown at

@@ -93,11 +93,12 @@ each CRC bit is a single balanced XOR tree. Unused words are zero and add
 nothing.
 
 The cell register holds the payload and the header fields. The header carries
-the destination, ``own_source``, the start flag, the length, the end flag and
-the CRC-16. The sequence number, the request and grant fields and the CRC-8
-are zero. The length is 56 in every cell but the last of a packet. The cell
-register waits for ``segment_ready`` while the assembly stage goes on filling
-the next cell. Only a beat that would complete a second cell is held back.
+the destination, the start flag, the length, the end flag and the CRC-16. The
+source, the sequence number, the request and grant fields and the CRC-8 are
+zero, and the transmit lane fills them in. The length is 56 in every cell but
+the last of a packet. The cell register waits for ``segment_ready`` while the
+assembly stage goes on filling the next cell. Only a beat that would complete
+a second cell is held back.
 
 The stream must be well formed. A beat with ``ing_pkt_sop`` inside an open
 packet is not checked for.
@@ -278,15 +279,15 @@ Grants
 ~~~~~~
 
 Received events are registered first. An event counts as a grant when it is
-not a restart, its grant target is ``own_source`` and ``restart_quiet`` is
-low. The grant total is compared against its source's state in the next
-cycle. The step is the total minus ``grant_received``, modulo 32. It is
-accepted when it is at least 1 and no larger than the cells requested. Then
-``grant_received`` takes the total and ``credit`` grows by the step. A step of
-0 is a repeat and a step of 16 to 31 is an older total, and both leave the
-state as it was. At most one event arrives per cycle, and every destination
-compares in parallel, so events of one source in consecutive cycles see each
-other's updates.
+not a restart, its grant target is ``own_source``, ``restart_quiet`` is low
+and the bit of its source in ``restart_hold`` is low. The grant total is
+compared against its source's state in the next cycle. The step is the total
+minus ``grant_received``, modulo 32. It is accepted when it is at least 1 and
+no larger than the cells requested. Then ``grant_received`` takes the total
+and ``credit`` grows by the step. A step of 0 is a repeat and a step of 16 to
+31 is an older total, and both leave the state as it was. At most one event
+arrives per cycle, and every destination compares in parallel, so events of
+one source in consecutive cycles see each other's updates.
 
 ``credit`` has four bits. A destination grants only while fewer than 15 of our
 cells are granted and not yet read, so ``credit`` cannot pass 15, and an
@@ -329,7 +330,10 @@ destination ``s``. Its cells still in the queue become unrequested, so
 ``queued`` grows by the cells requested and the unspent credit. Restart events
 are acted on also while ``restart_quiet`` is high, since clearing the state
 twice changes nothing. A dequeue in the same cycle keeps its old sequence
-number and is not counted back into ``queued``.
+number and is not counted back into ``queued``. ``fip_grant`` then holds the
+source in ``restart_hold`` until at least one fabric round trip after its last
+flag, and its grant events are ignored in that time, since older totals of s
+can arrive behind the flag.
 
 Throughput
 ----------

@@ -232,11 +232,12 @@ frame-length jitter, form the aligned set, and their words are released
 together from each marker. A lane whose marker arrives ``ELASTIC_DEPTH``/2 + 3
 words or more after the earliest leaves the set and is counted in
 ALIGN_LOSSES. At ``ELASTIC_DEPTH``/2 + 2 words it may stay or leave, because
-the crossing into the core clock moves a lane's words by up to a cycle. When
-the markers of the set spread wider than that, which lanes stay in the set is
-not defined, but every lane that leaves is counted. A lane rejoins at a later
-marker that falls in the window. A lane outside the set still delivers its
-cells, without alignment. No cell is lost on any lane when a lane leaves or
+the crossing into the core clock moves a lane's words by up to a cycle. The
+lanes whose markers arrive within the window of the earliest stay in the set.
+A lane whose marker does not arrive, such as a lane whose ``rx_clk<n>`` has
+stopped, leaves the set as well. A lane rejoins at a later marker that falls
+in the window. A lane outside the set still delivers its cells, without
+alignment. No cell is lost on any lane when a lane leaves or
 joins.
 
 Requests, grants and sequence numbers
@@ -285,7 +286,9 @@ the request destination or grant target is the receiving port's own number.
        keeps every grant inside the source's 16-slot window.
    * - Grant field
      - rotates over every source that has granted cells not yet read or
-       requests not yet granted, so a lost grant is repeated.
+       requests not yet granted, and shows a source's grant total once more
+       whenever its request total arrives as a repeat while every cell of it
+       is granted, so a lost grant is repeated.
    * - Window
      - a cell with sequence number q is accepted if q minus the read point,
        modulo 64, is below 16 and that slot holds no cell and no loss. The read
@@ -524,8 +527,14 @@ S, discards S's cells not yet read, ends an open packet of S with an error
 beat and then drops cells of S up to the next start flag. It clears its
 request and grant totals for S in both directions and its sequence number
 towards S, and counts every cell still queued for S as not yet requested.
-These steps can be repeated with no further effect, so every restart flag of
-the sequence can be acted on.
+From the first flag of S until 1024 to 1536 cycles after the last one that
+it receives (1128 to 1692 at the 1100 MHz grade, at least one fabric round
+trip in both), the port ignores the request and grant fields of S, because
+fields that S sent before its reset can arrive behind its flags. A newer field
+of S that arrives in that time is taken at its next repeat. Flags that carry
+the port's own number start no such hold. These steps can be
+repeated with no further effect, so every restart flag of the sequence can be
+acted on.
 
 Throughput and latency
 ----------------------

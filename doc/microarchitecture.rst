@@ -55,7 +55,8 @@ Ingress
      - Each lane accepts one cell into its input register. The scheduler holds
        one credit for each lane, spends it on a dequeue to that lane and gets it
        back with a ``lane_credit`` pulse when the input register is free again.
-       ``lane_up`` is low while the transmit domain is in reset.
+       ``lane_up`` is low while the lane is held, until the restart sequence
+       starts and while the transmit domain is in reset.
    * - ``tx_request_dest``, ``tx_request_count``
      - ``fip_scheduler``
      - ``fip_tx_lane``
@@ -125,6 +126,11 @@ Egress
      - ``fip_grant``
      - Pulse: the read point of that source moved up by one (a cell was read
        or a lost cell was skipped).
+   * - ``restart_hold[15:0]``
+     - ``fip_grant``
+     - ``fip_scheduler``
+     - Sources whose request and grant fields are ignored after their restart
+       flags.
    * - ``deliver_valid``, ``deliver_ready``, ``deliver_kind``,
        ``deliver_source``, ``deliver_cell``
      - ``fip_reorder``

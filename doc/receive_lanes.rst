@@ -202,11 +202,13 @@ It is dropped in frames where its marker arrives more than the store holds.
      - as above, so that the first lanes form the set
    * - a word arrives for a waiting lane outside the set whose store is full,
        while the set has members
-     - that lane alone is released and stays out. The set does not wait for
-       it again until the next release.
-   * - a word arrives for a member whose store is full while another member
-       has no word
-     - the full member leaves the set and pops on its own
+     - that lane alone is released and stays out. If a member waits at its
+       marker in that cycle, the set does not wait for the lane again until
+       the next release. Otherwise the lane is behind the last release, and
+       the set waits for it at the next marker.
+   * - a word arrives for a member whose store is full while other members
+       have no word
+     - the members without a word leave the set, and the others pop together
    * - a member is no longer locked or its plane is marked down
      - it leaves the set at once
 
@@ -219,9 +221,10 @@ word is lost. A lane that is not locked or whose plane is down never waits
 and loses its markers as well. Its words still pass, and ``fip_rx_cell``
 ignores them.
 
-A member whose marker is missing costs the others one wait of up to the store
-depth. They deliver their words afterwards at one word a cycle until they are
-back in step with the latest lane.
+A lane that is locked and up but whose marker is missing, in or out of the
+set, costs the members one wait of up to the store depth in that frame. They
+deliver their words afterwards at one word a cycle until they are back in step
+with the latest lane.
 
 Timing
 ~~~~~~
@@ -238,8 +241,20 @@ Cell assembly
 ``fip_rx_cell`` counts the data blocks after the last control block. The first
 is a cell header and the next seven carry the payload. Data blocks after
 ``lane_enable`` rises or after an invalid block are ignored until the next
-control block, so that assembly starts only at a cell boundary. While
-``lane_enable`` is low the unit is held in reset and a partial cell is lost.
+control block, so that assembly starts only at a cell boundary.
+``lane_enable`` is the lane's frame lock. While it is low the unit is held in
+reset and a partial cell is lost.
+
+The lane's PLANE_DOWN bit does not touch the framing, which runs on while the
+bit is set. In that time no header or idle block gives an event, no cell is
+delivered and no error is counted. A cell with any block that arrives while
+the bit is set is dropped without an error count, also when its last blocks
+arrive after the bit is cleared. Every cell whose blocks all arrive after
+the clear is used, and so are the fields of every header and idle block that
+arrives after it. The bit is applied to each block in the cycle in which the
+block reaches ``fip_rx_cell``, which is after the elastic buffer and the
+deskew (the first four rows of the latency table above, plus any wait in the
+deskew store).
 
 The header's CRC-8 is checked in the cycle in which the header arrives. When
 it passes, the request, grant and source fields go out as an event in the next
@@ -307,8 +322,10 @@ Decisions beyond the unit contract
 * The deskew removes the frame markers from the lane streams.
 * ``lane_dropped`` pulses for every lane that leaves the aligned set,
   including a lane that loses lock or whose plane is marked down.
-* A member that runs ahead of the set by more than its store leaves the set
-  rather than lose a word or drift out of step.
+* A member that falls behind the earliest by more than the store holds
+  leaves the set, so that no word is lost and the others stay in step. A
+  member whose words stop, such as one whose ``rx_clk<n>`` has stopped,
+  leaves in the same way.
 * ``crc8_error`` also counts broken cells and invalid blocks, which together
   with CRC-8 failures make up the low half of LANE_ERRORS.
 * Events of a header are given as soon as its CRC-8 passes, also for a cell

@@ -60,12 +60,15 @@ module fip_deskew #(
 
   // release and membership
   //
-  // a waiting lane outside the set whose store runs out is released alone
-  // and not waited for again until the next release, so that a lane far out
-  // of the window never costs a member its place
+  // a waiting lane outside the set whose store runs out is released alone.
+  // if members already wait at their markers, the lane is ahead of them and
+  // is not waited for again until the next release. a lane that runs out
+  // with no member waiting is behind the last release, so the set waits for
+  // it at the next marker, which is how a late lane rejoins
   logic [3:0] passed;
   logic [3:0] member_current;
   logic       any_member;
+  logic       member_waiting;
   logic       all_waiting;
   logic       member_runout;
   logic [3:0] lone_runout;
@@ -73,6 +76,7 @@ module fip_deskew #(
 
   assign member_current = member & eligible;
   assign any_member = |member_current;
+  assign member_waiting = |(waiting & member_current);
   assign all_waiting = (&(waiting | passed | ~eligible)) & (|waiting);
   assign member_runout = |(waiting & overflow & member_current);
   assign lone_runout = waiting & overflow & ~member_current;
@@ -80,10 +84,11 @@ module fip_deskew #(
 
   // pops
   //
-  // a member that would overflow while another has no word leaves the set
-  // and pops on its own, so that no word is lost. both outcomes of the
-  // release are worked out side by side and group_release only picks one,
-  // which keeps the decision over four lanes off the pop path
+  // when a member would overflow while others have no word, those others
+  // are late by more than the store holds. they leave the set and the rest
+  // pop, so that no word is lost. both outcomes of the release are worked
+  // out side by side and group_release only picks one, which keeps the
+  // decision over four lanes off the pop path
   typedef struct packed {
     logic [3:0] consume;
     logic [3:0] member;
@@ -96,15 +101,17 @@ module fip_deskew #(
     logic [3:0] available;
     logic [3:0] lockstep;
     logic       ready;
-    logic [3:0] squeezed;
+    logic       runout;
+    logic [3:0] behind;
     result.consume = at_marker & (~eligible | release_lane);
     held = waiting & ~release_lane;
     available = (at_marker & result.consume & word_after_marker) | (~at_marker & word_plain);
     lockstep = member_next & ~held;
     ready = &(available | ~lockstep);
-    squeezed = lockstep & overflow & {4{~ready}};
-    result.member = member_next & ~squeezed;
-    result.pop = available & (~result.member | {4{ready}});
+    runout = |(lockstep & overflow);
+    behind = lockstep & ~available & {4{runout}};
+    result.member = member_next & ~behind;
+    result.pop = available & (~member_next | {4{ready | runout}});
     return result;
   endfunction
 
@@ -196,7 +203,7 @@ module fip_deskew #(
         end
       end
 
-      passed <= group_release ? '0 : passed | (lone_runout & {4{any_member}});
+      passed <= group_release ? '0 : passed | (lone_runout & {4{member_waiting}});
       member <= member_final;
       lane_dropped <= member & ~member_final;
       out_valid <= pop;

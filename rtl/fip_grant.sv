@@ -17,7 +17,8 @@ module fip_grant (
   output logic [3:0] grant_issue_source,
 
   output logic [3:0] tx_grant_target,
-  output logic [4:0] tx_grant_count
+  output logic [4:0] tx_grant_count,
+  output logic [15:0] restart_hold
 );
 
   import fip_pkg::*;
@@ -43,10 +44,64 @@ module fip_grant (
 
   assign restart_hit = event_restart ? event_hit : '0;
 
+  // peer restart hold
+  // fields that a peer sent before its reset can arrive behind its restart
+  // flags on a slower plane. its request and grant fields are ignored from
+  // the first flag until 2 to 3 ticks after the last, which is at least the
+  // restart's quiet step and so at least one fabric round trip. a newer
+  // field in that time is taken at its next repeat. the port's own flags,
+  // if the fabric returns them, arrive during its own sequence and start no
+  // hold
+  localparam int HOLD_TICK_CYCLES = (RESTART_QUIET_CYCLES + 1) / 2;
+  localparam int HOLD_TICK_BITS = $clog2(HOLD_TICK_CYCLES);
+
+  logic [HOLD_TICK_BITS-1:0] hold_tick_count;
+  logic                      hold_tick;
+  logic [PORTS-1:0][1:0]     hold_count;
+  logic                      event_held;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hold_tick_count <= '0;
+      hold_tick <= 1'b0;
+    end else begin
+      hold_tick <= hold_tick_count == HOLD_TICK_BITS'(HOLD_TICK_CYCLES - 1);
+      if (hold_tick_count == HOLD_TICK_BITS'(HOLD_TICK_CYCLES - 1)) begin
+        hold_tick_count <= '0;
+      end else begin
+        hold_tick_count <= hold_tick_count + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hold_count <= '0;
+    end else begin
+      for (int source = 0; source < PORTS; source++) begin
+        if (restart_hit[source] && own_source != 4'(source)) begin
+          hold_count[source] <= 2'd3;
+        end else if (hold_tick && hold_count[source] != '0) begin
+          hold_count[source] <= hold_count[source] - 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int source = 0; source < PORTS; source++) begin
+      restart_hold[source] = hold_count[source] != '0;
+    end
+  end
+
+  assign event_held = |(event_hit & restart_hold);
+
   // request totals more than 15 ahead are old ones overtaken on another plane
   logic [TOTAL_BITS-1:0] request_seen;
   logic [TOTAL_BITS-1:0] request_step;
+  logic                  request_used;
   logic                  request_take;
+  logic                  request_repeat;
 
   always_comb begin
     request_seen = '0;
@@ -58,9 +113,10 @@ module fip_grant (
   end
 
   assign request_step = event_request_count - request_seen;
-  assign request_take = event_valid & ~event_restart & ~restart_quiet
-                      & (event_request_dest == own_source)
-                      & (request_step != '0) & ~request_step[TOTAL_BITS-1];
+  assign request_used = event_valid & ~event_restart & ~restart_quiet & ~event_held
+                      & (event_request_dest == own_source);
+  assign request_take = request_used & (request_step != '0) & ~request_step[TOTAL_BITS-1];
+  assign request_repeat = request_used & (request_step == '0);
 
   // grant decision, counting a read in this cycle as done already
   logic [PORTS-1:0] pending;
@@ -168,6 +224,10 @@ module fip_grant (
   end
 
   // grant field
+  //
+  // a repeated request total for which every cell is granted means that the
+  // source may have missed the grant field, so the total is shown again
+  logic [PORTS-1:0] grant_again;
   logic [PORTS-1:0] active;
   logic [PORTS-1:0] rotate_pick;
   logic [PORTS-1:0] field_current;
@@ -176,7 +236,7 @@ module fip_grant (
 
   always_comb begin
     for (int source = 0; source < PORTS; source++) begin
-      active[source] = pending[source] | (unread[source] != '0);
+      active[source] = pending[source] | (unread[source] != '0) | grant_again[source];
     end
     field_current = '0;
     field_current[tx_grant_target] = 1'b1;
@@ -208,6 +268,22 @@ module fip_grant (
       end
     end
     field_count = grant ? granted_count : rotated_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      grant_again <= '0;
+    end else begin
+      for (int source = 0; source < PORTS; source++) begin
+        if (restart_hit[source]) begin
+          grant_again[source] <= 1'b0;
+        end else if (request_repeat && event_hit[source] && !pending[source]) begin
+          grant_again[source] <= 1'b1;
+        end else if (field_select[source]) begin
+          grant_again[source] <= 1'b0;
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -301,6 +301,7 @@ module fip_port #(
   logic [4:0] tx_request_count;
   logic [3:0] tx_grant_target;
   logic [4:0] tx_grant_count;
+  logic [15:0] restart_hold;
 
   // with AUTO_DOWN set, a plane whose receive lane is out of lock gets no
   // new cell. the receive side already ignores such a lane.
@@ -324,6 +325,7 @@ module fip_port #(
     .event_grant_target(event_grant_target),
     .event_grant_count(event_grant_count),
     .event_restart(event_restart),
+    .restart_hold(restart_hold),
     .dequeue_valid(dequeue_valid),
     .dequeue_ready(dequeue_ready),
     .dequeue_dest(dequeue_dest),
@@ -534,7 +536,8 @@ module fip_port #(
     .grant_issue_valid(grant_issue_valid),
     .grant_issue_source(grant_issue_source),
     .tx_grant_target(tx_grant_target),
-    .tx_grant_count(tx_grant_count)
+    .tx_grant_count(tx_grant_count),
+    .restart_hold(restart_hold)
   );
 
   fip_reassembler u_reassembler (

@@ -16,6 +16,7 @@ module fip_scheduler
   input  logic [3:0] event_grant_target,
   input  logic [4:0] event_grant_count,
   input  logic       event_restart,
+  input  logic [15:0] restart_hold,
   output logic       dequeue_valid,
   input  logic       dequeue_ready,
   output logic [3:0] dequeue_dest,
@@ -72,7 +73,8 @@ module fip_scheduler
       grant_event <= 1'b0;
       restart_event <= 1'b0;
     end else begin
-      grant_event <= event_valid & ~event_restart & ~restart_quiet & (event_grant_target == own_source);
+      grant_event <= event_valid & ~event_restart & ~restart_quiet & ~restart_hold[event_source]
+                   & (event_grant_target == own_source);
       restart_event <= event_valid & event_restart;
     end
   end
