@@ -69,8 +69,9 @@ one and never sets its arrival bit. Every other accepted cell is written to
 slot ``{source, sequence[3:0]}`` of the reorder buffer in the same cycle and
 sets its arrival bit.
 
-While ``restart_quiet`` is high every cell is ignored. It is neither written
-nor counted.
+While ``restart_quiet`` is high every cell is ignored, and so is every cell
+of a source that ``restart_hold`` marks as held after its restart flags
+(Grant below). Such a cell is neither written nor counted.
 
 .. list-table:: Context of each source
    :header-rows: 1
@@ -288,14 +289,15 @@ issued to S in that cycle. The three values of a source sit behind a clock gate 
 its own, which opens in a cycle with a reset, an event from the source, a
 read of its cells or the source eligible for a grant.
 
-A restart flag from S also loads the hold count of S with 3, unless S is the
-port's own number. A shared counter
-gives a tick every ``RESTART_QUIET_CYCLES``/2 cycles, rounded up (512, or 564
-at the 1100 MHz grade), and each tick lowers every count that is not zero.
-While the count of S is not zero, S is held. Its request events are not
-used, and ``restart_hold`` keeps its grant events out of ``fip_scheduler``.
-The hold thus ends 2 to 3 ticks after the last flag, which is no shorter than the
-quiet step of the restart of S and so no shorter than a fabric round trip.
+A restart flag from S also loads the hold count of S with 5, unless S is the
+port's own number. A shared counter gives a tick every
+``RESTART_QUIET_CYCLES``/4 cycles, rounded up (256, or 282 at the 1100 MHz
+grade), and each tick lowers every count that is not zero. While the count of
+S is not zero, S is held. Its request events are not used, ``restart_hold``
+keeps its grant events out of ``fip_scheduler``, and ``fip_reorder`` drops
+its cells without a count. The hold ends 4 to 5 ticks after the last flag,
+which is no shorter than the quiet step of the restart of S and so no
+shorter than a fabric round trip.
 
 .. list-table:: State of each source
    :header-rows: 1
@@ -321,7 +323,7 @@ quiet step of the restart of S and so no shorter than a fabric round trip.
      - 0
      - the grant total is to be shown once more
    * - ``hold_count``
-     - 2
+     - 3
      - 0
      - ticks left of the hold after a restart flag
 

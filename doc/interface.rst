@@ -460,7 +460,9 @@ step 2 again.
      - The sequence goes back to step 1 in the cycle after the access and
        starts again in the next cycle, so every flag of the new step 2
        carries the written value. Flags sent before the write carry the old
-       value, and each peer clears its state for that number too.
+       value, and each peer clears its state for that number too. Blocks
+       that a lane wrote towards its pins before the access, at most three
+       idle blocks a lane, still leave after it with the old value.
    * - SOURCE written after the end of the sequence
      - No effect on the sequence. The new value is sent from the next idle
        block and header.
@@ -527,10 +529,11 @@ S, discards S's cells not yet read, ends an open packet of S with an error
 beat and then drops cells of S up to the next start flag. It clears its
 request and grant totals for S in both directions and its sequence number
 towards S, and counts every cell still queued for S as not yet requested.
-From the first flag of S until 1024 to 1536 cycles after the last one that
-it receives (1128 to 1692 at the 1100 MHz grade, at least one fabric round
-trip in both), the port ignores the request and grant fields of S, because
-fields that S sent before its reset can arrive behind its flags. A newer field
+From the first flag of S until 1025 to 1280 cycles after the last one that
+it receives (1129 to 1410 at the 1100 MHz grade, at least one fabric round
+trip in both), the port ignores the request and grant fields and the cells
+of S, because blocks that S sent before its reset can arrive behind its
+flags. S sends the port no cell in that time, since it holds no grant. A newer field
 of S that arrives in that time is taken at its next repeat. Flags that carry
 the port's own number start no such hold. These steps can be
 repeated with no further effect, so every restart flag of the sequence can be

@@ -128,9 +128,9 @@ Egress
        or a lost cell was skipped).
    * - ``restart_hold[15:0]``
      - ``fip_grant``
-     - ``fip_scheduler``
-     - Sources whose request and grant fields are ignored after their restart
-       flags.
+     - ``fip_scheduler``, ``fip_reorder``
+     - Sources whose request and grant fields and cells are ignored after
+       their restart flags.
    * - ``deliver_valid``, ``deliver_ready``, ``deliver_kind``,
        ``deliver_source``, ``deliver_cell``
      - ``fip_reorder``

@@ -82,6 +82,23 @@ module fip_deskew #(
   assign lone_runout = waiting & overflow & ~member_current;
   assign group_release = all_waiting | member_runout | (~any_member & (|lone_runout));
 
+  // joins
+  //
+  // a released store that will be full after this cycle has no room left for
+  // the cycle by which the crossing can delay the first word after a late
+  // marker. a lane outside the set does not join at such a release, because
+  // it would leave again a cycle or two later and be counted once more. the
+  // set still waits for it at the next marker. with no member, the lanes
+  // that hold words form the set
+  logic [3:0] last_free;
+  logic [3:0] filling;
+  logic       crowded;
+  logic [3:0] refused;
+
+  assign filling = full | (last_free & arriving_word);
+  assign crowded = |(waiting & filling);
+  assign refused = ~member_current & (empty | {4{any_member}}) & {4{crowded}};
+
   // pops
   //
   // when a member would overflow while others have no word, those others
@@ -124,7 +141,7 @@ module fip_deskew #(
   assign released = settle(waiting, waiting);
   assign kept = settle(lone_runout, member_current);
   assign consume = group_release ? released.consume : kept.consume;
-  assign member_final = group_release ? released.member : kept.member;
+  assign member_final = group_release ? released.member & ~refused : kept.member;
   assign pop = group_release ? released.pop : kept.pop;
 
   // next state, with the counts chosen late by pop
@@ -142,6 +159,7 @@ module fip_deskew #(
     for (int lane = 0; lane < 4; lane++) begin
       second_flag[lane] = flag[lane][advance(read_index[lane])];
       single[lane] = count[lane] == COUNT_BITS'(1);
+      last_free[lane] = count[lane] == COUNT_BITS'(STORE_DEPTH - 1);
     end
   end
 

@@ -47,17 +47,18 @@ module fip_grant (
   // peer restart hold
   // fields that a peer sent before its reset can arrive behind its restart
   // flags on a slower plane. its request and grant fields are ignored from
-  // the first flag until 2 to 3 ticks after the last, which is at least the
+  // the first flag until 4 to 5 ticks after the last, which is at least the
   // restart's quiet step and so at least one fabric round trip. a newer
   // field in that time is taken at its next repeat. the port's own flags,
   // if the fabric returns them, arrive during its own sequence and start no
   // hold
-  localparam int HOLD_TICK_CYCLES = (RESTART_QUIET_CYCLES + 1) / 2;
+  localparam int HOLD_TICKS = 4;
+  localparam int HOLD_TICK_CYCLES = (RESTART_QUIET_CYCLES + HOLD_TICKS - 1) / HOLD_TICKS;
   localparam int HOLD_TICK_BITS = $clog2(HOLD_TICK_CYCLES);
 
   logic [HOLD_TICK_BITS-1:0] hold_tick_count;
   logic                      hold_tick;
-  logic [PORTS-1:0][1:0]     hold_count;
+  logic [PORTS-1:0][2:0]     hold_count;
   logic                      event_held;
 
   always_ff @(posedge clk) begin
@@ -80,7 +81,7 @@ module fip_grant (
     end else begin
       for (int source = 0; source < PORTS; source++) begin
         if (restart_hit[source] && own_source != 4'(source)) begin
-          hold_count[source] <= 2'd3;
+          hold_count[source] <= 3'(HOLD_TICKS + 1);
         end else if (hold_tick && hold_count[source] != '0) begin
           hold_count[source] <= hold_count[source] - 1'b1;
         end

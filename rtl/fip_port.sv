@@ -486,6 +486,7 @@ module fip_port #(
     .reset_n(core_reset_n),
     .test_enable(scan_en),
     .restart_quiet(restart_quiet),
+    .restart_hold(restart_hold),
     .loss_timeout(loss_timeout),
     .cell_valid(merged_valid),
     .cell_data(merged_cell),

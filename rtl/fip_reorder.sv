@@ -3,6 +3,7 @@ module fip_reorder (
   input  logic         reset_n,
   input  logic         test_enable,
   input  logic         restart_quiet,
+  input  logic [15:0]  restart_hold,
   input  logic [15:0]  loss_timeout,
 
   input  logic         cell_valid,
@@ -72,7 +73,8 @@ module fip_reorder (
 
   assign cell_source = cell_data[HEADER_LSB + HDR_SOURCE_LSB +: PORT_BITS];
   assign cell_seq = cell_data[HEADER_LSB + HDR_SEQ_LSB +: SEQ_BITS];
-  assign cell_take = cell_valid & ~restart_quiet;
+  // a held source's cell was sent before its restart flags and is dropped
+  assign cell_take = cell_valid & ~restart_quiet & ~|(cell_source_hit & restart_hold);
 
   always_comb begin
     cell_source_hit = '0;
