@@ -529,15 +529,16 @@ S, discards S's cells not yet read, ends an open packet of S with an error
 beat and then drops cells of S up to the next start flag. It clears its
 request and grant totals for S in both directions and its sequence number
 towards S, and counts every cell still queued for S as not yet requested.
-From the first flag of S until 1025 to 1280 cycles after the last one that
-it receives (1129 to 1410 at the 1100 MHz grade, at least one fabric round
+From the first flag of S that it takes until 1025 to 1280 cycles after the
+last one (1129 to 1410 at the 1100 MHz grade, at least one fabric round
 trip in both), the port ignores the request and grant fields and the cells
 of S, because blocks that S sent before its reset can arrive behind its
-flags. S sends the port no cell in that time, since it holds no grant. A newer field
-of S that arrives in that time is taken at its next repeat. Flags that carry
-the port's own number start no such hold. These steps can be
-repeated with no further effect, so every restart flag of the sequence can be
-acted on.
+flags. A flag that a newer event of its lane replaces before the port acts
+on it is not taken. S sends the port no cell in that time, since it holds
+no grant. A newer field of S that arrives in that time is taken at its next
+repeat. Flags that carry the port's own number start no such hold. These
+steps can be repeated with no further effect, so every restart flag of the
+sequence can be acted on.
 
 Throughput and latency
 ----------------------

@@ -191,15 +191,19 @@ It is dropped in frames where its marker arrives more than the store holds.
 
    * - event
      - action
-   * - every lane that is locked and up waits, or has been released alone
-       since the last release
+   * - every lane that is locked and up waits, has been released alone
+       since the last release, or is silent
      - all waiting lanes are released together. Waiting lanes outside the set
-       join it.
+       join it, unless the store of a waiting lane will be full after the
+       cycle (full, or one word short with a word arriving). The set then
+       waits for them at the next marker.
    * - a word arrives for a waiting member whose store is full
      - all waiting lanes are released together. Members that do not wait
-       leave the set and waiting lanes outside it join.
-   * - the same, with no member left
-     - as above, so that the first lanes form the set
+       leave the set, and lanes outside it stay out.
+   * - a word arrives for a waiting lane whose store is full, while the set
+       has no member
+     - all waiting lanes are released together, and those that hold words
+       form the set
    * - a word arrives for a waiting lane outside the set whose store is full,
        while the set has members
      - that lane alone is released and stays out. If a member waits at its
@@ -209,6 +213,17 @@ It is dropped in frames where its marker arrives more than the store holds.
    * - a word arrives for a member whose store is full while other members
        have no word
      - the members without a word leave the set, and the others pop together
+   * - the store of a member whose marker arrived ``ELASTIC_DEPTH``/2 + 1
+       words ago will be full after the cycle
+     - the members without a word that have not reached their marker leave
+       the set, and the others pop together. Such a marker is more than
+       ``ELASTIC_DEPTH``/2 + 1 words late, and a member with a longer frame
+       must pop its last words before the full store forces the release.
+   * - a word arrives for a waiting lane outside the set whose store is full,
+       and the same lane was released alone before with no release since
+     - the lanes that are locked and up but hold no word and are not at a
+       marker are silent until a block arrives for them. Members among them
+       leave the set.
    * - a member is no longer locked or its plane is marked down
      - it leaves the set at once
 
@@ -224,7 +239,10 @@ ignores them.
 A lane that is locked and up but whose marker is missing, in or out of the
 set, costs the members one wait of up to the store depth in that frame. They
 deliver their words afterwards at one word a cycle until they are back in step
-with the latest lane.
+with the latest lane. A member whose marker is missing leaves in that frame
+when other members wait at their markers. When it is the only member, no
+member reaches a marker, and it leaves one frame later, when a lane outside
+the set runs out of store at its marker for the second time.
 
 Timing
 ~~~~~~
@@ -353,10 +371,26 @@ edge at random.
        order, lanes aligned, aligned words popped in the same cycle
      - passed, up to 7.24 ns from the launch edge of the latest lane's block
        to the deskew output
-   * - the same with ``ELASTIC_DEPTH``/2 + 1 words of skew
-     - no word lost. The late lane left the set in one of three runs.
-   * - the same with ``ELASTIC_DEPTH``/2 + 2 words of skew
-     - no word lost. The lane leaves and rejoins repeatedly.
+   * - the deskew alone at depths 6 and 12, four lanes at 0.8 word a cycle
+       with one block of frame-length jitter, ten seeds of 40 frames each, one
+       lane ``ELASTIC_DEPTH``/2 + 1 words late
+     - no word lost, members popped at the same word of the frame. Without
+       jitter the lane stays in the set. With it, the lane leaves at markers
+       ``ELASTIC_DEPTH``/2 + 2 words late and rejoins at the next marker in
+       the window.
+   * - the same, ``ELASTIC_DEPTH``/2 + 2 words late
+     - no word lost. Without jitter the lane never joins. With it, the lane
+       joins at markers in the window and leaves at the others.
+   * - the same, one lane drifting 0.25 to 1 word a frame later up to 14
+       words, with and without jitter
+     - no word lost, members popped at the same word of the frame. Only the
+       drifting lane left the set, once, or twice where the jitter put one
+       more of its markers back in the window.
+   * - the same, a member whose lane clock stops, among other members and as
+       the only member with the others 10 words later
+     - the lane leaves once, in the frame of its first missing marker among
+       other members and one frame later as the only member. The other lanes
+       form the set.
    * - one corrupted marker, two in a row, a lane reset and a plane marked
        down for a frame
      - no word lost on any lane, one drop, lock lost only after two missing

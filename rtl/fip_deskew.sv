@@ -35,6 +35,9 @@ module fip_deskew #(
   logic [3:0]                  marker_tail;
   logic [3:0]                  head_flag;
   logic [3:0]                  member;
+  logic [3:0]                  pending;
+  logic [3:0][COUNT_BITS-1:0]  marker_words;
+  logic [3:0]                  release_seen;
   logic [3:0][65:0]            head_data;
 
   // head of each lane
@@ -69,6 +72,7 @@ module fip_deskew #(
   logic [3:0] member_current;
   logic       any_member;
   logic       member_waiting;
+  logic [3:0] quiet;
   logic       all_waiting;
   logic       member_runout;
   logic [3:0] lone_runout;
@@ -77,7 +81,7 @@ module fip_deskew #(
   assign member_current = member & eligible;
   assign any_member = |member_current;
   assign member_waiting = |(waiting & member_current);
-  assign all_waiting = (&(waiting | passed | ~eligible)) & (|waiting);
+  assign all_waiting = (&(waiting | passed | quiet | ~eligible)) & (|waiting);
   assign member_runout = |(waiting & overflow & member_current);
   assign lone_runout = waiting & overflow & ~member_current;
   assign group_release = all_waiting | member_runout | (~any_member & (|lone_runout));
@@ -91,6 +95,8 @@ module fip_deskew #(
   // set still waits for it at the next marker. with no member, the lanes
   // that hold words form the set
   logic [3:0] last_free;
+  logic [3:0] marker_words_near;
+  logic [3:0] marker_words_past;
   logic [3:0] filling;
   logic       crowded;
   logic [3:0] refused;
@@ -99,20 +105,49 @@ module fip_deskew #(
   assign crowded = |(waiting & filling);
   assign refused = ~member_current & (empty | {4{any_member}}) & {4{crowded}};
 
+  // overdue members
+  //
+  // once a member whose marker arrived STORE_DEPTH - 1 words ago will have a
+  // full store after this cycle, a member whose marker is still missing is
+  // more than ELASTIC_DEPTH/2 + 1 words late. it leaves at once. held in
+  // lockstep with it, a member with a longer frame would still be short of
+  // its marker when the full store forces the release, and would leave
+  // instead
+  logic [3:0] overdue_now;
+  logic [3:0] overdue_on_word;
+  logic       overdue;
+
+  assign overdue_now = pending & marker_words_past & full;
+  assign overdue_on_word = pending & (marker_words_past | marker_words_near) & (full | last_free);
+  assign overdue = |(member_current & (overdue_now | (overdue_on_word & arriving_word)));
+
+  // silent lanes
+  //
+  // a waiting lane outside the set that runs out twice with no release in
+  // between has seen a whole frame in which no member reached its marker.
+  // the lanes that then have no word are taken as silent. members among them
+  // leave, and no release waits for them until a block arrives
+  logic       stale;
+  logic [3:0] silent;
+
+  assign stale = |(lone_runout & ~release_seen);
+  assign silent = eligible & ~at_marker & ~word_plain & {4{stale}};
+
   // pops
   //
   // when a member would overflow while others have no word, those others
   // are late by more than the store holds. they leave the set and the rest
-  // pop, so that no word is lost. both outcomes of the release are worked
-  // out side by side and group_release only picks one, which keeps the
-  // decision over four lanes off the pop path
+  // pop, so that no word is lost. the outcomes with and without a release,
+  // and with and without an overdue member, are worked out side by side.
+  // group_release and overdue only pick one, which keeps the decisions over
+  // four lanes off the pop path
   typedef struct packed {
     logic [3:0] consume;
     logic [3:0] member;
     logic [3:0] pop;
   } outcome_t;
 
-  function automatic outcome_t settle(input logic [3:0] release_lane, input logic [3:0] member_next);
+  function automatic outcome_t settle(input logic [3:0] release_lane, input logic [3:0] member_next, input logic pressed);
     outcome_t   result;
     logic [3:0] held;
     logic [3:0] available;
@@ -125,7 +160,7 @@ module fip_deskew #(
     available = (at_marker & result.consume & word_after_marker) | (~at_marker & word_plain);
     lockstep = member_next & ~held;
     ready = &(available | ~lockstep);
-    runout = |(lockstep & overflow);
+    runout = |(lockstep & overflow) | pressed;
     behind = lockstep & ~available & {4{runout}};
     result.member = member_next & ~behind;
     result.pop = available & (~member_next | {4{ready | runout}});
@@ -133,15 +168,19 @@ module fip_deskew #(
   endfunction
 
   outcome_t   released;
+  outcome_t   kept_free;
+  outcome_t   kept_pressed;
   outcome_t   kept;
   logic [3:0] consume;
   logic [3:0] member_final;
   logic [3:0] pop;
 
-  assign released = settle(waiting, waiting);
-  assign kept = settle(lone_runout, member_current);
+  assign released = settle(waiting, waiting, 1'b0);
+  assign kept_free = settle(lone_runout, member_current, 1'b0);
+  assign kept_pressed = settle(lone_runout, member_current, 1'b1);
+  assign kept = overdue ? kept_pressed : kept_free;
   assign consume = group_release ? released.consume : kept.consume;
-  assign member_final = group_release ? released.member & ~refused : kept.member;
+  assign member_final = group_release ? released.member & ~refused : kept.member & ~(silent & member_current);
   assign pop = group_release ? released.pop : kept.pop;
 
   // next state, with the counts chosen late by pop
@@ -160,6 +199,8 @@ module fip_deskew #(
       second_flag[lane] = flag[lane][advance(read_index[lane])];
       single[lane] = count[lane] == COUNT_BITS'(1);
       last_free[lane] = count[lane] == COUNT_BITS'(STORE_DEPTH - 1);
+      marker_words_near[lane] = marker_words[lane] == COUNT_BITS'(STORE_DEPTH - 2);
+      marker_words_past[lane] = marker_words[lane] == COUNT_BITS'(STORE_DEPTH - 1);
     end
   end
 
@@ -175,6 +216,10 @@ module fip_deskew #(
       head_flag <= '0;
       passed <= '0;
       member <= '0;
+      pending <= '0;
+      marker_words <= '0;
+      release_seen <= '1;
+      quiet <= '0;
       lane_dropped <= '0;
       out_valid <= '0;
     end else begin
@@ -219,9 +264,19 @@ module fip_deskew #(
         end else if (store_word[lane] || (consume[lane] && empty[lane])) begin
           marker_tail[lane] <= 1'b0;
         end
+
+        // words since the marker, up to STORE_DEPTH - 1
+        pending[lane] <= (pending[lane] | arriving_marker[lane]) & ~consume[lane];
+        if (arriving_marker[lane]) begin
+          marker_words[lane] <= '0;
+        end else if (arriving_word[lane] && !marker_words_past[lane]) begin
+          marker_words[lane] <= marker_words[lane] + 1'b1;
+        end
       end
 
       passed <= group_release ? '0 : passed | (lone_runout & {4{member_waiting}});
+      release_seen <= group_release ? '1 : release_seen & ~lone_runout;
+      quiet <= (quiet | silent) & ~in_valid;
       member <= member_final;
       lane_dropped <= member & ~member_final;
       out_valid <= pop;
