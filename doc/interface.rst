@@ -551,7 +551,9 @@ skew between them, the egress stream free and no earlier cell held in the
 reassembler, takes at most 18 core cycles from the ``rx_clk<n>`` edge that
 launches its last block onto the receive lane pins to the ``core_clk`` edge
 that launches its first beat onto the egress port. Skew between the lanes of
-the aligned set adds to it.
+the aligned set adds to it, and so does, once a frame, a wait of up to
+``ELASTIC_DEPTH``/2 + 2 words for a locked lane outside the set whose marker
+is late or missing.
 
 Control port
 ------------
