@@ -119,8 +119,12 @@ The runs are those of the top-level testbench.
        requests, so its total is never sent again and its cell is stranded.
      - serious
      - The grant field rotates over every source with granted cells not yet
-       read or requests not yet granted, so a lost grant is repeated.
-     - ``review`` run: the first two copies of every new grant to one peer are lost
+       read or requests not yet granted, and shows a source's grant total
+       again when its request total arrives as a repeat while every cell of
+       it is granted, so a lost grant is repeated also once the cells of the
+       lost grant are declared lost (release 1.6).
+     - ``review`` run: the first two copies of every new grant to one peer
+       are lost; ``loss`` run: grants while a source hears nothing
    * - S2
      - Grant total 11 is overtaken on another plane by 12 and read afterwards
        as 31 new grants.
@@ -734,3 +738,112 @@ limit) and K4 by the start on the transmit side's release.
        clock and its loads unchanged, and the new last stage sits among the
        restart's registers, which read it.
      - own clock report and sign-off slack on both layouts
+Release 1.6
+-----------
+
+Release 1.6 mends six faults of release 1.5 that were found at the ports of
+both grades (the header's source, the deskew's membership, grants declared
+lost, fields overtaken by a peer's restart flags, the transmit FIFOs cleared
+on one side, and cells dropped after a PLANE_DOWN clear), and lays both
+grades out again. The mended RTL and the changed pages were reviewed against
+the faults' inputs and around them: lanes drifting across the edge of the
+window in both directions with one block of frame-length jitter, a silent
+lane in and out of the set, a lane rejoining, PLANE_DOWN set at seven points
+around a marker's hold, the repeated grant against the window, the loss
+timer and restart flags, the hold's bound against the plane delay
+difference and both ports restarting together, the transmit lanes around a
+SOURCE write in each step, and cells that span a PLANE_DOWN set or clear.
+The deskew cases were run on a unit testbench of ``fip_deskew`` at depths 6
+and 12 with four lanes at their own phases, and the others were worked by
+hand from the RTL. The grant repeat stays inside the window and cannot
+starve a source, two ports restarting together end their holds
+independently, the FIFOs are cleared only by the two resets, both sides
+seeing each, and the header's CRC-8 covers the substituted source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - With one block of frame-length jitter, a late member kept the early
+       lanes' stores full before their markers, so a member whose frame was a
+       block longer could not pop its last word before its marker when a full
+       store forced the release. The release kept only the waiting lanes, the
+       on-time lane left and the late one stayed (lane 0 drifting 0.75 block a
+       frame: set 1100 at depth 6 and 1101 at depth 12, ALIGN_LOSSES counting
+       the on-time lane).
+     - serious
+     - Each lane counts the words since its marker. Once a member whose
+       marker came ``ELASTIC_DEPTH``/2 + 1 words ago will have a full store,
+       the members with neither a word nor a marker leave at once, and the
+       others pop on.
+     - unit testbench, 440 runs at depths 6 and 12; ``lanes`` run
+   * - M2
+     - A lane held about 5.7 words behind the others, outside the set,
+       joined at every group release and left two cycles later, because the
+       crossing delayed its first word after the marker by a cycle while the
+       members' stores were full. ALIGN_LOSSES rose by one a frame (23 in 30
+       frames), and the issue's drifting lane was counted twice.
+     - minor
+     - A lane outside the set does not join at a release after which a
+       waiting lane's store would be full, and the set waits for it at the
+       next marker.
+     - unit testbench; ``lanes`` run, the drifting lane
+   * - M3
+     - With lanes 1 to 3 ten words behind lane 0, lane 0 was the set's only
+       member. When its ``rx_clk`` stopped with the lane still locked, it
+       never left, since a silent lane never overflows, and the other lanes
+       never formed a set, since every release waited for lane 0.
+     - minor
+     - A lane outside the set that runs out at its marker twice with no
+       release between marks the lanes without a word as silent until a
+       block arrives for them. Members among them leave, and no release
+       waits for them.
+     - unit testbench; ``lanes`` run, the stopped lane clock
+   * - M4
+     - A lane outside the set is judged ahead of the set only if a member
+       waits at its marker in the cycle of its lone release. A lane ten words
+       early, coming back after a PLANE_DOWN clear, is judged behind, and the
+       set then waits for it at every marker until a store runs out (235 held
+       cycles in 30 frames against 30).
+     - minor
+     - None in this release. The wait costs latency once a frame, which the
+       interface now states, and loses no cell.
+     - unit testbench
+   * - M5
+     - A cell that a peer S sent before its reset and that a slower plane
+       delivered after S's first flag entered S's cleared reorder window. The
+       review expected it to take the slot of S's new cell of that number
+       after the restart. Every later flag of S clears the window again,
+       though, and the plane delay limit keeps such a cell ahead of S's last
+       flag, so only a cell at S's read point is affected: it is delivered as
+       S's data, as if it had arrived before the flag.
+     - minor
+     - ``fip_reorder`` drops a held source's cells without a count. S sends
+       the port no cell during the hold, since its requests are held and it
+       gets no grant.
+     - ``review`` run, the peer restart case, whose first packet after the
+       restart must arrive whole; it passes with and without the drop
+   * - M6
+     - The hold could ignore a restarted peer's first grants for up to 512
+       cycles (565 at the grade) after its quiet step, which adds to the
+       time from a grant to its cell.
+     - minor
+     - None needed for the loss timeout: a peer's cell then takes at most
+       one round trip, the backlog, a repeat and the hold (2176 cycles),
+       below the 2688 that a port's own cells set, and own flags start no
+       hold. The hold's tick was made a quarter of the quiet step, so the
+       extra wait is at most 256 cycles (282).
+     - documents
+   * - M7
+     - After a SOURCE write during steps 2 to 4 up to three idle blocks that a
+       lane wrote before the access leave with the old value, where the
+       interface spoke of bare idle blocks for a cycle.
+     - minor
+     - The interface says so. Peers clear the old number's state anyway.
+     - ``core_tx_resets`` run, the SOURCE write during the restart
