@@ -247,7 +247,7 @@ worst_paths_test:
 # while a clock gate's enable is low, the registers that it clocks keep their
 # value, for any state and inputs, but for the load gates and derived
 # registers of checks/gate_enables.txt; GATE_DESIGN may name another copy of
-# the RTL, such as build/fip_port_eco1/design.json
+# the RTL, such as build/fip_port_1100/design.json
 GATE_DESIGN ?= design.json
 GATE_ENABLES_DIR ?= $(CHECKS_DIR)/gate_enables
 GATE_PROOF := python3 tools/gate_enables.py

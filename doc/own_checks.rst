@@ -230,8 +230,8 @@ proof is not register by register. Each gate gets one line with its verdict,
 its number of registers and the registers that change, and the run ends with
 ``N passed, M failed``.
 
-The RTL of release 1.1 at ``ELASTIC_DEPTH`` 6 passes. Its 261 gates, from 27
-instances in the text, clock 21,259 of the 24,088 flip-flops. The proof took
+The RTL of release 1.6 at ``ELASTIC_DEPTH`` 6 passes. Its 261 gates, from 27
+instances in the text, clock 21,236 registers. The proof took
 six runs of the equivalence checker, and the whole check 42 to 53 s on
 four threads.
 
@@ -243,10 +243,10 @@ four threads.
      - registers
    * - ``pass``
      - 65
-     - 2,056, 32 of them derived
+     - 2,057, 32 of them derived
    * - ``load``
      - 188
-     - 19,203
+     - 19,179
    * - ``macro``
      - 8
      - none
@@ -271,11 +271,10 @@ four threads.
      - 32, 2 of them derived
    * - ``u_registers.u_held_gate``
      - 1
-     - 232
+     - 233
 
-With ``GATE_DESIGN=build/fip_port_eco1/design.json`` the check reads the RTL
-of release 1.2, where ``u_held_gate`` clocks 233 registers, and passes as
-well. A second ``GATE_ENABLES_DIR`` keeps the results of the two runs apart.
+``GATE_DESIGN`` names another design description, such as a grade's, and a
+second ``GATE_ENABLES_DIR`` keeps the results of two runs apart.
 
 The check covers the registers that synthesis keeps: a register that is
 constant or unread from reset is gone before the proof, and values that the
@@ -576,10 +575,9 @@ The 1100 MHz grade
 
 ``make grade_checks`` runs ``own_checks`` and ``view_checks`` on the grade's
 build folder, ``build/fip_port_1100``, with the grade's design description
-and functional constraints. ``make signoff`` runs the own checks of all four
+and functional constraints. ``make signoff`` runs the own checks of both
 layouts beside the sign-offs, and the view checks of each after its
-sign-off, since they compare with its report. ``make fip_port_eco2_checks``
-does the same for release 1.4's change at 1.0 GHz. ``make grade_sdc_check`` writes the grade's constraints again from
+sign-off, since they compare with its report. ``make grade_sdc_check`` writes the grade's constraints again from
 ``constraints/func.sdc`` and fails if ``constraints/func_1100.sdc`` differs.
 ``make grade_sdc_check_test`` shows it failing on a source whose reset bound
 is not one core period (the writer finds three bounds of 1000 ps, not four)
