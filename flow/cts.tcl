@@ -57,6 +57,58 @@ foreach clock {rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk} {
 }
 detailed_placement
 
+# SRAM clock pins matched to the registers
+# an SRAM's clock pin sits behind its wrapper's access gate, and a gate on an
+# early leaf opens the core_clk skew, which counts the SRAM clock pins. an
+# SRAM clock pin that the tree reaches more than the window before the latest
+# register at the slow corner gets buffers in front of it until it is
+# inside. the window leaves 20 ps for routing, which brought one SRAM clock
+# pin 27 ps nearer the start of the skew than this estimate (run x3).
+proc slow_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  if {![regexp {\(core_clk \^\) r (\S+):(\S+) } $text -> early late]} {
+    error "no core_clk arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+set sram_clock_window 60.0
+set sram_delay_buffers 0
+estimate_parasitics -placement
+set latest 0.0
+foreach pin [all_registers -rise_clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+  set latest [expr {max($latest, [slow_arrival $pin])}]
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set sram_pin [get_pins [$inst getName]/clk]
+  set arrival [slow_arrival $sram_pin]
+  set count 0
+  while {$latest - $arrival > $sram_clock_window} {
+    set driver [[lindex [net_driver [[$inst findITerm clk] getNet]] 1] getInst]
+    set box [$driver getBBox]
+    set location [list [expr {[$box xMin] / double([$block getDbUnitsPerMicron])}] \
+      [expr {[$box yMin] / double([$block getDbUnitsPerMicron])}]]
+    set buffer [insert_buffer -load_pins $sram_pin -buffer_cell $clock_delay_buffer \
+      -location $location -buffer_name sram_clock_delay -net_name sram_clock_delay]
+    set_dont_touch $buffer
+    estimate_parasitics -placement
+    set previous $arrival
+    set arrival [slow_arrival $sram_pin]
+    incr count
+    if {$arrival <= $previous || $count > 8} {
+      error "cts: [$inst getName] clock at $arrival ps after $count buffers"
+    }
+  }
+  incr sram_delay_buffers $count
+  puts [format "cts: %s clock at %.1f ps, latest register %.1f ps, %d buffers" [$inst getName] $arrival $latest $count]
+}
+if {$sram_delay_buffers > 0} {
+  detailed_placement
+}
+
 # scan chains along the trees
 # the chains were stitched by location before the trees existed, so that
 # most shift paths ran between flip-flops on different leaf buffers, often
