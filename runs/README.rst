@@ -559,6 +559,67 @@ cause, fix and figures for the runs that changed the flow.
      - as s10
      - 0
      - as s7
+   * - x1
+     - release 1.5's RTL from ``rtl/``, new layouts of both grades in
+       release 1.1's outline
+     - GDS, both grades
+     - +45.5 (1.0 GHz), +34.0 (grade)
+     - 0
+     - +5.1 after the ECO round (1.0 GHz)
+     - 16 tracks
+     - 0
+     - 55%
+   * - x2
+     - first mended RTL, both grades
+     - GDS, both grades; sign-off's slack, electrical, clocks and crossings
+       on the 1.0 GHz layout pass (42 of 42 slack items)
+     - +39.5 (1.0 GHz), +25.7 (grade)
+     - 0
+     - repaired in the ECO round
+     - 16 and 17 tracks
+     - 0
+     - 55%
+   * - x3
+     - release 1.6's RTL at commit d09f7e2, both grades
+     - GDS, both grades
+     - +52.7 (1.0 GHz), +45.2 (grade)
+     - 0
+     - +5.1 (1.0 GHz), +10.1 (grade) after the ECO round
+     - 16 and 17 tracks
+     - 0
+     - 31,732 and 31,699, 55%
+   * - s11
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+       d09f7e2, the layouts of x3
+     - the grade's own clock report failed, core_clk skew 81.3 ps at SS; the
+       1.0 GHz sign-off passed every check it reached (to drc) and was
+       stopped for s12
+     - as x3
+     - 0
+     - as x3
+     - as x3
+     - 0
+     - as x3
+   * - x4
+     - the grade with an SRAM clock pin buffered at the tree stage
+     - GDS; own clock report 64.7 ps of skew at SS
+     - +38.6 (grade)
+     - 0
+     - repaired in the ECO round
+     - as x3
+     - 0
+     - 55%
+   * - s12
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+       ef9f4db
+     - SIGNOFF PASS at 1.0 GHz (29 passed) and at 1100 MHz (30 passed);
+       own checks pass on both
+     - sign-off +63.3 (1.0 GHz), +45.6 (grade)
+     - 0
+     - sign-off +2.8 (1.0 GHz), +6.6 (grade)
+     - as x3 and x4
+     - 0
+     - 55.1%, 55.1%
 Records
 -------
 
@@ -580,7 +641,7 @@ Records
 * :doc:`power_breakdown`: the power of s3 by group, unit, clock gate and bus,
   and the fixes ranked by expected saving.
 * :doc:`power_recovery`: the power runs of release 1.1 (m1 to f3).
-* :doc:`signoff`: excerpts of the full sign-off runs s7, s6, s5, s4 and s3 and of the
+* :doc:`signoff`: excerpts of the full sign-off runs s12, s10, s7, s6, s5, s4 and s3 and of the
   project's own checks on their layouts. ``signoff.csv`` holds the figures it recorded.
 * :doc:`spare_cells`: the spare cells for metal-only changes (c1 to e1).
 * :doc:`auto_down_eco`: release 1.2's AUTO_DOWN as a metal-only change on
@@ -595,3 +656,6 @@ Records
   as a metal-only change on release 1.4's layouts of both grades, the
   edits, the new checks on release 1.4, the seeds and the change's figures
   (v1 to v26, w1, w2, s8 to s10).
+* :doc:`port_fixes`: release 1.6's six mends, their testbench cases, the
+  review of the mends and the new layouts of both grades (x1 to x4, s11,
+  s12).
