@@ -181,7 +181,17 @@ tree reaches the SRAM clock pins up to 32 ps before the earliest register at
 the slow corner, and the skew of ``core_clk`` with the SRAMs rose from 27.2
 to 62.5 ps, inside the 80 ps limit. An early SRAM clock eases hold at the
 SRAM inputs and costs setup on the SRAM write paths, which keep more than
-50 ps at the slow corner, so the tree was left as built.
+50 ps at the slow corner, so the tree is left as built unless an SRAM clock
+pin falls outside the skew limit.
+
+The tree stage measures every SRAM clock pin against the latest ``core_clk``
+register at the slow corner and puts a ``BUFx4`` in front of a pin that the
+tree reaches more than 60 ps before it, until the pin is inside, since
+routing brought one SRAM clock pin 27 ps nearer the start of the skew than
+the tree stage's estimate (run s11, 81.3 ps at the 1100 MHz grade). In
+release 1.6 the grade's reorder buffer low half gets one buffer, which moved
+its clock pin from 213.5 to 253.4 ps in the estimate, and no pin at 1.0 GHz
+needs one.
 
 .. list-table::
    :header-rows: 1
@@ -207,6 +217,12 @@ SRAM inputs and costs setup on the SRAM write paths, which keep more than
    * - s4, FF, SRAM clocks gated
      - 133.9 to 160.3
      - 149.2 to 171.5
+   * - s12, SS, 1.0 GHz
+     - 206.0 to 233.3
+     - 227.0 to 258.7
+   * - s12, SS, 1100 MHz, one SRAM buffered
+     - 203.0 to 240.2
+     - 234.4 to 267.7
 
 Hold at the SRAM inputs
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -7,20 +7,23 @@ top must provide and what it can rely on. The measured figures come from run
 s4 (release 1.1), in which ``make signoff`` rebuilt the design from a fresh
 clone and ran the full sign-off and the project's own checks, unless another
 run is named. Releases 1.2, 1.4 and 1.5 change only what their sections list,
-and the 1100 MHz grade what the next section lists.
+and the 1100 MHz grade what the next section lists. Release 1.6 lays both
+grades out anew, and its section gives the figures of run s12 that replace
+those of earlier runs.
 
 The 1100 MHz grade
 ------------------
 
 Release 1.3 added a second grade of the port with the core clock at 1100 MHz
-(:doc:`speed_grade`), and release 1.4 lays it out again with release 1.4's
+(:doc:`speed_grade`), and releases 1.4 and 1.6 lay it out again with their
 function and the grade's restart steps. It is a new layout in release 1.1's
 outline, with the same pins in the same order, the same floorplan, power
 grid, scan structure and spare cell scheme, so the pin tables, placement and
-power sections of this page hold for it. The sections of releases 1.2 and
-1.4 hold for its registers, restart and receive PHY. The hand-off views of
+power sections of this page hold for it. The sections of releases 1.2 to
+1.6 hold for its registers, restart and receive PHY. The hand-off views of
 the grade are written by ``make grade_views`` into
-``build/fip_port_1100/views``, with the figures of run s7.
+``build/fip_port_1100/views``. The table gives release 1.4's layout (run s7),
+and the section of release 1.6 that of release 1.6 (run s12).
 
 .. list-table::
    :header-rows: 1
@@ -67,6 +70,71 @@ the grade are written by ``make grade_views`` into
        arc at each corner, and the written constraints with sign-off within
        0.3 ps. Worst setup +25.3 ps at SS, from ``egr_pkt_ready``, worst
        hold +6.3 ps at FF, at an SRAM write input.
+
+Release 1.6
+-----------
+
+Release 1.6 mends six faults of release 1.5 at the ports of both grades
+(``runs/port_fixes.rst``) and lays both grades out anew from the mended RTL,
+in release 1.1's outline, with the same pins in the same order, the same
+floorplan, power grid, scan structure and spare cell scheme. Register reset
+values and meanings do not change, and no field was added. The hand-off
+views are written by ``make views`` into ``build/fip_port/views`` and by
+``make grade_views`` into ``build/fip_port_1100/views``, with the figures of
+run s12, which replace those of earlier runs where this table gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - change
+   * - cell headers
+     - every header carries the SOURCE value in force when the cell leaves,
+       also for a cell queued before a SOURCE write
+   * - aligned set
+     - the lanes whose markers arrive within the window of the earliest
+       stay in the set, and a late or silent lane leaves it alone and is
+       counted once in ALIGN_LOSSES. A locked lane outside the set whose
+       marker is late or missing costs the set a wait of up to
+       ``ELASTIC_DEPTH``/2 + 2 words once a frame.
+   * - grant field
+     - a source's grant total is shown again whenever its request total
+       arrives as a repeat while every cell of it is granted, so the fabric
+       sees grant fields naming idle peers between the grants of a flow
+   * - a peer's restart
+     - the port ignores the peer's request and grant fields and cells from
+       its first restart flag that the port takes until 1025 to 1280 core
+       cycles after its last (1129 to 1410 at the grade). The fabric must
+       deliver every restart flag to every port (Fabric conditions).
+   * - transmit lanes
+     - the transmit FIFOs are cleared by the two resets alone. After a
+       SOURCE write during the restart's steps up to three idle blocks that
+       a lane wrote before the access leave with the old value.
+   * - PLANE_DOWN
+     - every cell whose blocks all reach the lane after a clear is used
+   * - layout, 1.0 GHz
+     - 75,385 cells placed (65,383 synthesized) with 2,247 hold cells and 854
+       spare cells in 64 groups, none used. Eight scan chains, seven of
+       3,021 flip-flops and one of 3,020 that passes its data on without
+       inversion. Insertion 267.3 ps at SS (rx_clk1), core_clk skew 52.8 ps
+       at SS with the SRAM clock pins. Worst setup +63.3 ps at SS, worst hold
+       +2.8 ps at FF. Power 82.2 mW in the functional mode at TT on the
+       workload (52.0 mW of stated SRAM power, 7.3 from the SRAM views, 22.8
+       of logic), static IR drop 0.42%. The timing models agreed with the
+       block within 0.73 ps on every arc at each corner, and the written
+       constraints with sign-off within 2.0 ps.
+   * - layout, 1100 MHz
+     - 76,481 cells placed (65,790 synthesized at 0.909 ns) with 2,714 hold
+       cells and 854 spare cells, none used. Eight scan chains of 3,021
+       flip-flops. One SRAM clock pin, the reorder buffer's low half, has a
+       buffer of the tree stage in front of it (Clock tree in
+       :doc:`clock_and_route`). Insertion 273.0 ps at SS (rx_clk0), core_clk
+       skew 64.7 ps at SS with the SRAM clock pins. Worst setup +45.6 ps at
+       SS, worst hold +6.6 ps at FF. Power 84.0 mW (52.0, 7.8 and 24.2 mW),
+       static IR drop 0.73%. The timing models agreed with the block
+       within 0.55 ps on every arc at each corner, and the written
+       constraints with sign-off within 0.5 ps.
 
 Release 1.5
 -----------
