@@ -240,7 +240,12 @@ with it the grant of the next cell, are then released sooner, which shortens
 the grant loop of a source whose traffic arrives in bursts.
 
 ``read_advance_valid`` pulses in the cycle after each move of a read point,
-whether by a forward, a read or a skipped loss.
+whether by a forward, a read or a skipped loss. ``read_advance_lost`` goes
+with it for a skipped loss while no later cell of that source is in the
+window, because a later cell shows that the lost one was sent.
+``cell_arrived`` pulses in the cycle after a cell is taken into the window,
+with its source on ``read_advance_source``. A cell that is dropped does not
+count, since a late copy may have left before the grants that were skipped.
 
 Restart
 ~~~~~~~
@@ -318,6 +323,10 @@ shorter than a fabric round trip.
      - 4
      - 0
      - granted cells not yet read out, at most 15
+   * - ``grant_unconfirmed``
+     - 1
+     - 0
+     - a lost cell was skipped and no cell has been taken since
    * - ``grant_again``
      - 1
      - 0
@@ -331,10 +340,14 @@ The grant field (``tx_grant_target``, ``tx_grant_count``) is registered. In a
 cycle with a new grant it shows that source and its new total. In other
 cycles it moves round-robin to the next source with unread cells, requests
 not yet granted or ``grant_again`` set, and it stays where it is when there is
-none. ``grant_again`` is set by a used request event whose total equals the
-stored one while the grant total equals it too, since the source may then
-have missed the grant field. It is cleared when the field shows the source
-and by a restart flag. The count is
+none. ``grant_unconfirmed`` is set by a ``read_advance_lost`` pulse of the
+source, since the source may have missed the grant of that cell, and cleared
+by a ``cell_arrived`` pulse of the source and by a restart flag.
+``grant_again`` is set by a used request event whose total equals the stored
+one while the grant total equals it too and ``grant_unconfirmed`` is set. It
+is cleared when the field shows the source and by a restart flag. An idle
+source whose lost cells were all followed by a cell taken into the window
+repeats its request total without entering the rotation. The count is
 always the current total of the target, and the two are loaded together so
 that a lane never sends a count with the wrong target. A new total is thus
 shown at once, and every source that needs its field repeated is shown at

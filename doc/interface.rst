@@ -286,9 +286,11 @@ the request destination or grant target is the receiving port's own number.
        keeps every grant inside the source's 16-slot window.
    * - Grant field
      - rotates over every source that has granted cells not yet read or
-       requests not yet granted, and shows a source's grant total once more
-       whenever its request total arrives as a repeat while every cell of it
-       is granted, so a lost grant is repeated.
+       requests not yet granted, so a lost grant is repeated. A source whose
+       read point has passed a lost cell with no later cell of it in the
+       window, and which has had no cell accepted since, also has its grant
+       total shown once more whenever its request total arrives as a repeat
+       while every cell of it is granted.
    * - Window
      - a cell with sequence number q is accepted if q minus the read point,
        modulo 64, is below 16 and that slot holds no cell and no loss. The read

@@ -121,11 +121,17 @@ Egress
      - ``fip_grant``
      - ``fip_reorder``
      - Pulse: the grant total of that source moved up by one.
-   * - ``read_advance_valid``, ``read_advance_source``
+   * - ``read_advance_valid``, ``read_advance_lost``, ``read_advance_source``
      - ``fip_reorder``
      - ``fip_grant``
      - Pulse: the read point of that source moved up by one (a cell was read
-       or a lost cell was skipped).
+       or a lost cell was skipped). ``read_advance_lost`` marks a skipped
+       loss with no later cell of the source in the window.
+   * - ``cell_arrived``
+     - ``fip_reorder``
+     - ``fip_grant``
+     - Pulse: a cell of the source on ``read_advance_source`` was taken into
+       the window.
    * - ``restart_hold[15:0]``
      - ``fip_grant``
      - ``fip_scheduler``, ``fip_reorder``

@@ -12,7 +12,9 @@ module fip_grant (
   input  logic       event_restart,
 
   input  logic       read_advance_valid,
+  input  logic       read_advance_lost,
   input  logic [3:0] read_advance_source,
+  input  logic       cell_arrived,
   output logic       grant_issue_valid,
   output logic [3:0] grant_issue_source,
 
@@ -34,12 +36,15 @@ module fip_grant (
   logic [PORTS-1:0] event_hit;
   logic [PORTS-1:0] restart_hit;
   logic [PORTS-1:0] read_hit;
+  logic [PORTS-1:0] arrival_hit;
 
   always_comb begin
     event_hit = '0;
     event_hit[event_source] = event_valid;
     read_hit = '0;
     read_hit[read_advance_source] = read_advance_valid;
+    arrival_hit = '0;
+    arrival_hit[read_advance_source] = cell_arrived;
   end
 
   assign restart_hit = event_restart ? event_hit : '0;
@@ -226,8 +231,12 @@ module fip_grant (
 
   // grant field
   //
-  // a repeated request total for which every cell is granted means that the
-  // source may have missed the grant field, so the total is shown again
+  // a source whose lost cell was skipped may not have heard its grant, so
+  // until a cell of it is taken into the window, each repeat of its request
+  // total with every cell granted shows its grant total once more. idle
+  // sources repeat their totals as well, and without such a loss stay out
+  // of the rotation.
+  logic [PORTS-1:0] grant_unconfirmed;
   logic [PORTS-1:0] grant_again;
   logic [PORTS-1:0] active;
   logic [PORTS-1:0] rotate_pick;
@@ -273,12 +282,28 @@ module fip_grant (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      grant_unconfirmed <= '0;
+    end else begin
+      for (int source = 0; source < PORTS; source++) begin
+        if (restart_hit[source]) begin
+          grant_unconfirmed[source] <= 1'b0;
+        end else if (read_hit[source] && read_advance_lost) begin
+          grant_unconfirmed[source] <= 1'b1;
+        end else if (arrival_hit[source]) begin
+          grant_unconfirmed[source] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       grant_again <= '0;
     end else begin
       for (int source = 0; source < PORTS; source++) begin
         if (restart_hit[source]) begin
           grant_again[source] <= 1'b0;
-        end else if (request_repeat && event_hit[source] && !pending[source]) begin
+        end else if (request_repeat && event_hit[source] && !pending[source] && grant_unconfirmed[source]) begin
           grant_again[source] <= 1'b1;
         end else if (field_select[source]) begin
           grant_again[source] <= 1'b0;

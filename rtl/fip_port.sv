@@ -474,7 +474,9 @@ module fip_port #(
   logic         grant_issue_valid;
   logic [3:0]   grant_issue_source;
   logic         read_advance_valid;
+  logic         read_advance_lost;
   logic [3:0]   read_advance_source;
+  logic         cell_arrived;
   logic         deliver_valid;
   logic         deliver_ready;
   logic [1:0]   deliver_kind;
@@ -496,7 +498,9 @@ module fip_port #(
     .grant_issue_valid(grant_issue_valid),
     .grant_issue_source(grant_issue_source),
     .read_advance_valid(read_advance_valid),
+    .read_advance_lost(read_advance_lost),
     .read_advance_source(read_advance_source),
+    .cell_arrived(cell_arrived),
     .buffer_enable(reorder_enable),
     .buffer_write_enable(reorder_write_enable),
     .buffer_address(reorder_address),
@@ -533,7 +537,9 @@ module fip_port #(
     .event_request_count(event_request_count),
     .event_restart(event_restart),
     .read_advance_valid(read_advance_valid),
+    .read_advance_lost(read_advance_lost),
     .read_advance_source(read_advance_source),
+    .cell_arrived(cell_arrived),
     .grant_issue_valid(grant_issue_valid),
     .grant_issue_source(grant_issue_source),
     .tx_grant_target(tx_grant_target),

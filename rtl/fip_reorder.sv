@@ -16,7 +16,9 @@ module fip_reorder (
   input  logic         grant_issue_valid,
   input  logic [3:0]   grant_issue_source,
   output logic         read_advance_valid,
+  output logic         read_advance_lost,
   output logic [3:0]   read_advance_source,
+  output logic         cell_arrived,
 
   output logic         buffer_enable,
   output logic         buffer_write_enable,
@@ -367,7 +369,18 @@ module fip_reorder (
   end
 
   // read point moves and counters
+  //
+  // a lost cell with a later cell of its source in the window was sent, so
+  // its grant was heard. only a cell taken into the window shows that the
+  // source heard its grants, since a late copy may have left before them.
   logic advance;
+  logic [PORTS-1:0] later_arrived;
+
+  always_comb begin
+    for (int source = 0; source < PORTS; source++) begin
+      later_arrived[source] = |arrived[source];
+    end
+  end
 
   assign advance = (forward & ~|(cell_source_hit & restart_hit))
                  | (issue & ~candidate_restart & ~|(candidate & restart_hit));
@@ -375,11 +388,15 @@ module fip_reorder (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_advance_valid <= 1'b0;
+      read_advance_lost <= 1'b0;
+      cell_arrived <= 1'b0;
       read_in_flight <= 1'b0;
       window_drop <= 1'b0;
       cell_lost <= 1'b0;
     end else begin
       read_advance_valid <= advance;
+      read_advance_lost <= issue & candidate_lost & ~|(candidate & (restart_hit | later_arrived));
+      cell_arrived <= cell_accept;
       read_in_flight <= issue_read;
       window_drop <= cell_take & ~cell_accept;
       cell_lost <= |declare;
