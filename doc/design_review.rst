@@ -119,10 +119,12 @@ The runs are those of the top-level testbench.
        requests, so its total is never sent again and its cell is stranded.
      - serious
      - The grant field rotates over every source with granted cells not yet
-       read or requests not yet granted, and shows a source's grant total
-       again when its request total arrives as a repeat while every cell of
-       it is granted, so a lost grant is repeated also once the cells of the
-       lost grant are declared lost (release 1.6).
+       read or requests not yet granted. Once a lost cell of a source has
+       been skipped with no later cell of it in the window, and until a cell
+       of it is accepted, the field shows the source's grant total again
+       when its request total arrives as a repeat while every cell of it is
+       granted, so a lost grant is repeated also once the cells of the lost
+       grant are declared lost (releases 1.6 and 1.7).
      - ``review`` run: the first two copies of every new grant to one peer
        are lost; ``loss`` run: grants while a source hears nothing
    * - S2
@@ -847,3 +849,78 @@ seeing each, and the header's CRC-8 covers the substituted source.
      - minor
      - The interface says so. Peers clear the old number's state anyway.
      - ``core_tx_resets`` run, the SOURCE write during the restart
+
+Release 1.7
+-----------
+
+Release 1.7 limits the grant repeat of release 1.6 to sources that may have
+missed a grant, and lays both grades out again. The changed ``fip_grant``
+and ``fip_reorder`` and their pages were reviewed against a source that
+hears nothing for longer than LOSS_TIMEOUT, a source whose last cell is
+corrupted before it goes idle, late cells before and after the read point
+passes them, a held source, restart flags of the source and of the port,
+the port's own number, a LOSS_TIMEOUT shorter than a grant's way out,
+copies of one cell, a full window, events replaced in the merge and full
+load. The cases were worked from the RTL and run in the testbench with
+probes on the grant field and the lanes. A restart flag clears the new
+state first, a held source neither clears nor sets it, and the two new
+pulses never fall in one cycle, because a read is never issued in the
+cycle of a cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - A cell of port 3 is delayed in the fabric by 17 timeouts, and port 3
+       then hears nothing while it requests 15 cells, which the port grants
+       and declares lost. The late cell arrives behind the read point, is
+       dropped, and cleared the doubt of port 3, so its repeated request
+       total no longer brought the grant back and port 3 stayed with 16
+       cells requested and one granted.
+     - serious
+     - Only a cell accepted into the window clears the doubt, because a
+       cell behind the read point may have left before the skipped grants.
+     - ``loss`` run, the held cell of port 3 before the source that hears
+       nothing
+   * - N2
+     - A lost middle, first or end cell whose later cells had already
+       arrived set the doubt when the read point skipped it, although those
+       cells show that the lost one was sent. In the ``loss`` run six
+       sources stayed in the rotation for 7.8 us, each shown more than 400
+       times.
+     - minor
+     - A skip does not set the doubt while a later cell of the source is in
+       the window.
+     - a probe on the ``loss`` run: one source left in doubt, the one whose
+       last cell was lost
+   * - N3
+     - An idle source whose last cell was corrupted in the fabric stays in
+       doubt until its next accepted cell and is shown at each of its
+       repeats. With every idle peer in that state one flow alone runs at
+       4.681 cycles per cell, as in release 1.6.
+     - minor
+     - None: such a loss cannot be told apart from a source that missed the
+       grant, whose repeat the doubt keeps.
+     - documents
+   * - N4
+     - At full load the grant field moves every cycle, while the lanes take
+       it into a header or idle block about once in 2.5 cycles. A new total
+       then waits until a lane takes the field in a cycle in which it names
+       that source. From a grant to the first lane that carries it, the
+       ``workload`` run gave 35 cycles on average and 378 at worst at
+       1.0 GHz, the same as release 1.6, and 39 and 272 at the grade. The
+       interface's 40 cycles for one repeat at full load is that average,
+       not a bound.
+     - minor
+     - None in this release: stepping the rotation on the lanes' takes is a
+       new rule. With the worst wait measured in place of the 40 cycles,
+       LOSS_TIMEOUT's reset value of 4096 keeps 35% over the longest time
+       from a grant to its cell at 1.0 GHz and 29% at the grade.
+     - documents; probe of the ``workload`` run
+
