@@ -191,7 +191,7 @@ routing brought one SRAM clock pin 27 ps nearer the start of the skew than
 the tree stage's estimate (run s11, 81.3 ps at the 1100 MHz grade). In
 release 1.6 the grade's reorder buffer low half gets one buffer, which moved
 its clock pin from 213.5 to 253.4 ps in the estimate, and no pin at 1.0 GHz
-needs one.
+needs one. In release 1.7 no pin at either grade needs one.
 
 .. list-table::
    :header-rows: 1
@@ -223,6 +223,12 @@ needs one.
    * - s12, SS, 1100 MHz, one SRAM buffered
      - 203.0 to 240.2
      - 234.4 to 267.7
+   * - s13, SS, 1.0 GHz
+     - 209.7 to 250.2
+     - 231.5 to 259.4
+   * - s13, SS, 1100 MHz
+     - 216.4 to 232.3
+     - 234.2 to 260.8
 
 Hold at the SRAM inputs
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -7,23 +7,23 @@ top must provide and what it can rely on. The measured figures come from run
 s4 (release 1.1), in which ``make signoff`` rebuilt the design from a fresh
 clone and ran the full sign-off and the project's own checks, unless another
 run is named. Releases 1.2, 1.4 and 1.5 change only what their sections list,
-and the 1100 MHz grade what the next section lists. Release 1.6 lays both
-grades out anew, and its section gives the figures of run s12 that replace
-those of earlier runs.
+and the 1100 MHz grade what the next section lists. Releases 1.6 and 1.7 lay
+both grades out anew, and their section gives the figures of run s13 that
+replace those of earlier runs.
 
 The 1100 MHz grade
 ------------------
 
 Release 1.3 added a second grade of the port with the core clock at 1100 MHz
-(:doc:`speed_grade`), and releases 1.4 and 1.6 lay it out again with their
+(:doc:`speed_grade`), and releases 1.4, 1.6 and 1.7 lay it out again with their
 function and the grade's restart steps. It is a new layout in release 1.1's
 outline, with the same pins in the same order, the same floorplan, power
 grid, scan structure and spare cell scheme, so the pin tables, placement and
 power sections of this page hold for it. The sections of releases 1.2 to
-1.6 hold for its registers, restart and receive PHY. The hand-off views of
+1.7 hold for its registers, restart and receive PHY. The hand-off views of
 the grade are written by ``make grade_views`` into
 ``build/fip_port_1100/views``. The table gives release 1.4's layout (run s7),
-and the section of release 1.6 that of release 1.6 (run s12).
+and the section of releases 1.6 and 1.7 that of release 1.7 (run s13).
 
 .. list-table::
    :header-rows: 1
@@ -71,17 +71,19 @@ and the section of release 1.6 that of release 1.6 (run s12).
        0.3 ps. Worst setup +25.3 ps at SS, from ``egr_pkt_ready``, worst
        hold +6.3 ps at FF, at an SRAM write input.
 
-Release 1.6
------------
+Releases 1.6 and 1.7
+--------------------
 
 Release 1.6 mends six faults of release 1.5 at the ports of both grades
-(``runs/port_fixes.rst``) and lays both grades out anew from the mended RTL,
-in release 1.1's outline, with the same pins in the same order, the same
-floorplan, power grid, scan structure and spare cell scheme. Register reset
-values and meanings do not change, and no field was added. The hand-off
-views are written by ``make views`` into ``build/fip_port/views`` and by
-``make grade_views`` into ``build/fip_port_1100/views``, with the figures of
-run s12, which replace those of earlier runs where this table gives them.
+(``runs/port_fixes.rst``), and release 1.7 limits release 1.6's repeated
+grant total (``runs/grant_repeat.rst``). Each lays both grades out anew from
+its RTL, in release 1.1's outline, with the same pins in the same order, the
+same floorplan, power grid, scan structure and spare cell scheme. Register
+reset values and meanings do not change, and no field was added. The
+hand-off views are written by ``make views`` into ``build/fip_port/views``
+and by ``make grade_views`` into ``build/fip_port_1100/views``, with the
+figures of run s13 (release 1.7), which replace those of earlier runs where
+this table gives them.
 
 .. list-table::
    :header-rows: 1
@@ -99,9 +101,15 @@ run s12, which replace those of earlier runs where this table gives them.
        marker is late or missing costs the set a wait of up to
        ``ELASTIC_DEPTH``/2 + 2 words once a frame.
    * - grant field
-     - a source's grant total is shown again whenever its request total
-       arrives as a repeat while every cell of it is granted, so the fabric
-       sees grant fields naming idle peers between the grants of a flow
+     - a source's grant total is shown again at each repeat of its request
+       total while all of it is granted, once its read point has skipped a
+       lost cell with no later cell of it in the window and until a cell of
+       it is accepted. Other idle peers stay out of the field's rotation, so
+       a new grant to one flow reaches ``tx_data`` at most 27.6
+       core cycles after its request at the receive pins in the testbench's
+       trials (28.9 at the grade, 32.7 and 33.3 allowed), and one
+       flow alone runs at 4.595 cycles per cell at 1.0 GHz and
+       5.206 at 1100 MHz (run s13)
    * - a peer's restart
      - the port ignores the peer's request and grant fields and cells from
        its first restart flag that the port takes until 1025 to 1280 core
@@ -114,27 +122,25 @@ run s12, which replace those of earlier runs where this table gives them.
    * - PLANE_DOWN
      - every cell whose blocks all reach the lane after a clear is used
    * - layout, 1.0 GHz
-     - 75,385 cells placed (65,383 synthesized) with 2,247 hold cells and 854
-       spare cells in 64 groups, none used. Eight scan chains, seven of
-       3,021 flip-flops and one of 3,020 that passes its data on without
-       inversion. Insertion 267.3 ps at SS (rx_clk1), core_clk skew 52.8 ps
-       at SS with the SRAM clock pins. Worst setup +63.3 ps at SS, worst hold
-       +2.8 ps at FF. Power 82.2 mW in the functional mode at TT on the
-       workload (52.0 mW of stated SRAM power, 7.3 from the SRAM views, 22.8
-       of logic), static IR drop 0.42%. The timing models agreed with the
-       block within 0.73 ps on every arc at each corner, and the written
-       constraints with sign-off within 2.0 ps.
+     - 75,307 cells placed (65,594 synthesized) with 2,038 hold cells and 854
+       spare cells in 64 groups, none used. Eight scan chains, 25,728 bits
+       shifted through them. Insertion 270.5 ps at SS (tx_clk), core_clk
+       skew 49.7 ps at SS with the SRAM clock pins. Worst setup +55.4 ps at
+       SS, worst hold +3.0 ps at FF. Power 81.9 mW in the functional mode at
+       TT on the workload (52.0 mW of stated SRAM power, 7.3 from the SRAM
+       views, 22.6 of logic), static IR drop 0.42%. The timing models agreed
+       with the block within 0.92 ps on every arc at each corner, and the
+       written constraints with sign-off within 0.83 ps.
    * - layout, 1100 MHz
-     - 76,481 cells placed (65,790 synthesized at 0.909 ns) with 2,714 hold
-       cells and 854 spare cells, none used. Eight scan chains of 3,021
-       flip-flops. One SRAM clock pin, the reorder buffer's low half, has a
-       buffer of the tree stage in front of it (Clock tree in
-       :doc:`clock_and_route`). Insertion 273.0 ps at SS (rx_clk0), core_clk
-       skew 64.7 ps at SS with the SRAM clock pins. Worst setup +45.6 ps at
-       SS, worst hold +6.6 ps at FF. Power 84.0 mW (52.0, 7.8 and 24.2 mW),
-       static IR drop 0.73%. The timing models agreed with the block
-       within 0.55 ps on every arc at each corner, and the written
-       constraints with sign-off within 0.5 ps.
+     - 76,400 cells placed (66,310 synthesized at 0.909 ns) with 2,628 hold
+       cells and 854 spare cells, none used. Eight scan chains. No SRAM
+       clock pin needs a buffer of the tree stage (Clock tree in
+       :doc:`clock_and_route`). Insertion 269.7 ps at SS (rx_clk1), core_clk
+       skew 44.4 ps at SS with the SRAM clock pins. Worst setup +23.8 ps at
+       SS, worst hold +4.7 ps at FF. Power 84.1 mW (52.0, 7.8 and 24.3 mW),
+       static IR drop 0.43%. The timing models agreed with the block
+       within 0.65 ps on every arc at each corner, and the written
+       constraints with sign-off within 0.19 ps.
 
 Release 1.5
 -----------

@@ -344,9 +344,9 @@ cells, and one repeat of a lost grant:
      - 52%
      - 39%
 
-In the testbench's round-trip case a port's own cells arrived up to 2086
-cycles after their grant at 1.0 GHz and 2566 at the grade (release 1.6, run
-s12), so the reset value leaves 96% and 60% there. The reset value is the same at
+In the testbench's round-trip case a port's own cells arrived up to 2026
+cycles after their grant at 1.0 GHz and 2157 at the grade (release 1.7, run
+s13), so the reset value leaves 102% and 90% there. The reset value is the same at
 both grades. Software may write a larger value, and a value below the total
 of its grade can declare healthy cells lost. A real lost cell holds its
 source's window for the whole timeout, 4.1 us at 1.0 GHz and 3.7 us at the

@@ -168,13 +168,12 @@ Results
 
 The flow closed the grade without a setting beyond release 1.1's outline
 and a hold margin of 10 ps in the ECO round (``runs/speed_grade_1100.rst``).
-Release 1.6 lays the grade out anew from the mended RTL with the same flow,
-whose tree stage now buffers an SRAM clock pin that the tree reaches too
-early, one pin at the grade. In run s12 its worst setup slack at SS is
-+45.6 ps, from a destination's received grant total to its queue count in
-the scheduler, the worst hold +6.6 ps at FF, at an SRAM write input, and
-power 84.0 mW. All twelve runs of the testbench pass at 0.909 ns on the RTL
-and on both netlists. In the round-trip case of ``core_tx_resets`` the
-port's cells to itself arrive up to 2566 cycles after their grant, which
-LOSS_TIMEOUT's reset value of 4096 covers with 60% to spare (design review
+Releases 1.6 and 1.7 lay the grade out anew from their RTL with the same
+flow, whose tree stage buffers an SRAM clock pin that the tree reaches too
+early (one pin in release 1.6, none in release 1.7). In run s13 (release
+1.7) the worst setup slack at SS is +23.8 ps, the worst hold +4.7 ps at FF,
+and power 84.1 mW. All twelve runs of the testbench pass at 0.909 ns on the
+RTL and on both netlists. In the round-trip case of ``core_tx_resets`` the
+port's cells to itself arrive up to 2157 cycles after their grant, which
+LOSS_TIMEOUT's reset value of 4096 covers with 90% to spare (design review
 J1).

@@ -620,6 +620,37 @@ cause, fix and figures for the runs that changed the flow.
      - as x3 and x4
      - 0
      - 55.1%, 55.1%
+   * - x5
+     - first form of release 1.7's RTL, both grades
+     - GDS, both grades; sign-off's slack and electrical pass on both
+     - sign-off +56.8 (1.0 GHz), +36.8 (grade)
+     - 0
+     - sign-off +1.5 (1.0 GHz), +6.9 (grade)
+     - as x6
+     - 0
+     - 55%
+   * - x6
+     - release 1.7's RTL at commit e454d23, both grades
+     - GDS, both grades; sign-off's slack and electrical pass on both, own
+       clock and Gray bus reports pass
+     - sign-off +55.4 (1.0 GHz), +23.8 (grade)
+     - 0
+     - sign-off +3.0 (1.0 GHz), +4.7 (grade)
+     - 11 and 11 tracks
+     - 0
+     - 55%
+   * - s13
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+       8d4710c
+     - SIGNOFF PASS at 1.0 GHz (29 passed) and at 1100 MHz (30 passed);
+       own checks pass on both
+     - sign-off +55.4 (1.0 GHz), +23.8 (grade)
+     - 0
+     - sign-off +3.0 (1.0 GHz), +4.7 (grade)
+     - as x6
+     - 0
+     - 54.9%, 55.2%
+
 Records
 -------
 
@@ -641,7 +672,7 @@ Records
 * :doc:`power_breakdown`: the power of s3 by group, unit, clock gate and bus,
   and the fixes ranked by expected saving.
 * :doc:`power_recovery`: the power runs of release 1.1 (m1 to f3).
-* :doc:`signoff`: excerpts of the full sign-off runs s12, s10, s7, s6, s5, s4 and s3 and of the
+* :doc:`signoff`: excerpts of the full sign-off runs s13, s12, s10, s7, s6, s5, s4 and s3 and of the
   project's own checks on their layouts. ``signoff.csv`` holds the figures it recorded.
 * :doc:`spare_cells`: the spare cells for metal-only changes (c1 to e1).
 * :doc:`auto_down_eco`: release 1.2's AUTO_DOWN as a metal-only change on
@@ -659,3 +690,6 @@ Records
 * :doc:`port_fixes`: release 1.6's six mends, their testbench cases, the
   review of the mends and the new layouts of both grades (x1 to x4, s11,
   s12).
+* :doc:`grant_repeat`: release 1.7's repeated grant total, its testbench
+  cases, the review of the mend and the new layouts of both grades (x5, x6,
+  s13).
