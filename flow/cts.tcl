@@ -18,6 +18,17 @@ set_dont_use $dont_use_cells
 buffer_ports -inputs -outputs -buffer_cell BUFx3_ASAP7_75t_SL
 detailed_placement
 
+# a net between a port and its one buffer is held, because setup repair
+# may otherwise take the port buffer out while rebuffering the net, as it
+# did on core_rst_n in a trial layout of the grade. scan_en keeps its
+# enable tree and is left to repair.
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set net [get_nets -of_objects $port]
+  if {[llength [get_pins -of_objects $net]] == 1} {
+    set_dont_touch $net
+  }
+}
+
 # clock trees
 # SLVT buffers keep the core_clk insertion delay well under its limit at the
 # slow corner. the clock gates in front of the SRAM clock pins are ordinary
