@@ -15,6 +15,7 @@ module fip_grant (
   input  logic       read_advance_lost,
   input  logic [3:0] read_advance_source,
   input  logic       cell_arrived,
+  input  logic       field_sent,
   output logic       grant_issue_valid,
   output logic [3:0] grant_issue_source,
 
@@ -231,15 +232,44 @@ module fip_grant (
 
   // grant field
   //
+  // the lanes copy the field one cycle later and put the copy into a block
+  // only in some cycles (field_sent), so the rotation and the new totals
+  // move on by what was sent, not by what was shown. a new total may go
+  // ahead of the rotation once the rotation has moved on 16 times since the
+  // last new total went out, so at most one new total falls between two
+  // namings of a source in the rotation. every granted source is in the
+  // rotation, so a new total that may not go ahead leaves with it.
+  //
   // a source whose lost cell was skipped may not have heard its grant, so
   // until a cell of it is taken into the window, each repeat of its request
   // total with every cell granted shows its grant total once more. idle
   // sources repeat their totals as well, and without such a loss stay out
   // of the rotation.
+  localparam int ROTATION_STEPS = PORTS;
+
   logic [PORTS-1:0] grant_unconfirmed;
   logic [PORTS-1:0] grant_again;
+  logic [PORTS-1:0] grant_new;
   logic [PORTS-1:0] active;
+  logic             field_new;
+  logic [PORT_BITS-1:0] shown_target;
+  logic             shown_new;
+  logic [PORTS-1:0] shown_current;
+  logic [PORT_BITS-1:0] rotate_last;
+  logic             sent_rotation;
+  logic             sent_total;
+  logic             rotation_moved;
+  logic [PORT_BITS-1:0] rotation_steps;
+  logic             ahead_allowed;
+  logic             ahead_now;
+  logic [PORTS-1:0] sent_clear;
   logic [PORTS-1:0] rotate_pick;
+  logic [PORTS-1:0] waiting_pick;
+  logic             waiting_any;
+  logic             show_held;
+  logic             show_grant;
+  logic             show_waiting;
+  logic             show_rotation;
   logic [PORTS-1:0] field_current;
   logic [PORTS-1:0] field_select;
   logic [TOTAL_BITS-1:0] field_count;
@@ -250,34 +280,90 @@ module fip_grant (
     end
     field_current = '0;
     field_current[tx_grant_target] = 1'b1;
+    shown_current = '0;
+    shown_current[shown_target] = 1'b1;
   end
 
-  assign rotate_pick = round_robin_pick(active, ports_after(tx_grant_target));
-
-  // both counts are formed in parallel to keep the increment after the pick short
+  // the sent count was formed two cycles back, so it misses a grant issued
+  // in the last cycle, and that source stays marked
   always_comb begin
-    logic [TOTAL_BITS-1:0] granted_count;
-    logic [TOTAL_BITS-1:0] rotated_count;
+    logic [PORTS-1:0] issued;
+    issued = '0;
+    issued[grant_issue_source] = grant_issue_valid;
+    sent_clear = field_sent ? (shown_current & ~issued) : '0;
+  end
 
-    if (grant) begin
+  assign sent_rotation = field_sent & ~shown_new;
+  assign sent_total = field_sent & shown_new;
+  assign rotation_moved = sent_rotation & (shown_target != rotate_last);
+
+  // a new total may go ahead
+  always_comb begin
+    if (sent_total) begin
+      ahead_now = 1'b0;
+    end else if (rotation_moved && rotation_steps == PORT_BITS'(ROTATION_STEPS - 1)) begin
+      ahead_now = 1'b1;
+    end else begin
+      ahead_now = ahead_allowed;
+    end
+  end
+
+  // picks formed both ways ahead of the late field_sent
+  always_comb begin
+    logic [PORTS-1:0] rotate_held;
+    logic [PORTS-1:0] rotate_moved;
+    logic [PORTS-1:0] waiting_held;
+    logic [PORTS-1:0] waiting_sent;
+    // a rotation value that is shown and not yet sent stays, so that a
+    // source becoming active behind it cannot step the rotation back
+    if (!field_new && active[tx_grant_target] && tx_grant_target != rotate_last) begin
+      rotate_held = field_current;
+    end else begin
+      rotate_held = round_robin_pick(active, ports_after(rotate_last));
+    end
+    if (!field_new && active[tx_grant_target] && tx_grant_target != shown_target) begin
+      rotate_moved = field_current;
+    end else begin
+      rotate_moved = round_robin_pick(active, ports_after(shown_target));
+    end
+    rotate_pick = sent_rotation ? rotate_moved : rotate_held;
+    waiting_held = grant_new & (~grant_new + 1'b1);
+    waiting_sent = (grant_new & ~shown_current) & (~(grant_new & ~shown_current) + 1'b1);
+    waiting_pick = (field_sent && !(grant_issue_valid && grant_issue_source == shown_target)) ? waiting_sent : waiting_held;
+  end
+
+  assign waiting_any = |waiting_pick;
+
+  // a new total that is shown stays until it is sent. with no source in
+  // the rotation nothing holds a new total back.
+  logic ahead_go;
+
+  assign ahead_go = ahead_now | ~(|active);
+  assign show_held = ahead_go & field_new;
+  assign show_grant = ahead_go & ~field_new & grant;
+  assign show_waiting = ahead_go & ~field_new & ~grant & waiting_any;
+  assign show_rotation = ~show_held & ~show_grant & ~show_waiting & (|active);
+
+  // the count is the total after this cycle's grant
+  always_comb begin
+    if (show_held) begin
+      field_select = field_current;
+    end else if (show_grant) begin
       field_select = grant_pick;
-    end else if (|active) begin
+    end else if (show_waiting) begin
+      field_select = waiting_pick;
+    end else if (show_rotation) begin
       field_select = rotate_pick;
     end else begin
       field_select = field_current;
     end
 
-    granted_count = '0;
-    rotated_count = '0;
+    field_count = '0;
     for (int source = 0; source < PORTS; source++) begin
-      if (grant_pick[source]) begin
-        granted_count = granted_count | (grant_total[source] + 1'b1);
-      end
-      if (field_select[source] && !restart_hit[source]) begin
-        rotated_count = rotated_count | grant_total[source];
+      if (field_select[source]) begin
+        field_count = field_count | grant_total_next[source];
       end
     end
-    field_count = grant ? granted_count : rotated_count;
   end
 
   always_ff @(posedge clk) begin
@@ -299,14 +385,23 @@ module fip_grant (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       grant_again <= '0;
+      grant_new <= '0;
     end else begin
       for (int source = 0; source < PORTS; source++) begin
         if (restart_hit[source]) begin
           grant_again[source] <= 1'b0;
         end else if (request_repeat && event_hit[source] && !pending[source] && grant_unconfirmed[source]) begin
           grant_again[source] <= 1'b1;
-        end else if (field_select[source]) begin
+        end else if (field_sent && shown_current[source]) begin
           grant_again[source] <= 1'b0;
+        end
+
+        if (restart_hit[source]) begin
+          grant_new[source] <= 1'b0;
+        end else if (grant && grant_pick[source]) begin
+          grant_new[source] <= 1'b1;
+        end else if (sent_clear[source]) begin
+          grant_new[source] <= 1'b0;
         end
       end
     end
@@ -314,11 +409,36 @@ module fip_grant (
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      rotate_last <= '0;
+      rotation_steps <= '0;
+      ahead_allowed <= 1'b1;
+    end else begin
+      ahead_allowed <= ahead_now;
+      if (sent_rotation) begin
+        rotate_last <= shown_target;
+      end
+      if (sent_total) begin
+        rotation_steps <= '0;
+      end else if (rotation_moved && rotation_steps != PORT_BITS'(ROTATION_STEPS - 1)) begin
+        rotation_steps <= rotation_steps + 1'b1;
+      end
+    end
+  end
+
+  // the field, and the copy that the lanes hold of it
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       tx_grant_target <= '0;
       tx_grant_count <= '0;
+      field_new <= 1'b0;
+      shown_target <= '0;
+      shown_new <= 1'b0;
     end else begin
       tx_grant_target <= port_index(field_select);
       tx_grant_count <= field_count;
+      field_new <= show_held | show_grant | show_waiting;
+      shown_target <= tx_grant_target;
+      shown_new <= field_new;
     end
   end
 

@@ -309,6 +309,13 @@ module fip_port #(
 
   assign spray_down = plane_down | ({4{auto_down}} & ~lane_locked);
 
+  logic [3:0] field_take;
+  logic       field_sent;
+
+  // a lane puts the request and grant fields into a block. a lane that
+  // takes no new cell may lead to a dead plane, so its blocks do not count.
+  assign field_sent = |(field_take & ~spray_down);
+
   fip_scheduler u_scheduler (
     .clk(core_clk),
     .reset_n(core_reset_n),
@@ -326,6 +333,7 @@ module fip_port #(
     .event_grant_count(event_grant_count),
     .event_restart(event_restart),
     .restart_hold(restart_hold),
+    .field_sent(field_sent),
     .dequeue_valid(dequeue_valid),
     .dequeue_ready(dequeue_ready),
     .dequeue_dest(dequeue_dest),
@@ -357,6 +365,7 @@ module fip_port #(
       .tx_grant_target(tx_grant_target),
       .tx_grant_count(tx_grant_count),
       .tx_restart(restart_flag),
+      .field_take(field_take[lane]),
       .tx_data(tx_data[lane])
     );
 
@@ -540,6 +549,7 @@ module fip_port #(
     .read_advance_lost(read_advance_lost),
     .read_advance_source(read_advance_source),
     .cell_arrived(cell_arrived),
+    .field_sent(field_sent),
     .grant_issue_valid(grant_issue_valid),
     .grant_issue_source(grant_issue_source),
     .tx_grant_target(tx_grant_target),

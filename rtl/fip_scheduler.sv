@@ -17,6 +17,7 @@ module fip_scheduler
   input  logic [4:0] event_grant_count,
   input  logic       event_restart,
   input  logic [15:0] restart_hold,
+  input  logic       field_sent,
   output logic       dequeue_valid,
   input  logic       dequeue_ready,
   output logic [3:0] dequeue_dest,
@@ -257,17 +258,45 @@ module fip_scheduler
   end
 
   // request field rotation
+  // the lanes copy the field one cycle later, and it moves on past a
+  // destination only once a lane has put that copy into a block
+  logic [3:0] request_shown;
+  logic [3:0] request_last;
+  logic [3:0] request_held;
+  logic [3:0] request_moved;
   logic [3:0] request_next;
+  logic [4:0] request_next_count;
 
-  assign request_next = (|request_active) ? next_of_16(request_active, tx_request_dest) : tx_request_dest;
+  // both picks and counts are formed ahead of the late field_sent
+  // a destination that is shown and not yet sent stays while it requests
+  assign request_held = (request_active[tx_request_dest] && tx_request_dest != request_last)
+                      ? tx_request_dest : next_of_16(request_active, request_last);
+  assign request_moved = (request_active[tx_request_dest] && tx_request_dest != request_shown)
+                       ? tx_request_dest : next_of_16(request_active, request_shown);
+  assign request_next = field_sent ? request_moved : request_held;
+  assign request_next_count = field_sent ? request_total[request_moved] : request_total[request_held];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      request_shown <= '0;
+      request_last <= '1;
+    end else begin
+      request_shown <= tx_request_dest;
+      if (field_sent) begin
+        request_last <= request_shown;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tx_request_dest <= '0;
       tx_request_count <= '0;
-    end else begin
+    end else if (|request_active) begin
       tx_request_dest <= request_next;
-      tx_request_count <= request_total[request_next];
+      tx_request_count <= request_next_count;
+    end else begin
+      tx_request_count <= request_total[tx_request_dest];
     end
   end
 

@@ -20,6 +20,7 @@ module fip_tx_lane
   input  logic [PORT_BITS-1:0]  tx_grant_target,
   input  logic [TOTAL_BITS-1:0] tx_grant_count,
   input  logic                  tx_restart,
+  output logic                  field_take,
   output logic [BLOCK_BITS-1:0] tx_data
 );
 
@@ -163,6 +164,8 @@ module fip_tx_lane
   // is written to its end, so the fifo never holds part of a cell.
   assign transfer = input_full && (!serial_full || last_block || !tx_enable);
   assign serial_load = transfer && tx_enable;
+  // the fields go into a block in this cycle
+  assign field_take = (serial_load || write_idle) && fifo_write_reset_n;
 
   // the two sync bits are complementary, so the fifo keeps one flag per
   // block, set for data blocks
