@@ -60,7 +60,7 @@ endef
 # copy of the checkout whose design description names the patched files
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_PATCHES := eco/auto_down_tb.patch eco/restart_lock_tb.patch eco/restart_source_tb.patch eco/port_fixes_tb.patch \
-  eco/grant_field_tb.patch
+  eco/grant_field_tb.patch eco/grant_rotation_tb.patch
 SOURCE_BUILD := build/$(DESIGN)
 BENCH_COPY := $(SOURCE_BUILD)/copy
 BENCH_DESIGN := $(SOURCE_BUILD)/design.json
