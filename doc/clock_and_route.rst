@@ -191,7 +191,8 @@ routing brought one SRAM clock pin 27 ps nearer the start of the skew than
 the tree stage's estimate (run s11, 81.3 ps at the 1100 MHz grade). In
 release 1.6 the grade's reorder buffer low half gets one buffer, which moved
 its clock pin from 213.5 to 253.4 ps in the estimate, and no pin at 1.0 GHz
-needs one. In release 1.7 no pin at either grade needs one.
+needs one. In release 1.7 no pin at either grade needs one, and in release
+1.8 the 1.0 GHz reorder buffer's low half gets one buffer.
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +230,12 @@ needs one. In release 1.7 no pin at either grade needs one.
    * - s13, SS, 1100 MHz
      - 216.4 to 232.3
      - 234.2 to 260.8
+   * - s14, SS, 1.0 GHz, one SRAM buffered
+     - 209.6 to 260.0
+     - 242.2 to 273.6
+   * - s14, SS, 1100 MHz
+     - 207.2 to 224.0
+     - 227.1 to 264.5
 
 Hold at the SRAM inputs
 ~~~~~~~~~~~~~~~~~~~~~~~

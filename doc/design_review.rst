@@ -906,8 +906,9 @@ cycle of a cell.
        4.681 cycles per cell, as in release 1.6.
      - minor
      - None: such a loss cannot be told apart from a source that missed the
-       grant, whose repeat the doubt keeps.
-     - documents
+       grant, whose repeat the doubt keeps. From release 1.8 a new total goes
+       ahead of such sources.
+     - ``single`` run, the trials with flagged peers of release 1.8
    * - N4
      - At full load the grant field moves every cycle, while the lanes take
        it into a header or idle block about once in 2.5 cycles. A new total
@@ -918,9 +919,103 @@ cycle of a cell.
        interface's 40 cycles for one repeat at full load is that average,
        not a bound.
      - minor
-     - None in this release: stepping the rotation on the lanes' takes is a
-       new rule. With the worst wait measured in place of the 40 cycles,
-       LOSS_TIMEOUT's reset value of 4096 keeps 35% over the longest time
-       from a grant to its cell at 1.0 GHz and 29% at the grade.
-     - documents; probe of the ``workload`` run
+     - Release 1.8 moves both fields on only by values that a lane has put
+       into a block, and bounds the rotation (P1 to P5).
+     - ``jumbo`` run, the full-load case of release 1.8
 
+
+Release 1.8
+-----------
+
+Release 1.8 moves the request and grant fields on only by values that a
+transmit lane has put into a header or idle block. The changed
+``fip_grant``, ``fip_scheduler``, ``fip_tx_lane`` and ``fip_port`` were
+reviewed twice against the rule of the interface, first in a form in which
+new totals and the rotation took turns and then in the released form. The
+cases were worked from the RTL, run in a unit testbench of ``fip_grant``
+with 16 sources and takes once per cell time, and run in the testbench with
+probes on the fields, the lanes and the pins. The reviews found that no
+decided total is lost between the field and the lanes, that a total sent
+ahead of the port's count falls only within a restart of its source, which
+ignores it, and that a restart flag, a held source, the port's own number
+and reset need no further case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Blocks on a lane whose plane is down for the cells that the port
+       sends moved the fields on, while the lanes that carry cells took them
+       only once a cell time. In the ``planes`` run source 8's new total left
+       only on the two dead lanes, and the live lanes first named source 8
+       1079 cycles after the grant.
+     - serious
+     - Only lanes outside the lane choice's down set count as sending.
+     - ``planes`` and ``control`` runs with a probe on the live lanes:
+       longest gap 328 cycles in the first form, within the bound since
+   * - P2
+     - The first bound of 32 values at one per cell time left out the value
+       before the first: 33 cell times and a frame's end, 328 ns.
+     - minor
+     - The figures are derived again for the released rule.
+     - unit testbench of ``fip_grant``
+   * - P3
+     - At full load grants come about four a cell time and new totals
+       queued behind one another, waiting up to 329 cycles, so "a new total
+       leaves in the first or second value" held only for a lone grant, and
+       a lost first field needed two rotations.
+     - minor
+     - A new total goes ahead only once the rotation has moved on 16 times
+       since the last one that went ahead, and otherwise leaves with its
+       source's turn in the rotation, so the first field and one repeat fall
+       within 35 values (Q2).
+     - unit testbench; ``jumbo`` run
+   * - P4
+     - Two values are in flight between the choice and a block, so with
+       takes in consecutive cycles two different new totals could be sent
+       one after the other, and a source waited up to 58 values.
+     - minor
+     - A new total that is shown stays until it is sent while a new total
+       may go ahead.
+     - unit testbench
+   * - P5
+     - ``field_take`` could be high for one cycle while the FIFO's write
+       side was already in reset.
+     - minor
+     - ``field_take`` is gated by the write side's reset. Blocks that a
+       transmit reset discards were counted as sent and come round again
+       in the rotations.
+     - ``core_tx_resets`` run
+   * - P6
+     - The first form's path into ``tx_grant_count`` formed the waiting
+       pick after the late ``field_sent``, 42 ps worse than release 1.7 in
+       synthesis.
+     - minor
+     - Both waiting picks are formed ahead and chosen by ``field_sent``.
+     - sign-off's slack check at both grades
+   * - Q1
+     - With takes in two consecutive cycles and a source becoming active
+       between ``rotate_last`` and the rotation value shown, the field was
+       picked again from ``rotate_last`` while the shown value was on its
+       way, and the sent order ran 12, 14, 13, 14, 15. In a unit testbench
+       with 16 sources, 15 of 75 runs named a source 18 to 21 values apart.
+     - minor
+     - A rotation value that is shown and not yet sent stays while its
+       source is active, in ``fip_grant`` and in the request field of
+       ``fip_scheduler``.
+     - unit testbench, 75 runs within 17 values
+   * - Q2
+     - The value on its way when a grant is decided can name the granted
+       source with its older total, so the source waits for the rotation to
+       come round: 18 values to the first field with the new total and 35
+       to its repeat, one core cycle more than claimed.
+     - minor
+     - The interface states 18 and 35 values and counts the cycle in the
+       longest time from a grant to its cell.
+     - unit testbench

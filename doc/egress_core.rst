@@ -331,27 +331,70 @@ shorter than a fabric round trip.
      - 1
      - 0
      - the grant total is to be shown once more
+   * - ``grant_new``
+     - 1
+     - 0
+     - a new total of the source has not been sent yet
    * - ``hold_count``
      - 3
      - 0
      - ticks left of the hold after a restart flag
 
-The grant field (``tx_grant_target``, ``tx_grant_count``) is registered. In a
-cycle with a new grant it shows that source and its new total. In other
-cycles it moves round-robin to the next source with unread cells, requests
-not yet granted or ``grant_again`` set, and it stays where it is when there is
-none. ``grant_unconfirmed`` is set by a ``read_advance_lost`` pulse of the
-source, since the source may have missed the grant of that cell, and cleared
-by a ``cell_arrived`` pulse of the source and by a restart flag.
-``grant_again`` is set by a used request event whose total equals the stored
-one while the grant total equals it too and ``grant_unconfirmed`` is set. It
-is cleared when the field shows the source and by a restart flag. An idle
-source whose lost cells were all followed by a cell taken into the window
-repeats its request total without entering the rotation. The count is
-always the current total of the target, and the two are loaded together so
-that a lane never sends a count with the wrong target. A new total is thus
-shown at once, and every source that needs its field repeated is shown at
-least once in any 16 cycles without a grant.
+The grant field (``tx_grant_target``, ``tx_grant_count``) is registered, and
+each transmit lane copies it one cycle later. ``field_sent`` is high in a cycle
+in which a lane puts its copy into a header or idle block. The unit keeps its
+own copy of the shown target (``shown_target``, ``shown_new``), and every
+change of state that a sent value causes is made in the cycle of
+``field_sent`` from that copy. A value that was shown and not sent changes
+nothing.
+
+A grant sets ``grant_new`` of its source. A new total may go ahead of the
+rotation while ``ahead_allowed`` is set. It is cleared when a value holding a
+new total is sent and set again once the rotation has moved on 16 times
+since, a move being a sent rotation value whose source differs from
+``rotate_last`` (``rotation_steps`` counts them). The field then shows, in
+order of priority:
+
+#. the new total that it shows already, while a new total may go ahead, so
+   that the value stays until it is sent,
+#. the source of this cycle's grant with its new total, while a new total may
+   go ahead,
+#. the lowest-numbered source with ``grant_new`` set, while a new total may
+   go ahead,
+#. the next source of the rotation,
+#. the same target as before.
+
+A new total may always go ahead when no source is in the rotation. The
+rotation is round-robin over the sources with unread cells, requests not
+yet granted or ``grant_again`` set, after ``rotate_last``, the source of the
+last rotation value sent. A rotation value that is shown and not yet sent
+stays while its source is active, so that a source that becomes active
+behind it cannot step the rotation back. A granted source has unread cells, so it is in the
+rotation until its cells are read, and a new total that may not go ahead
+leaves when the rotation names its source. The rotation picks after
+``rotate_last`` and after ``shown_target``, and the lowest waiting source with
+and without the one just sent, are formed in parallel and chosen by
+``field_sent``. The count is the target's total after this cycle's grant, so
+a field never shows an older total than a grant already decided, and target
+and count are loaded together. A sent value clears ``grant_new`` and
+``grant_again`` of its source, except ``grant_new`` when a grant to that
+source was issued in the cycle after the value was shown, since the sent
+count does not hold it.
+
+At most one new total that went ahead therefore falls between two namings of
+a source by the rotation, which names every source in it within 16 moves. A
+value stays in the lanes' copies for the cycle after it was sent, so a lane
+that writes in that cycle sends it once more, and a lane whose plane is in
+the lane choice's down set does not count (``field_sent`` in
+:doc:`microarchitecture`).
+
+``grant_unconfirmed`` is set by a ``read_advance_lost`` pulse of the source,
+since the source may have missed the grant of that cell, and cleared by a
+``cell_arrived`` pulse of the source and by a restart flag. ``grant_again`` is
+set by a used request event whose total equals the stored one while the grant
+total equals it too and ``grant_unconfirmed`` is set, and cleared by a restart
+flag. An idle source whose lost cells were all followed by a cell taken into
+the window repeats its request total without entering the rotation.
 
 Reassembler
 -----------

@@ -269,11 +269,16 @@ destination with ``queued`` above zero and fewer than 15 cells requested moves
 one cell to requested, so ``request_total`` never runs more than 15 ahead of
 ``grant_received``. No request is raised while ``restart_quiet`` is high.
 
-The request field moves in every cycle to the next destination after the
-current one, round-robin, that has requests outstanding, and carries that
-destination's ``request_total``. It stays where it is when none has. The total
-shown can lag the register by one cycle, which is harmless because receivers
-treat it as a running total.
+The request field shows the next destination, round-robin, that has requests
+outstanding after ``request_last``, and carries that destination's
+``request_total``. The transmit lanes copy the field one cycle later, so the
+scheduler keeps the shown destination in ``request_shown``. In a cycle with
+``field_sent``, in which a lane puts its copy into a block, ``request_last``
+takes ``request_shown`` and the field moves past it. A destination that is
+shown and not yet sent stays while it has requests. Both picks are formed in
+parallel and chosen by ``field_sent``. The field keeps its destination when
+none has requests. The total shown can lag the register by one cycle, which is
+harmless because receivers treat it as a running total.
 
 Grants
 ~~~~~~

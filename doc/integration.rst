@@ -7,23 +7,23 @@ top must provide and what it can rely on. The measured figures come from run
 s4 (release 1.1), in which ``make signoff`` rebuilt the design from a fresh
 clone and ran the full sign-off and the project's own checks, unless another
 run is named. Releases 1.2, 1.4 and 1.5 change only what their sections list,
-and the 1100 MHz grade what the next section lists. Releases 1.6 and 1.7 lay
-both grades out anew, and their section gives the figures of run s13 that
+and the 1100 MHz grade what the next section lists. Releases 1.6 to 1.8 lay
+both grades out anew, and their section gives the figures of run s14 that
 replace those of earlier runs.
 
 The 1100 MHz grade
 ------------------
 
 Release 1.3 added a second grade of the port with the core clock at 1100 MHz
-(:doc:`speed_grade`), and releases 1.4, 1.6 and 1.7 lay it out again with their
+(:doc:`speed_grade`), and releases 1.4 and 1.6 to 1.8 lay it out again with their
 function and the grade's restart steps. It is a new layout in release 1.1's
 outline, with the same pins in the same order, the same floorplan, power
 grid, scan structure and spare cell scheme, so the pin tables, placement and
 power sections of this page hold for it. The sections of releases 1.2 to
-1.7 hold for its registers, restart and receive PHY. The hand-off views of
+1.8 hold for its registers, restart and receive PHY. The hand-off views of
 the grade are written by ``make grade_views`` into
 ``build/fip_port_1100/views``. The table gives release 1.4's layout (run s7),
-and the section of releases 1.6 and 1.7 that of release 1.7 (run s13).
+and the section of releases 1.6 to 1.8 that of release 1.8 (run s14).
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +44,7 @@ and the section of releases 1.6 and 1.7 that of release 1.7 (run s13).
        1024 ns (1127 core cycles, the grade's quiet step), the difference in
        delay between planes below 58 ns plus two fabric traversals, and
        from release 1.5 LOSS_TIMEOUT's reset value of 4096 covers the
-       longest time from a grant to its cell, 2956 core cycles, with 39% to
+       longest time from a grant to its cell, 3298 core cycles, with 24% to
        spare. After the start the restart's steps take 3.58 us, and the wait
        for the lanes' lock ends at the latest 6.28 us after the start.
    * - power
@@ -71,18 +71,20 @@ and the section of releases 1.6 and 1.7 that of release 1.7 (run s13).
        0.3 ps. Worst setup +25.3 ps at SS, from ``egr_pkt_ready``, worst
        hold +6.3 ps at FF, at an SRAM write input.
 
-Releases 1.6 and 1.7
---------------------
+Releases 1.6 to 1.8
+-------------------
 
 Release 1.6 mends six faults of release 1.5 at the ports of both grades
-(``runs/port_fixes.rst``), and release 1.7 limits release 1.6's repeated
-grant total (``runs/grant_repeat.rst``). Each lays both grades out anew from
+(``runs/port_fixes.rst``), release 1.7 limits release 1.6's repeated
+grant total (``runs/grant_repeat.rst``), and release 1.8 moves the request
+and grant fields on only by values that a lane has sent
+(``runs/grant_rotation.rst``). Each lays both grades out anew from
 its RTL, in release 1.1's outline, with the same pins in the same order, the
 same floorplan, power grid, scan structure and spare cell scheme. Register
 reset values and meanings do not change, and no field was added. The
 hand-off views are written by ``make views`` into ``build/fip_port/views``
 and by ``make grade_views`` into ``build/fip_port_1100/views``, with the
-figures of run s13 (release 1.7), which replace those of earlier runs where
+figures of run s14 (release 1.8), which replace those of earlier runs where
 this table gives them.
 
 .. list-table::
@@ -101,15 +103,28 @@ this table gives them.
        marker is late or missing costs the set a wait of up to
        ``ELASTIC_DEPTH``/2 + 2 words once a frame.
    * - grant field
-     - a source's grant total is shown again at each repeat of its request
-       total while all of it is granted, once its read point has skipped a
-       lost cell with no later cell of it in the window and until a cell of
-       it is accepted. Other idle peers stay out of the field's rotation, so
-       a new grant to one flow reaches ``tx_data`` at most 27.6
-       core cycles after its request at the receive pins in the testbench's
-       trials (28.9 at the grade, 32.7 and 33.3 allowed), and one
-       flow alone runs at 4.595 cycles per cell at 1.0 GHz and
-       5.206 at 1100 MHz (run s13)
+     - the field moves on only by values that a lane outside the lane
+       choice's down set has put into a block. A new total goes ahead of the
+       rotation once the rotation has moved on 16 times since the last one
+       that did, and otherwise leaves with its source's turn. A source in the
+       rotation is named again within 17 values, 181 core cycles at full load
+       (199 at the grade), and a granted source within 18 values of its
+       grant. In the testbench's full-load case the longest gap was 77.0
+       cycles at 1.0 GHz and 92.9 at the grade, and a new grant past 12
+       flagged idle peers reached ``tx_data`` at most 26.4 cycles after its
+       request at the receive pins (27.4 at the grade, 32.7 and 33.3
+       allowed). A source's grant total is shown again at each repeat of its
+       request total while all of it is granted, once its read point has
+       skipped a lost cell with no later cell of it in the window and until
+       a cell of it is accepted. One flow alone runs at 4.595 cycles per
+       cell at 1.0 GHz and 5.206 at 1100 MHz (run s14)
+   * - request field
+     - the field moves on only by values sent, round-robin over the
+       destinations with requests not yet granted
+   * - LOSS_TIMEOUT
+     - the longest time from a grant to its cell's arrival is 2999 core
+       cycles at 1.0 GHz and 3298 at the grade, and the reset value of 4096
+       keeps 37% and 24% (Loss in :doc:`interface`)
    * - a peer's restart
      - the port ignores the peer's request and grant fields and cells from
        its first restart flag that the port takes until 1025 to 1280 core
@@ -122,25 +137,22 @@ this table gives them.
    * - PLANE_DOWN
      - every cell whose blocks all reach the lane after a clear is used
    * - layout, 1.0 GHz
-     - 75,307 cells placed (65,594 synthesized) with 2,038 hold cells and 854
-       spare cells in 64 groups, none used. Eight scan chains, 25,728 bits
-       shifted through them. Insertion 270.5 ps at SS (tx_clk), core_clk
-       skew 49.7 ps at SS with the SRAM clock pins. Worst setup +55.4 ps at
-       SS, worst hold +3.0 ps at FF. Power 81.9 mW in the functional mode at
-       TT on the workload (52.0 mW of stated SRAM power, 7.3 from the SRAM
-       views, 22.6 of logic), static IR drop 0.42%. The timing models agreed
-       with the block within 0.92 ps on every arc at each corner, and the
-       written constraints with sign-off within 0.83 ps.
+     - 76,020 cells placed (66,268 synthesized) with 1,837 hold cells and 854
+       spare cells in 64 groups, none used. Eight scan chains, 25,760 bits
+       shifted through them. The reorder buffer's low SRAM clock pin has one
+       buffer of the tree stage. Insertion 286.8 ps at SS (rx_clk1),
+       core_clk skew 64.1 ps at SS with the SRAM clock pins. Worst setup
+       +119.4 ps at SS, worst hold +5.2 ps at FF. Power 81.5 mW in the
+       functional mode at TT on the workload (52.0 mW of stated SRAM power,
+       7.3 from the SRAM views, 22.2 of logic), static IR drop 0.42%. The timing models agreed with the block within 0.43 ps on every arc at each corner, and the written constraints with sign-off within 0.78 ps.
    * - layout, 1100 MHz
-     - 76,400 cells placed (66,310 synthesized at 0.909 ns) with 2,628 hold
-       cells and 854 spare cells, none used. Eight scan chains. No SRAM
-       clock pin needs a buffer of the tree stage (Clock tree in
-       :doc:`clock_and_route`). Insertion 269.7 ps at SS (rx_clk1), core_clk
-       skew 44.4 ps at SS with the SRAM clock pins. Worst setup +23.8 ps at
-       SS, worst hold +4.7 ps at FF. Power 84.1 mW (52.0, 7.8 and 24.3 mW),
-       static IR drop 0.43%. The timing models agreed with the block
-       within 0.65 ps on every arc at each corner, and the written
-       constraints with sign-off within 0.19 ps.
+     - 76,819 cells placed (67,085 synthesized at 0.909 ns) with 2,069 hold
+       cells and 854 spare cells, none used. Eight scan chains, 25,768 bits
+       shifted. No SRAM clock pin needs a buffer of the tree stage (Clock tree
+       in :doc:`clock_and_route`). Insertion 273.0 ps at SS (rx_clk0),
+       core_clk skew 57.3 ps at SS with the SRAM clock pins. Worst setup
+       +26.4 ps at SS, worst hold +6.9 ps at FF. Power 83.9 mW (52.0, 7.9 and 23.9 mW),
+       static IR drop 0.43%. The timing models agreed with the block within 0.51 ps on every arc at each corner, and the written constraints with sign-off within 0.99 ps.
 
 Release 1.5
 -----------
@@ -852,11 +864,11 @@ must keep:
   if they come back to it, arrive within the round trip and change nothing.
 * LOSS_TIMEOUT is longer than the longest time from a grant to the arrival of
   its cell, queueing at the source and repeats of a lost grant included:
-  2,688 core cycles at 1.0 GHz and 2,956 at the 1100 MHz grade with the fabric
-  round trip at its limit (Loss in :doc:`interface`). From release 1.5 its
-  reset value of 4,096 leaves 52% and 39% of margin, and software need not
-  write it. Software of earlier releases that writes 3,072 or 3,584 keeps
-  14% and 21% at 1.0 GHz and less at the grade.
+  2,999 core cycles at 1.0 GHz and 3,298 at the 1100 MHz grade with the fabric
+  round trip at its limit (Loss in :doc:`interface`). Its reset value of
+  4,096 leaves 37% and 24% of margin, and software need not write it.
+  Software of earlier releases that writes 3,584 keeps 20% at 1.0 GHz and 9%
+  at the grade, and a value of 3,072 is too short at the grade.
 
 Request and grant loop
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -250,6 +250,20 @@ and idle block carries one request (destination and total) and one grant
 grant to its target. A received block is used only if its CRC-8 passes and
 the request destination or grant target is the receiving port's own number.
 
+The four transmit lanes share one request field and one grant field. A lane
+puts them into a block in each cycle in which it writes a cell header or an
+idle block, and lanes that write in the same cycle carry the same values. A
+field moves on only by a value that a lane has put into a block, so no value
+is lost between the port's choice and the lanes. A lane whose plane is down
+for the cells that the port sends (PLANE_DOWN, or AUTO_DOWN with the lane out
+of lock) still carries the fields, but its blocks do not move them on. At
+full load every lane sends cells back to back, and since all planes start
+their cells in the same slot after each frame marker, the lanes can write
+their headers in the same cycles. A new field value is then sent once per
+cell time (9.94 ns), and a frame's end adds at most one cell time. A source
+in the grant field's rotation is therefore named on ``tx_data`` again at
+most 181 core cycles after it was last named (199 at the grade).
+
 .. list-table:: Sending side, per destination
    :header-rows: 1
 
@@ -259,7 +273,8 @@ the request destination or grant target is the receiving port's own number.
      - at most 15. Further cells wait unrequested.
    * - Request field
      - rotates round-robin over destinations with cells requested and not yet
-       granted, so a lost block only delays a request.
+       granted, one destination per value sent, so a lost block only delays a
+       request.
    * - Received grant total G
      - accepted if G minus the last accepted total, modulo 32, is 1 or more and
        no more than the cells requested and not yet granted. Otherwise it is
@@ -288,9 +303,17 @@ the request destination or grant target is the receiving port's own number.
      - rotates over every source that has granted cells not yet read or
        requests not yet granted, so a lost grant is repeated. A source whose
        read point has passed a lost cell with no later cell of it in the
-       window, and which has had no cell accepted since, also has its grant
-       total shown once more whenever its request total arrives as a repeat
-       while every cell of it is granted.
+       window, and which has had no cell accepted since, also enters the
+       rotation once whenever its request total arrives as a repeat while
+       every cell of it is granted. The rotation moves on only by values
+       sent. A new grant total goes ahead of the rotation if the rotation has
+       moved on 16 times since the last new total that went ahead, and
+       otherwise leaves when the rotation names its source. Counting a value
+       once however many blocks carry it, a source in the rotation is named
+       again within 17 values, and a granted source within 18 values of the
+       grant, the first of which can be the value already on its way with
+       the older total. A lone new grant at an otherwise quiet port leaves in
+       the first or second value.
    * - Window
      - a cell with sequence number q is accepted if q minus the read point,
        modulo 64, is below 16 and that slot holds no cell and no loss. The read
@@ -334,19 +357,22 @@ cells, and one repeat of a lost grant:
        at one cell per 2.5 cycles on the four lanes (2.74 at the grade)
      - 600
      - 658
-   * - one repeat of a lost grant, 16 grant fields at full load
-     - 40
-     - 44
+   * - the grant's first field and one repeat of it at full load: 35 values,
+       the first in the cycle after the grant and then one per cell time of
+       9.94 ns, one more cell time for a frame's end and two cycles for the
+       crossing into ``tx_clk``
+     - 351
+     - 386
    * - total
-     - 2688
-     - 2956
+     - 2999
+     - 3298
    * - margin of the reset value of 4096
-     - 52%
-     - 39%
+     - 37%
+     - 24%
 
-In the testbench's round-trip case a port's own cells arrived up to 2026
-cycles after their grant at 1.0 GHz and 2157 at the grade (release 1.7, run
-s13), so the reset value leaves 102% and 90% there. The reset value is the same at
+In the testbench's round-trip case a port's own cells arrived up to 2149
+cycles after their grant at 1.0 GHz and 2166 at the grade (release 1.8, run
+s14), so the reset value leaves 91% and 89% there. The reset value is the same at
 both grades. Software may write a larger value, and a value below the total
 of its grade can declare healthy cells lost. A real lost cell holds its
 source's window for the whole timeout, 4.1 us at 1.0 GHz and 3.7 us at the
@@ -603,8 +629,8 @@ low and the request waits.
      - LOSS_TIMEOUT
      - read, write
      - 4096
-     - Bits 15:0, the loss timeout in core cycles. A value below 2688 at
-       1.0 GHz or 2956 at the 1100 MHz grade can declare healthy cells lost
+     - Bits 15:0, the loss timeout in core cycles. A value below 2999 at
+       1.0 GHz or 3298 at the 1100 MHz grade can declare healthy cells lost
        (see Loss). The reset value was 2048 up to release 1.4.
    * - 0x04
      - STATUS

@@ -61,11 +61,20 @@ Ingress
      - ``fip_scheduler``
      - ``fip_tx_lane``
      - The request field that the next header or idle block carries. It moves
-       round-robin over destinations with requests outstanding.
+       round-robin over destinations with requests outstanding, past a
+       destination once a lane has sent it.
    * - ``tx_grant_target``, ``tx_grant_count``
      - ``fip_grant``
      - ``fip_tx_lane``
      - The grant field that the next header or idle block carries.
+   * - ``field_take``, ``field_sent``
+     - ``fip_tx_lane``, ``fip_port``
+     - ``fip_scheduler``, ``fip_grant``
+     - ``field_take`` is high in a cycle in which the lane writes a cell header
+       into its serializer or an idle block into its FIFO, and so puts its
+       copy of the request and grant fields into a block, with its FIFO's
+       write side out of reset. ``field_sent`` is the OR of the lanes whose
+       plane is not in the lane choice's down set (``spray_down``).
    * - ``restart_flag``, ``restart_quiet``
      - ``fip_restart``
      - lanes, scheduler, grant, reorder

@@ -230,7 +230,7 @@ proof is not register by register. Each gate gets one line with its verdict,
 its number of registers and the registers that change, and the run ends with
 ``N passed, M failed``.
 
-The RTL of release 1.7 at ``ELASTIC_DEPTH`` 6 passes. Its 261 gates, from 27
+The RTL of release 1.8 at ``ELASTIC_DEPTH`` 6 passes. Its 261 gates, from 27
 instances in the text, clock 21,236 registers. The proof took
 six runs of the equivalence checker, and the whole check 42 to 53 s on
 four threads.

@@ -119,9 +119,9 @@ are given in core cycles, so they tighten in ns at the grade:
 LOSS_TIMEOUT must be longer than the longest time from a grant to the arrival
 of its cell, counted in core cycles of the port's own clock. A port's cells
 to its own number cross the fabric four times in that time, so the longest
-time is 2956 cycles at the grade against 2688 at 1.0 GHz (Loss in
-:doc:`interface`). Release 1.5's reset value of 4096 covers both with at
-least a third to spare, and release 1.4's 2048 covered neither.
+time is 3298 cycles at the grade against 2999 at 1.0 GHz (Loss in
+:doc:`interface`). Release 1.5's reset value of 4096 covers both, with 24% to
+spare at the grade, and release 1.4's 2048 covered neither.
 
 Targets
 -------
@@ -168,12 +168,12 @@ Results
 
 The flow closed the grade without a setting beyond release 1.1's outline
 and a hold margin of 10 ps in the ECO round (``runs/speed_grade_1100.rst``).
-Releases 1.6 and 1.7 lay the grade out anew from their RTL with the same
+Releases 1.6 to 1.8 lay the grade out anew from their RTL with the same
 flow, whose tree stage buffers an SRAM clock pin that the tree reaches too
-early (one pin in release 1.6, none in release 1.7). In run s13 (release
-1.7) the worst setup slack at SS is +23.8 ps, the worst hold +4.7 ps at FF,
-and power 84.1 mW. All twelve runs of the testbench pass at 0.909 ns on the
-RTL and on both netlists. In the round-trip case of ``core_tx_resets`` the
-port's cells to itself arrive up to 2157 cycles after their grant, which
-LOSS_TIMEOUT's reset value of 4096 covers with 90% to spare (design review
+early (one pin in release 1.6, none in releases 1.7 and 1.8). In run s14
+(release 1.8) the worst setup slack at SS is +26.4 ps, the worst hold +6.9 ps at
+FF, and power 83.9 mW. All twelve runs of the testbench pass at 0.909 ns on
+the RTL and on both netlists. In the round-trip case of ``core_tx_resets``
+the port's cells to itself arrive up to 2166 cycles after their grant, which
+LOSS_TIMEOUT's reset value of 4096 covers with 89% to spare (design review
 J1).

@@ -52,7 +52,12 @@ unchanged. The request and grant fields, the port's own number and the
 restart flag are registered once in the lane (``carried_fields``), so the
 CRC-8 starts from local flops. A header therefore carries the fields
 presented one or two cycles before its transfer, which is harmless because
-totals are running values. Headers and idle blocks take the source from the
+totals are running values. ``field_take`` is high in each cycle in which the
+lane loads a header into its serializer or writes an idle block while its
+FIFO's write side is out of reset, the cycles in which ``carried_fields`` goes
+into a block, and the scheduler and the grant unit move their fields on by
+it. Blocks that a transmit reset discards from the serializer and the FIFO
+were counted as sent, and their values come round again in the rotations. Headers and idle blocks take the source from the
 same register, so a SOURCE write reaches both in the same cycle, whenever
 the cell was cut. An assertion checks that no cell arrives while the input
 register is still full.

@@ -650,6 +650,55 @@ cause, fix and figures for the runs that changed the flow.
      - as x6
      - 0
      - 54.9%, 55.2%
+   * - x7
+     - first form of release 1.8's RTL, both grades
+     - GDS, both grades; the grade fails sign-off's port buffer check on
+       ``core_rst_n``
+     - sign-off +50.9 (1.0 GHz), +45.2 (grade)
+     - 0
+     - sign-off +0.4 (1.0 GHz), +7.8 (grade)
+     - not recorded
+     - 0
+     - 55%
+   * - x8
+     - x7 with every port net held at the tree stage
+     - GDS, both grades; both fail sign-off's slew check on the scan enable
+       tree
+     - sign-off +71.6 (1.0 GHz), +46.5 (grade)
+     - 0
+     - sign-off +2.5 (1.0 GHz), +7.2 (grade)
+     - not recorded
+     - 0
+     - 55%
+   * - x9
+     - the held-back new total, the net of a port with one buffer held
+     - GDS, both grades; sign-off's slack and electrical pass on both
+     - sign-off +83.9 (1.0 GHz), +41.5 (grade)
+     - 0
+     - sign-off +1.9 (1.0 GHz), +5.2 (grade)
+     - not recorded
+     - 0
+     - 55%
+   * - x10
+     - release 1.8's RTL at commit 59c9404, both grades
+     - GDS, both grades; sign-off's slack and electrical pass on both
+     - sign-off +119.4 (1.0 GHz), +26.4 (grade)
+     - 0
+     - sign-off +5.2 (1.0 GHz), +6.9 (grade)
+     - 7 and 16 edges
+     - 0
+     - 55%
+   * - s14
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+       445d9b2
+     - SIGNOFF PASS at 1.0 GHz (29 passed) and at 1100 MHz (30 passed);
+       own checks pass on both
+     - sign-off +119.4 (1.0 GHz), +26.4 (grade)
+     - 0
+     - sign-off +5.2 (1.0 GHz), +6.9 (grade)
+     - as x10
+     - 0
+     - 55.1%, 55.2%
 
 Records
 -------
@@ -672,7 +721,7 @@ Records
 * :doc:`power_breakdown`: the power of s3 by group, unit, clock gate and bus,
   and the fixes ranked by expected saving.
 * :doc:`power_recovery`: the power runs of release 1.1 (m1 to f3).
-* :doc:`signoff`: excerpts of the full sign-off runs s13, s12, s10, s7, s6, s5, s4 and s3 and of the
+* :doc:`signoff`: excerpts of the full sign-off runs s14, s13, s12, s10, s7, s6, s5, s4 and s3 and of the
   project's own checks on their layouts. ``signoff.csv`` holds the figures it recorded.
 * :doc:`spare_cells`: the spare cells for metal-only changes (c1 to e1).
 * :doc:`auto_down_eco`: release 1.2's AUTO_DOWN as a metal-only change on
@@ -693,3 +742,6 @@ Records
 * :doc:`grant_repeat`: release 1.7's repeated grant total, its testbench
   cases, the review of the mend and the new layouts of both grades (x5, x6,
   s13).
+* :doc:`grant_rotation`: release 1.8's request and grant fields moved on by
+  values sent, the testbench cases, the two reviews and the new layouts of
+  both grades (x7 to x10, s14).

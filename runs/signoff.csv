@@ -1,52 +1,56 @@
 name,figure,value
-fip_port,bench_cell_latency_cycles,13.43
+fip_port,bench_cell_latency_cycles,13.65
 fip_port,bench_control_access_cycles,3.5
-fip_port,bench_egress_cycles_per_cell,3.549
-fip_port,bench_grant_to_cell_cycles,562.4
-fip_port,bench_ingress_cycles_per_cell,3.619
-fip_port,bench_new_grant_cycles,27.6
-fip_port,bench_overtaken_total_steps,11
-fip_port,bench_own_grant_to_cell_cycles,2026.1
-fip_port,bench_repeated_grant_cycles,24.7
+fip_port,bench_egress_cycles_per_cell,3.548
+fip_port,bench_grant_field_gap_cycles,77
+fip_port,bench_grant_to_cell_cycles,577.3
+fip_port,bench_ingress_cycles_per_cell,3.616
+fip_port,bench_new_grant_cycles,26.9
+fip_port,bench_new_grant_flagged_cycles,26.4
+fip_port,bench_overtaken_total_steps,13
+fip_port,bench_own_grant_to_cell_cycles,2149
+fip_port,bench_repeated_grant_cycles,23.6
 fip_port,bench_single_destination_cycles_per_cell,3.509
 fip_port,bench_single_source_cycles_per_cell,4.595
-fip_port,cell_area_um2,14015.1
+fip_port,cell_area_um2,14098.7
 fip_port,core_area_um2,57601.9
 fip_port,die_area_um2,59819.5
 fip_port,excepted_endpoints,2470
 fip_port,exceptions,27
-fip_port,hold_slack_ns,0.003044
+fip_port,hold_slack_ns,0.005204
 fip_port,max_delays_ns,12.742
 fip_port,period_ns,1
-fip_port,power_mw,81.9332
-fip_port,setup_slack_ns,0.055381
-fip_port,synth_cells,65594
-fip_port,timed_endpoints,125742
-fip_port,wire_length_um,701829
-fip_port_1100,bench_cell_latency_cycles,13.9
+fip_port,power_mw,81.469
+fip_port,setup_slack_ns,0.119382
+fip_port,synth_cells,66268
+fip_port,timed_endpoints,125937
+fip_port,wire_length_um,706245
+fip_port_1100,bench_cell_latency_cycles,13.97
 fip_port_1100,bench_control_access_cycles,4.1
-fip_port_1100,bench_egress_cycles_per_cell,3.554
-fip_port_1100,bench_grant_to_cell_cycles,617.3
-fip_port_1100,bench_ingress_cycles_per_cell,3.631
-fip_port_1100,bench_new_grant_cycles,28.9
+fip_port_1100,bench_egress_cycles_per_cell,3.558
+fip_port_1100,bench_grant_field_gap_cycles,92.9
+fip_port_1100,bench_grant_to_cell_cycles,630.3
+fip_port_1100,bench_ingress_cycles_per_cell,3.628
+fip_port_1100,bench_new_grant_cycles,28.3
+fip_port_1100,bench_new_grant_flagged_cycles,27.4
 fip_port_1100,bench_overtaken_total_steps,15
-fip_port_1100,bench_own_grant_to_cell_cycles,2156.8
+fip_port_1100,bench_own_grant_to_cell_cycles,2165.9
 fip_port_1100,bench_repeated_grant_cycles,25.9
 fip_port_1100,bench_single_destination_cycles_per_cell,3.513
 fip_port_1100,bench_single_source_cycles_per_cell,5.206
-fip_port_1100,cell_area_um2,14185.1
+fip_port_1100,cell_area_um2,14144.2
 fip_port_1100,core_area_um2,57601.9
 fip_port_1100,die_area_um2,59819.5
 fip_port_1100,excepted_endpoints,2470
 fip_port_1100,exceptions,27
-fip_port_1100,hold_slack_ns,0.004704
+fip_port_1100,hold_slack_ns,0.006931
 fip_port_1100,max_delays_ns,13.651
 fip_port_1100,period_ns,0.909
-fip_port_1100,power_mw,84.1345
-fip_port_1100,setup_slack_ns,0.023787
-fip_port_1100,synth_cells,66310
-fip_port_1100,timed_endpoints,125747
-fip_port_1100,wire_length_um,712773
+fip_port_1100,power_mw,83.8767
+fip_port_1100,setup_slack_ns,0.026373
+fip_port_1100,synth_cells,67085
+fip_port_1100,timed_endpoints,125942
+fip_port_1100,wire_length_um,712023
 fip_port_1100_eco1,bench_cell_latency_cycles,13.9
 fip_port_1100_eco1,bench_control_access_cycles,4.1
 fip_port_1100_eco1,bench_egress_cycles_per_cell,3.554
